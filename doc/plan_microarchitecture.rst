@@ -1,0 +1,419 @@
+Microarchitecture
+-----------------
+
+The block is built around port 0 of the seven macros. Every change to a tag or a data row goes through the port-0
+arbiter (``magpie_port0_arb``), which grants one writer a cycle and records what it wrote. The lookup pipeline reads
+tags on port 0 in L1 and decides in L4 whether its request can finish; a request that cannot is replayed from the
+front, together with every younger request. The snoop pipeline reads on port 1, so it never waits for the lookup,
+and keeps other writers away from its set for the few cycles between its decision and its own tag write. The sections
+below give each pipeline cycle by cycle, then the rules where they meet.
+
+Cycles are counted as in the unit interfaces: a value in cycle *t* is driven by flops during *t* and sampled at the
+edge that ends *t*. A request accepted in cycle 0 has its handshake sampled at the edge ending cycle 0.
+
+Request window
+~~~~~~~~~~~~~~
+
+Accepted requests wait in the request window (``magpie_request_window``), eight entries in order of acceptance. An
+entry holds the line address, id, store flag, data and strobes, a partial flag (some group of four strobes is
+neither all set nor all clear) and a preload flag. The window has three pointers: the tail where requests enter, the
+issue pointer of the next request for L1, and the head, the oldest request not yet committed in L4.
+
+``core_req_ready`` is a flop, high when at least two entries will be free in the next cycle. A preload line from
+``magpie_preload`` is taken in a cycle in which the window is ready and either no core request is valid or
+``pre_req_urgent`` is high. When a core request and an urgent preload line arrive together, both are written, the
+core request first. Because the window holds every request until L4 commits it, it is also the skid buffer of the
+core request channel, and ``core_req_ready`` depends on no input of the same cycle.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - handshake, window entry written
+   * - 1
+     - L1
+     - issue: the set of the entry at the issue pointer goes to both tag macros on port 0
+   * - 2
+     - L2
+     - tag macros read, outputs captured in the wrappers; lock-range match of the line; replacement bit of the set
+       read
+   * - 3
+     - L3
+     - SEC-DED correction of both tag words, compare, state and lock of each way, victim choice, MEB check, check
+       bits of the store data
+   * - 4
+     - L4
+     - commit or replay; row address {way, set} to the five data macros; tag write, whole-word data write, MEB
+       allocation
+   * - 5
+     - L5
+     - data macros read, outputs captured
+   * - 6
+     - L6
+     - SEC-DED correction of four words; read data, store merge or victim data; response register loaded
+   * - 7
+     - L7
+     - ``core_rsp_valid`` high; a partial store writes its merged words on port 0
+
+L2 to L7 never stall. Each moves on in the next cycle or is squashed by a replay, so a request issued from L1 in
+cycle *c* is in L4 in cycle *c* + 3 and in L7 in cycle *c* + 6.
+
+Issue rules
+^^^^^^^^^^^
+
+The request at the issue pointer issues from L1 in a cycle only when all of these hold:
+
+#. the tag clear walk has finished;
+#. the port-0 arbiter grants the tag read, that is, no writer uses the tag macros in this cycle;
+#. L4 does not hold a partial store (its L7 write would take the data port in the cycle when this request reaches
+   L4);
+#. neither L2 nor L3 holds a partial store to the same set;
+#. L4 does not replay in this cycle.
+
+Rules 3 and 4 together guarantee that no request reaches L4 while a partial store to the same set is in L5, L6 or
+L7. A read or store behind a partial store to one row therefore always reads the row after the partial store has
+written it, and L4 needs neither a wait nor a forwarding path for DR-8. The cost is that a stream of partial stores
+to different sets runs at one in two cycles, and to one row at one in four.
+
+L3 work
+^^^^^^^
+
+L3 corrects both tag words and pulses ``err_corrected`` or ``err_uncorrected`` for them. A way with an uncorrectable
+word counts as invalid and unlocked. A way hits when it is valid (state other than I) and its tag equals the
+request's tag. A way counts as locked when its lock bit is set and it is valid.
+
+The MEB check (``magpie_meb``) looks up every entry that is not free and returns three things: whether the line has
+a miss or eviction in flight (line busy), which ways of the set are reserved by read, unique read or upgrade entries,
+and whether any such entry of the set will install its line locked.
+
+The victim way is chosen among the ways that are neither locked nor reserved: an invalid one (way 0 before way 1),
+else the way that was not used most recently, else the only candidate. There is none when both ways are locked or
+reserved. The replacement state holds one bit per set, the way used most recently, and is updated when L4 commits a
+hit and when a refill is installed. L2 reads it, and L2 and L3 take an update to the same set that is made in their
+own cycle.
+
+L4 commit
+^^^^^^^^^
+
+L4 commits its request when none of the replay conditions below holds and the arbiter grants the port-0 access that
+the request needs. Otherwise the request replays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case found in L3
+     - L4 action on commit
+     - Port 0 in L4
+     - Also needs
+   * - read hit
+     - data read, replacement bit
+     - data read
+     - response slot
+   * - store hit to M, whole words
+     - data and check bytes written for the stored words
+     - data write
+     - response slot
+   * - store hit to E, whole words
+     - tag written with state M, data written
+     - tag and data write
+     - response slot
+   * - store hit to M, partial
+     - data read; L7 writes the merged words
+     - data read
+     - response slot
+   * - store hit to E, partial
+     - tag written with state M, data read; L7 writes the merged words
+     - tag write, data read
+     - response slot
+   * - store hit to S
+     - tag written with state I and lock 0; upgrade entry with the store and the way's lock bit
+     - tag write
+     - one free MEB entry
+   * - preload hit, way unlocked, other way unlocked, no locked entry in the set
+     - tag written with lock 1
+     - tag write
+     -
+   * - preload hit, otherwise
+     - nothing
+     -
+     -
+   * - miss (read, store or preload) with a victim way
+     - victim tag written with state I and lock 0; miss entry (shared read, or unique read for a store); a victim
+       in M gets a write-back entry and a data read, one in S or E a clean-evict entry
+     - tag write, data read for a write-back
+     - one free MEB entry, two with a valid victim
+   * - preload miss with both ways locked
+     - nothing, the line is skipped
+     -
+     -
+
+Every hit committed by L4 updates the replacement bit. The victim's tag is written even when the way is already
+invalid, so that every MEB allocation leaves a tag write in the write record.
+
+A miss or a preload hit is installed or locked only when the lock is allowed: the other way is not locked and no MEB
+entry of the set carries the lock flag. A core miss asks for the lock when its line lies in an enabled lock range, and
+a preload line always asks for it. A line that cannot be locked is handled unlocked.
+
+L4 replays its request when any of these holds:
+
+#. the write record shows a tag write to the request's set granted in its L2 or L3 cycle (see Write record);
+#. L3 found the line busy in the MEB;
+#. the request is a miss and no victim way exists (a preload with both ways locked is skipped instead);
+#. the MEB has too few free entries;
+#. the request needs a response slot and the response queue has no room;
+#. the arbiter refuses the port-0 access, because a writer of higher priority has the cycle or because a snoop has
+   blocked tag writes to the set.
+
+A replay squashes L1 to L4 and sets the issue pointer back to the head, which is the replayed request. It is issued
+again from the next cycle on, so a replay costs four cycles. A request that waits for a busy line or a free way keeps
+replaying until the MEB entry in the way is released. Since L4 commits in order, responses to one line leave in the
+order of acceptance.
+
+L5 to L7
+^^^^^^^^
+
+L6 corrects the four words that L4 read and pulses the error outputs. A read hit loads the response with the
+corrected line, and ``core_rsp_error`` if any word was uncorrectable. A store hit loads a response with zero data.
+A partial store merges its bytes into the corrected words (a word whose error was uncorrectable is merged as read),
+encodes the words that have any strobe set, and answers with ``core_rsp_error`` if one of those words was
+uncorrectable. L7 writes the merged words and their check bytes in the data port-0 slot that L4 reserved for it. A
+write-back victim's corrected line goes to its MEB entry in L6.
+
+Response queue
+~~~~~~~~~~~~~~
+
+The response queue (``magpie_response_queue``) holds six responses: the output register that drives ``core_rsp_*``
+and five entries behind it. L6 and the MEB can each push one response a cycle. A response from L6 goes straight into
+the output register when the queue is empty and the register is free or being read, which gives the 7-cycle hit.
+
+L4 reserves a slot when it commits a hit, and the MEB takes one when it pushes. Each may do so only while the
+reserved and stored responses number at most four, so that both can in the same cycle. In a stream of read hits with
+``core_rsp_ready`` held high, a hit in L4 sees the three hits ahead of it (in L5, L6 and the output register), so one
+hit a cycle needs five slots. The sixth covers a response of the MEB in the same cycle.
+
+MEB entries
+~~~~~~~~~~~
+
+Each of the ``MEB_DEPTH`` entries holds the kind, state, line address, reserved way, lock flag, 128 data bits with
+their 28 check bits, and the waiting core request (id, store flag, strobes). A store's data waits in the entry's
+data bits until the refill arrives. The entry index is ``fab_req_id``. The kind is the fabric opcode: shared read
+(also a preload), unique read, upgrade, write-back and clean evict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+     - Next
+   * - free
+     -
+     - L4 allocates it
+     - send
+   * - send
+     - waits for the fabric request register (a write-back also for its data from L6)
+     - it is loaded into the fabric request register
+     - wait
+   * - wait
+     - request sent, response expected
+     - ``fab_rsp`` with its id is captured, and the next cycle updates the entry
+     - refilled (reads), free (acknowledgements)
+   * - refilled
+     - line arrived, merged with the waiting store, check bits encoded, not yet installed
+     - the install is granted, or for a refill with ``fab_rsp_error`` the error response is pushed
+     - free
+
+The fabric request register takes the lowest-numbered entry in state send, whenever it is empty or its request is
+accepted. ``fab_rsp_ready`` is high whenever the block is out of reset, because every response has its entry waiting.
+
+A refill merges the waiting store's bytes into the line. The entry takes state M when a store was merged, else the
+granted state. The install register is loaded every cycle with the lowest-numbered refilled entry, except in the
+cycle after an install was granted. In the next cycle it asks the arbiter for one tag and one data write of the
+reserved way: the tag with the entry's state and lock flag, the row with all masks set. When a core request waits
+and the response queue has no room, it does not ask. On the grant it pushes the core response (the line for a read,
+zero for a store), updates the replacement bit and frees the entry. A refilled entry with ``fab_rsp_error`` writes
+nothing and pushes an error response with zero data. A preload entry pushes no response.
+
+A write-back or clean-evict entry reserves no way. A line whose entry has not been freed is busy for the lookup, so
+a request to it replays.
+
+Snoop pipeline
+~~~~~~~~~~~~~~
+
+The snoop pipeline (``magpie_snoop``) handles one snoop at a time. ``fab_snp_ready`` is a flop, high when the pipeline
+is idle and the answer register is empty or its last beat is being accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - handshake, snoop register loaded
+   * - 1
+     - set to both tag macros on port 1 (not during the clear walk, for configuration packets or reserved opcodes)
+   * - 2
+     - tag macros read, outputs captured in the wrappers
+   * - 3
+     - record words replace the words read, SEC-DED correction, compare, MEB check, configuration write,
+       status beat decided and loaded; MEB entry updated; tag writes to the set blocked
+   * - 4
+     - status beat valid; tag write requested, still blocked for others
+   * - 5 on
+     - for a line in M, port-1 data read once the tag write is done and no partial store to the row is in L5 to L7,
+       captured two cycles later, corrected into the data register, then sent as the data beat
+
+In cycle 3 the newest word of each way is taken in this order: the write record of cycle 2, the write record of
+cycle 1, the word read. A way hits when its corrected word is valid and its tag matches. An uncorrectable word does
+not match and sets status bit 2. The MEB check looks for the line in a refilled entry (without ``fab_rsp_error``) or a
+write-back entry in state send or wait. A configuration packet drives ``cfg_write`` in cycle 3, and
+``cfg_queue_full`` sets status bit 3. Reserved opcodes and snoops during the clear walk are answered with status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found
+     - Shared snoop
+     - Invalidating snoop
+     - Answer
+   * - way in S
+     - no write
+     - tag written I, lock 0
+     - hit
+   * - way in E
+     - tag written S
+     - tag written I, lock 0
+     - hit
+   * - way in M
+     - tag written S
+     - tag written I, lock 0
+     - hit, data follows from a port-1 read
+   * - refilled entry
+     - entry state set to S
+     - entry state set to I, lock flag cleared
+     - hit, data follows from the entry if its state was M
+   * - write-back entry
+     - no change
+     - no change
+     - hit, data follows from the entry
+   * - nothing
+     -
+     -
+     - status 0
+
+A refilled entry set to I is still installed, with state I, and its core request is answered with the refilled line.
+The data beat from a write-back entry waits until the entry's data has arrived from L6.
+
+The tag write of cycle 4 has the highest priority after a reserved L7 write, so it is granted in cycle 4 unless a
+partial store writes in that cycle, and at most three cycles later. From cycle 3 until the cycle in which this tag
+write is granted (cycle 4 when there is nothing to write), the arbiter refuses every other tag write to the snoop's
+set and the MEB does not install into it. Refusing in cycle 3 means that the write record needs only the two
+previous cycles. Refusing in cycle 4 keeps the install register, loaded in cycle 3 before the entry update, from
+writing a stale state.
+
+The data read of an M line waits for partial stores because a partial store that passed L4 before the snoop's tag
+write is ordered before the snoop, so its data belongs in the answer. A store that reaches L4 later sees the snoop's
+write in its record and replays. A whole-word store writes in L4 itself, so it has landed before the data read. If
+port 0 writes the row in the cycle of the data read, the read is repeated in the next cycle. An uncorrectable data
+word sets status bit 2 on the data beat.
+
+Port-0 arbitration
+~~~~~~~~~~~~~~~~~~
+
+In each cycle the arbiter grants port 0 of the macros to at most one writer. A writer may write the tag of one way,
+the data row of one way, or both in one set. Beside the writer, the lookup may read: L1 the tags when the writer
+leaves the tag macros alone, L4 a data row when the writer leaves the data macros alone or is L4 itself. One writer a
+cycle keeps the announcement ``p0_write_*`` to a single set and way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Writer
+     - Writes
+     - When refused
+   * - 1
+     - tag clear walk
+     - tags of both ways, one set a cycle
+     - never; nothing else writes during the walk
+   * - 2
+     - L7 partial store
+     - data words under the mask
+     - never; L4 reserved the cycle
+   * - 3
+     - snoop update
+     - one tag
+     - waits a cycle
+   * - 4
+     - refill install
+     - tag and data row
+     - waits
+   * - 5
+     - scrub write-back
+     - tag, data row or both
+     - waits
+   * - 6
+     - L4
+     - tag, data words or both
+     - L4 replays
+
+The plan's order (snoop update, refill install, scrub write-back, lookup) holds, with one exception. A partial store
+reserves its L7 data slot three cycles ahead when it commits, so that nothing after L4 ever waits. L1 never issues
+into a cycle in which L4 holds a partial store, so no L4 request meets an L7 write.
+
+A tag write by the install, the scrubber or L4 to the set of a snoop in its blocked window is refused. The
+announcement ``p0_write_valid``, ``p0_write_tag``, ``p0_write_data``, ``p0_write_set`` and ``p0_write_way`` is driven
+in the cycle of every granted write, the walk included (with way 0). The arbiter also applies error injection: while
+``inject_armed`` is set, the next tag write (for target tag) or the next data write that writes word
+``inject_word`` (for target data) gets its codeword bits flipped on the way to the macro, and ``inject_done`` pulses.
+The walk is never injected.
+
+Write record
+~~~~~~~~~~~~
+
+The arbiter registers each granted tag write (set, ways written, word as written after injection) and keeps the last
+two cycles. The record serves two readers:
+
+- The snoop in cycle 3 uses the words written in its cycles 1 and 2 in place of the words it read. Its cycle-1 read
+  may have collided with one of these writes, so the record also covers DR-5 for tags. Writes in its cycle 3 cannot
+  happen, because they are refused.
+- L4 replays when a tag write to its set was granted in its L2 or L3 cycle. Its own L1 read held the tag port, so no
+  tag write to its set can fall between that read and its L2 cycle. A tag write by another writer in L4's own cycle
+  is ordered after the request.
+
+Two snoops never overlap, so they are ordered by acceptance. A lookup store to an E line writes M in L4, and a snoop
+whose cycle 3 follows sees M in the record or the tags. A snoop that wrote first makes the store replay and miss.
+
+Port-1 arbitration
+~~~~~~~~~~~~~~~~~~
+
+The snoop pipeline has priority on port 1. The scrubber's read is granted in any cycle in which the snoop does not
+read the same macros, so a scrub data read can go beside a snoop tag read. Each reader uses the wrappers' port-1
+output exactly two cycles after its own read. A reader whose data read (or the scrubber's tag read) meets a port-0
+write of the same row in that cycle repeats it in the next cycle. The snoop's tag read needs no repeat, because the
+record word replaces it.
+
+Scrub cancel window
+~~~~~~~~~~~~~~~~~~~
+
+The scrubber keeps one cancel flag for its single pending write-back. Any announced port-0 write to the same set and
+way (tags) or the same row (data), granted from the cycle of the scrub's tag read of the set, that cycle included,
+until the cycle in which the write-back is granted, sets the flag and drops the write-back. Since every change to a
+tag or a row is a port-0 write and is announced in its own cycle, a write-back can never restore a state, a lock bit
+or data that a later write changed. The scrub write-back is itself refused while a snoop blocks the set, so it cannot
+fall between a snoop's decision and its update.
+
+Reset and the clear walk
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All control flops are reset by the synchronized reset. The walk counter starts at set 0 in the first cycle after
+release and writes word 0 (tag 0, state I, lock 0, and check bits 0, which are the code of 0) to both tag macros,
+one set a cycle, for 256 cycles. ``walk_done`` rises after the last set, and the window's ready follows one cycle
+later. The snoop pipeline answers every snoop during the walk as not present without a tag read.
