@@ -238,8 +238,11 @@ fabric's ``fab_rsp_state`` and ``fab_rsp_data`` are ignored. The fabric may answ
 
 For an upgrade the cache gives up its shared copy when it sends the request, and the fabric answers with the line's
 current data exactly as for a unique read, so a snoop that invalidated the line in between loses nothing. A read
-miss installs the line in the state granted. A store miss installs it in state M with the store merged. A preload
-line is a shared read whose line is installed locked.
+miss installs the line in the state granted. A store miss merges its bytes into the line in the cycle that the
+refill is accepted, and the line is in state M from then on. A snoop that meets the line between the refill's
+handshake and its install changes the state that will be installed, and answers from the refilled line (with data
+if it is in M). The waiting request is still answered with the refilled line, since it was ordered before the snoop.
+A preload line is a shared read whose line is installed locked.
 
 A line is installed in a way of its set that is invalid, or else in the way not used most recently, but never in a
 locked way. If both ways of the set are locked, or are reserved by other misses in flight, the request waits until
@@ -258,6 +261,9 @@ The cache relies on these rules, and the testbench's fabric keeps them:
 - A write-back or clean evict from a cache that the fabric no longer records as the line's owner or sharer is
   acknowledged without writing memory. A snoop that meets an eviction in flight is answered from the eviction's
   buffer, so the line's data is never lost.
+- The fabric applies every snoop answer that this cache owes it before it takes a write-back or clean evict from
+  this cache. The answer and the eviction travel on different channels, so without this rule a late answer could
+  record a sharer that has already left.
 - The fabric never holds ``fab_rsp_ready`` or ``fab_snprsp_ready`` against a request of this cache: responses and
   snoop answers are accepted whatever the request channel does. The cache, in turn, never lets a waiting
   configuration write or a full request channel hold the snoop channel.
