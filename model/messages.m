@@ -386,14 +386,10 @@ begin
     endif;
 
   -- write-back in flight
-  elsif meb.kind = WRITE_BACK_IN_FLIGHT & meb.state = M then
+  -- Every snoop to a line being written back is answered with its data, and the entry does not change.
+  elsif meb.kind = WRITE_BACK_IN_FLIGHT then
     cover "snoop meets a write-back" true;
     SendAnswer(THIS_CACHE, true, true, meb.data);
-    if opcode = INVALIDATING_SNOOP then
-      meb.state := I;
-    else
-      meb.state := S;
-    endif;
 
   else
     cover "snoop meets a clean evict" meb.kind = CLEAN_EVICT_IN_FLIGHT;
