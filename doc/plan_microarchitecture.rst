@@ -201,10 +201,13 @@ hit a cycle needs five slots. The sixth covers a response of the MEB in the same
 MEB entries
 ~~~~~~~~~~~
 
-Each of the ``MEB_DEPTH`` entries holds the kind, state, line address, reserved way, lock flag, 128 data bits with
-their 28 check bits, and the waiting core request (id, store flag, strobes). A store's data waits in the entry's
-data bits until the refill arrives. The entry index is ``fab_req_id``. The kind is the fabric opcode: shared read
-(also a preload), unique read, upgrade, write-back and clean evict.
+Each of the ``MEB_DEPTH`` entries holds the kind, state, line address, reserved way, lock flag, granted state, 128
+data bits, and the waiting core request (id, store flag, strobes). A store's data waits in the entry's data bits
+until the refill arrives, and the refill fills the other bytes in place. The 28 check bits of a row are not kept in
+the entry. They are encoded when the entry is copied into the install register, which saves 28 flops an entry and
+a 128-bit read port. The data bits load through one clock gate an entry (``magpie_clock_gate``, opened by
+``scan_en``). The entry index is ``fab_req_id``. The kind is the fabric opcode: shared read (also a preload),
+unique read, upgrade, write-back and clean evict.
 
 .. list-table::
    :header-rows: 1
@@ -234,9 +237,10 @@ The fabric request register takes the lowest-numbered entry in state send, whene
 accepted. ``fab_rsp_ready`` is high whenever the block is out of reset, because every response has its entry waiting.
 
 A refill merges the waiting store's bytes into the line. The entry takes state M when a store was merged, else the
-granted state. The install register is loaded every cycle with the lowest-numbered refilled entry, except in the
-cycle after an install was granted. In the next cycle it asks the arbiter for one tag and one data write of the
-reserved way: the tag with the entry's state and lock flag, the row with all masks set. When a core request waits
+granted state, and a response for an entry that is not waiting is ignored. The install register is loaded every
+cycle with the lowest-numbered refilled entry and its encoded tag and check bits, except in the cycle after an
+install was granted. In the next cycle it asks the arbiter for one tag and one data write of the reserved way: the
+tag with the entry's state and lock flag (a state of I installs lock 0), the row with all masks set. When a core request waits
 and the response queue has no room, it does not ask. On the grant it pushes the core response (the line for a read,
 zero for a store), updates the replacement bit and frees the entry. A refilled entry with ``fab_rsp_error`` writes
 nothing and pushes an error response with zero data. A preload entry pushes no response.
@@ -417,3 +421,231 @@ All control flops are reset by the synchronized reset. The walk counter starts a
 release and writes word 0 (tag 0, state I, lock 0, and check bits 0, which are the code of 0) to both tag macros,
 one set a cycle, for 256 cycles. ``walk_done`` rises after the last set, and the window's ready follows one cycle
 later. The snoop pipeline answers every snoop during the walk as not present without a tag read.
+
+Design decisions at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Magpie-L2 interface leaves a few outcomes open. The block behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - Refill with ``fab_rsp_error`` for a read
+     - ``core_rsp_error`` with zero data
+   * - Fabric grants state I to a read
+     - the line is answered to the core and installed in state I, so it is not kept
+   * - Error found by a read that is then replayed
+     - the replayed read checks the word again and pulses again, so one stored error can give several pulses
+   * - Partial store into a word with an uncorrectable error
+     - the bytes are merged into the word as read and the word is written with a fresh code, so the stored word no
+       longer shows the error; the store is answered with ``core_rsp_error``
+   * - Dirty victim with an uncorrectable word
+     - written back as read, with ``err_uncorrected``
+   * - ``ERR_INJECT`` bit field
+     - the field has five bits, so a data injection reaches data bits 0 to 31 only, and a double injection at bit 31
+       flips data bit 31 and check bit 0; a tag injection at bits 29 to 31 flips bits outside the codeword
+   * - Snoops back to back
+     - one at a time; ``fab_snp_ready`` returns the cycle after the last beat of the answer is accepted, so a
+       status-only answer allows one snoop every five cycles
+   * - Stream of partial stores
+     - one in two cycles to different sets, one in four cycles to one row
+   * - ``core_req_ready`` after the clear walk
+     - high from the second cycle after ``walk_done``
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every module that holds state has ``clk`` and ``rst_n``, where ``rst_n`` is the synchronized reset from
+``magpie_reset_sync`` used as an asynchronous active-low reset. There is one module a file, and the file has the
+module's name. Ports are scalars or packed vectors. A value "in cycle *t*" is driven by flops, or logic from flops,
+during *t* and sampled at the edge that ends *t*.
+
+Leaf modules
+^^^^^^^^^^^^
+
+``magpie_secded_encode #(DATA_WIDTH = 32, CHECK_WIDTH = (DATA_WIDTH <= 26) ? 6 : 7)`` takes ``data`` and gives
+``check``, a combinational Hsiao code whose codeword is {check, data}. All-zero data encodes to all-zero check bits.
+``magpie_secded_decode`` with the same parameters takes ``data`` and ``check`` and gives ``corrected``,
+``single_error`` and ``double_error``. One flipped codeword bit gives ``single_error`` and the original data, two give
+``double_error`` and the raw data.
+
+``magpie_tag_ram`` wraps sky130_sram_1kbyte_1rw1r_32x256_8 as ``u_macro``. Port 0 has ``p0_read``, ``p0_write``,
+``p0_addr`` [7:0], ``p0_wdata`` [31:0] and ``p0_rdata``, port 1 has ``p1_read``, ``p1_addr`` and ``p1_rdata``.
+Requests go straight to the macro pins in cycle *t* (``csb0`` = !(read or write), ``web0`` = !write, ``wmask0`` all
+set), and the word read shows on ``p0_rdata`` or ``p1_rdata`` from cycle *t* + 2 until the next read of that port is
+captured. Both capture flops reset to 0. ``magpie_data_ram`` is the same around sky130_sram_2kbyte_1rw1r_32x512_8
+with 9-bit addresses {way, set} and a byte mask ``p0_wmask`` [3:0].
+
+``magpie_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and ``gated_clk`` around sky130_fd_sc_hd__sdlclkp_1
+``u_cell``, and ``test_enable`` is ``scan_en``. ``magpie_reset_sync`` has ``clk``, ``rst_n`` (the raw port),
+``test_mode`` and ``rst_sync_n``: two flops cleared by ``rst_n``, bypassed when ``test_mode`` is set.
+
+``magpie_config`` takes ``cfg_write`` (the snoop's cycle 3 of a configuration packet), ``cfg_offset`` [7:0] and
+``cfg_data`` [127:0], and gives ``cfg_queue_full`` in the same cycle for a PRELOAD write that finds four descriptors
+queued. Its outputs are ``lock_base_lines`` and ``lock_limit_lines`` [111:0] (range *n* in bits [28n+27:28n], line
+addresses), ``lock_enable`` [3:0], the queue head ``pre_desc_valid``, ``pre_desc_line`` [27:0] and
+``pre_desc_count`` [8:0] with the input ``pre_desc_pop``, ``scrub_interval`` [23:0], the pulse ``unlock_start``, and
+``inject_armed``, ``inject_target``, ``inject_double``, ``inject_bit`` [5:0] and ``inject_word`` [1:0] with the input
+``inject_done``, a pulse in the cycle of the injected write.
+
+``magpie_preload`` takes the queue head and ``walk_done`` and offers lines on ``pre_req_valid``, ``pre_req_line``
+[27:0] and ``pre_req_urgent`` with the input ``pre_req_ready``. ``pre_req_urgent`` rises after 15 cycles in which a
+line was offered and not taken, and falls when one is taken.
+
+``magpie_scrub`` takes ``scrub_interval``, ``unlock_start`` and ``walk_done``. It reads port 1 with
+``scrub_p1_req``, ``scrub_p1_data`` (0 tags of both ways, 1 data row), ``scrub_p1_set`` and ``scrub_p1_way``, granted
+in the same cycle by ``scrub_p1_grant``, and reads the shared ``tag_p1_rdata0``, ``tag_p1_rdata1``,
+``data_p1_rdata`` and ``check_p1_rdata`` two cycles later. It watches the announcement ``p0_write_valid``,
+``p0_write_tag``, ``p0_write_data``, ``p0_write_set`` and ``p0_write_way`` for its collision repeat and cancel flag,
+and asks for a write-back with ``scrub_wb_req``, ``scrub_wb_set``, ``scrub_wb_way``, ``scrub_wb_tag_en``,
+``scrub_wb_tag``, ``scrub_wb_data_en``, ``scrub_wb_data`` and ``scrub_wb_check`` (check byte *k* of word *k*),
+granted by ``scrub_wb_grant``. It pulses ``scrub_corrected`` and ``scrub_uncorrected``.
+
+Core units
+^^^^^^^^^^
+
+The top ``magpie_l2`` (parameter ``MEB_DEPTH``, 12) holds the units, the seven macros, the port-1 multiplexer and
+the error registers ``err_corrected`` and ``err_uncorrected``, each the registered OR of the units' pulses. MEB
+entry numbers are 4 bits wide, so ``MEB_DEPTH`` may be 8 to 16.
+
+.. list-table:: ``magpie_port0_arb``
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Use
+   * - clear walk
+     - ``walk_done`` out
+     - high from the cycle after the last set is written
+   * - snoop update
+     - ``snoop_write_req``, ``_set``, ``_way``, ``_word`` in, ``snoop_write_grant`` out; ``snoop_block_valid``,
+       ``snoop_block_set`` in
+     - the snoop's tag write, and the set whose other tag writes are refused
+   * - L7 write
+     - ``l7_write_valid``, ``_row`` [8:0], ``_mask`` [3:0], ``_data`` [127:0], ``_check`` [27:0] in
+     - always granted
+   * - install
+     - ``install_req``, ``_set``, ``_way``, ``_tag`` [31:0], ``_data``, ``_check`` [27:0] in, ``install_grant`` out
+     - tag and row of the reserved way
+   * - scrub write-back
+     - as ``magpie_scrub``
+     -
+   * - L4
+     - ``l4_req``, ``l4_set``, ``l4_way``, ``l4_tag_write``, ``l4_tag``, ``l4_data_read``, ``l4_data_write``,
+       ``l4_data_mask``, ``l4_data``, ``l4_check`` in, ``l4_grant`` out
+     - all of the request's access, or none
+   * - L1
+     - ``l1_req``, ``l1_set`` in, ``l1_grant`` out
+     - tag read of both ways
+   * - injection
+     - the ``inject_*`` fields in, ``inject_done`` out
+     -
+   * - write record
+     - ``record1_valid``, ``_set``, ``_ways`` [1:0], ``_word`` out, and ``record2_*``
+     - tag writes of the previous cycle and the one before
+   * - announcement
+     - ``p0_write_valid``, ``p0_write_tag``, ``p0_write_data``, ``p0_write_set``, ``p0_write_way`` out
+     - every granted write, in its cycle
+   * - macros
+     - ``tag_p0_read``, ``tag_p0_write`` [1:0], ``tag_p0_addr``, ``tag_p0_wdata``, ``data_p0_read``,
+       ``data_p0_write`` [3:0], ``data_p0_addr``, ``data_p0_wdata``, ``check_p0_write``, ``check_p0_wmask``,
+       ``check_p0_wdata`` out
+     - port-0 pins of the wrappers
+
+.. list-table:: ``magpie_lookup`` (with ``magpie_request_window`` inside)
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Use
+   * - core request
+     - ``core_req_*``
+     - the block's ports
+   * - preload
+     - ``pre_req_valid``, ``pre_req_line``, ``pre_req_urgent`` in, ``pre_req_ready`` out
+     - a line is taken when valid and ready are high
+   * - port 0
+     - L1, L4 and L7 groups of the arbiter; ``tag_p0_rdata0``, ``tag_p0_rdata1``, ``data_p0_rdata``,
+       ``check_p0_rdata`` in; ``record1_valid``, ``record1_set``, ``record2_valid``, ``record2_set`` in
+     -
+   * - MEB check
+     - ``meb_query_line`` out (L3); ``meb_line_busy``, ``meb_reserved_ways`` [1:0], ``meb_lock_in_set`` in
+     - combinational in L3
+   * - MEB allocation
+     - ``meb_free_one``, ``meb_free_two``, ``meb_second_index`` in; ``meb_alloc_valid``, ``_kind``, ``_line``,
+       ``_way``, ``_lock``, ``_has_request``, ``_id``, ``_write``, ``_wstrb``, ``_wdata``, ``meb_victim_valid``,
+       ``_kind``, ``_line`` out
+     - on commit in L4; the miss takes the lowest free entry, the victim the next
+   * - victim data
+     - ``meb_wb_valid``, ``meb_wb_index``, ``meb_wb_data`` out
+     - L6
+   * - replacement
+     - ``install_grant``, ``install_set``, ``install_way`` in
+     - installs update the replacement bit
+   * - response queue
+     - ``rsp_room`` in; ``rsp_reserve`` (L4), ``rsp_push``, ``rsp_id``, ``rsp_data``, ``rsp_error`` (L6) out
+     -
+   * - partial stores
+     - ``partial_valid`` [2:0], ``partial_rows`` [26:0] out
+     - L5, L6 and L7, for the snoop's data read
+   * - errors
+     - ``error_corrected``, ``error_uncorrected`` out
+     - pulses, registered at the top
+
+.. list-table:: ``magpie_meb``
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Use
+   * - lookup
+     - the MEB check, allocation and victim data groups of ``magpie_lookup``, seen from the other side
+     -
+   * - fabric
+     - ``fab_req_*``, ``fab_rsp_*``
+     - the block's ports
+   * - install
+     - the install group of the arbiter
+     -
+   * - response queue
+     - ``rsp_room`` in; ``rsp_push``, ``rsp_id``, ``rsp_data``, ``rsp_error`` out
+     - pushed in the cycle of the install
+   * - snoop
+     - ``snoop_line`` in; ``snoop_hit``, ``snoop_index``, ``snoop_writeback``, ``snoop_state`` out;
+       ``snoop_update``, ``snoop_update_index``, ``snoop_update_invalidate`` in; ``snoop_read_index`` in,
+       ``snoop_read_data``, ``snoop_read_valid`` out
+     - check and update in cycle 3, entry data for the data beat
+   * - clock gates
+     - ``scan_en`` in
+     -
+
+.. list-table:: ``magpie_snoop``
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Use
+   * - snoop and answer
+     - ``fab_snp_*``, ``fab_snprsp_*``
+     - the block's ports
+   * - port 1
+     - ``tag_read``, ``tag_read_set``, ``data_read``, ``data_read_row`` out; the wrappers' port-1 outputs in
+     - always granted; the top gives the scrubber what is left
+   * - port 0
+     - the snoop update group of the arbiter; the write record; ``p0_write_valid``, ``p0_write_data``,
+       ``p0_write_set``, ``p0_write_way`` in
+     -
+   * - partial stores
+     - ``partial_valid``, ``partial_rows`` in
+     -
+   * - MEB
+     - the snoop group of ``magpie_meb``, seen from the other side
+     -
+   * - configuration
+     - ``cfg_write``, ``cfg_offset``, ``cfg_data`` out, ``cfg_queue_full`` in
+     -
+
+``magpie_response_queue`` (parameter ``DEPTH``, 6) has ``room``, ``lookup_reserve``, the two push groups
+``lookup_*`` and ``meb_*`` (id, data, error) and the ``core_rsp_*`` ports.
