@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and got only the requirements and the
+plan. They worked concrete cases through it and reported only faults that they could show. The table keeps each
+finding, the fix that the plan took, and the test or run that covers it. Findings DR-14 on came from the
+specification work and the protocol models afterwards.
+
+Bench runs are named by their plusargs (``test=NAME``) and are run by ``signoff run signoff/magpie_l2.toml --only
+bench``. Model findings M-1 to M-3 are described in Protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The tag macros keep unknown or all-ones contents through reset, so a read in the first cycle after release
+       captures unknown tags or finds both ways locked in every set, and the first miss has no victim.
+     - serious
+     - A clear walk writes state I, lock 0 and a valid code into all 256 sets of both tag macros after every
+       release. ``core_req_ready`` stays low until it ends, and snoops are answered as not present meanwhile.
+     - ``test=reset`` (from reset, in mid-traffic, an access in the first cycle after each release); sign-off's gate
+       simulation from random and all-ones starts; the four-state Icarus run (next stage)
+   * - DR-2
+     - A preload that installed lines without reading the set overwrote a dirty unlocked way without a write-back,
+       could lock both ways, or made a second copy of a present line.
+     - serious
+     - Each preload line enters the lookup pipeline as an internal read with a lock flag, so it gets the compare,
+       the lock check, the victim choice and the victim read.
+     - ``test=lock_preload``; the pipeline model
+   * - DR-3
+     - A snoop's port-0 write of state I in the same cycle as the scrubber's port-1 read was outside the cancel
+       window, so the corrected write-back restored the invalidated line.
+     - serious
+     - One cancel flag for the single pending write-back, set by any port-0 write to that set and way from the
+       scrub read's own cycle until the write-back is granted.
+     - ``test=scrub_race`` (every cycle offset, with the bench's check that no invalidated or downgraded line comes
+       back); the pipeline model
+   * - DR-4
+     - A snoop read the tags, then a store hit on E wrote M before the snoop's own write of I, so the store was lost.
+       Two snoops to one set could leave S after I.
+     - serious
+     - In cycle 3 the snoop takes the newest word from the port-0 write record of its cycles 1 and 2, and other tag
+       writes to its set are refused until its own update.
+     - ``test=snoop_race``; the pipeline model
+   * - DR-5
+     - A port-1 read and a port-0 write of one row in the same cycle return an undefined word in the kit's model.
+     - serious
+     - The arbiter announces every granted write, and the port-1 reader repeats its read in the next cycle (the
+       snoop's tag read takes the record word instead).
+     - ``test=snoop_race`` and ``test=scrub_race`` on RTL, and on both netlists in sign-off's gate simulation
+   * - DR-6
+     - With ``core_rsp_ready`` held low, data reads already issued overwrote each other in capture flops.
+     - serious
+     - L4 reserves a slot in a six-entry response queue before its data read. The snoop's data beat has its own
+       register.
+     - ``test=backpressure``; every random run holds ``core_rsp_ready`` and ``fab_snprsp_ready`` low at random
+   * - DR-7
+     - A descriptor packet that found the descriptor queue full held the snoop channel, while the preload waited for
+       a line whose snoop was behind it.
+     - serious
+     - A configuration packet never waits. A full queue answers with status bit 3, and the packet has no effect.
+     - ``test=queue_full``
+   * - DR-8
+     - Two byte stores to one word in consecutive cycles both read the old row, so the first store was lost.
+     - serious
+     - L1 issues no request that would reach L4 while a partial store to its set is in L5 to L7, so every later
+       access reads the merged row.
+     - ``test=partial``; the pipeline model
+   * - DR-9
+     - A stream of first stores to E lines or of partial stores runs at one per two cycles, and the workload measured
+       only reads.
+     - minor
+     - The specification states which traffic sustains one hit per cycle.
+     - ``test=workload`` prints the store-mix rates beside ``FIGURE hits_per_cycle``
+   * - DR-10
+     - Macro rows flush with the core edge left dout1 pins 141 to 340 um from any register, against the pin's
+       27.6 fF limit.
+     - serious
+     - Each row stands back from its edge by a strip of cell rows that holds the dout1 capture flops, and macros
+       in a row stand 60 um apart.
+     - ``make check-floorplan`` in CI; sign-off's electrical check after routing (next stage)
+   * - DR-11
+     - A trunk fed from the west pin reached the fabric-port registers about 1.4 ns after the core-port registers.
+     - serious
+     - An untapped feed to the middle of the channel, then a balanced trunk both ways.
+     - the clock tree stage and sign-off's clocks check (next stage)
+   * - DR-12
+     - Leaves built to 0.4 ns at ss would fail sign-off's 150 ps clock-pin slew at typical.
+     - minor
+     - Leaf nets are built to about 0.23 ns at ss, and trunks keep 0.4 ns.
+     - sign-off's clocks check after the clock tree stage (next stage)
+   * - DR-13
+     - The MEB estimate was smaller than an entry's own bits, and no buffer depth reaches 35,000 cells.
+     - minor
+     - The estimate is corrected from the first synthesis, counted by unit.
+     - the synthesis stage's count by unit, recorded in the runs
+   * - DR-14
+     - A store or read miss whose refill was accepted but not yet installed was snoop-able, and a snoop answered
+       from the stale granted state (model finding M-1 and M-2), leaving two owners.
+     - serious
+     - The store is merged at the refill handshake and the entry is in M from then on. A snoop changes the state
+       that the install will write, and answers from the refilled line.
+     - the message model; ``test=snoop_race`` (snoop right after a refill handshake)
+   * - DR-15
+     - A fabric that took an eviction before the cache's snoop answer recorded a sharer that had already left (model
+       finding M-3).
+     - minor
+     - The interface requires the fabric to apply every owed snoop answer before it takes an eviction; the bench's
+       fabric does so.
+     - the message model; the bench's fabric

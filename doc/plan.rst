@@ -1,0 +1,294 @@
+Magpie-L2 design specification
+==============================
+
+Magpie-L2 is the private second-level cache of one core of a radiation-tolerant quad-core. It holds 8 KB in two ways
+of 256 sets with 16-byte lines, keeps every tag and data word under SEC-DED, and stays coherent with the other three
+cores through MESI snoops from the fabric. Software can lock lines, preload an address range as locked lines, and let
+a scrubber walk the locked lines and repair single-bit upsets. The block is built in sky130hd with the kit's
+sky130_sram_macros and closes at 80 MHz at end of life. The core sits on the west edge and the coherent fabric on the
+east, so requests, refills and snoops enter and leave on opposite sides.
+
+What the block does at its ports is in the Magpie-L2 interface. This document says how it is built: its memories,
+units and pipelines, its floorplan, power and clock, and the sizes and margins behind them.
+
+Level, clock, reset and modes
+-----------------------------
+
+The block is one flat level, ``magpie_l2``. At about 35,000 cells and seven macros a flat run fits the machine and
+keeps every path in one timing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Clock
+     - ``clk``
+     - 12.5 ns in mode ``func``, 50 ns in mode ``shift``
+   * - Reset
+     - ``rst_n``
+     - active low, asserted asynchronously, released through a two-flop synchronizer (``magpie_reset_sync``)
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``test_mode`` and ``scan_en`` at 1 by case analysis, ``func`` holds both at 0
+
+There is one clock domain and one reset, so no reset ever leaves part of the block running. While the synchronized
+reset is asserted every valid and ready output is low. The reset synchronizer is bypassed by ``test_mode``, so that
+scan shift controls every flop's reset from the pin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+     - Address
+   * - ``u_tag_ram0``, ``u_tag_ram1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - way 0 and way 1 tags
+     - set
+   * - ``u_data_ram0`` to ``u_data_ram3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - word *k* of each line
+     - {way, set}
+   * - ``u_check_ram``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - byte *k* holds the 7 check bits of word *k*
+     - {way, set}
+
+The address splits into offset [3:0], set [11:4] and tag [31:12].
+
+.. list-table:: Tag word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [19:0]
+     - tag, address bits [31:12]
+   * - [21:20]
+     - MESI state, I, S, E, M as 0 to 3
+   * - [22]
+     - lock
+   * - [28:23]
+     - SEC-DED check bits over [22:0]
+   * - [31:29]
+     - written 0
+
+Both SEC-DED codes are Hsiao codes: (29, 23) for a tag and (39, 32) for a data word. Each data word's check bits sit
+in their own byte of the check word, so a store of whole 32-bit words writes data and check bytes under the write mask
+and needs no read. Only a store that covers part of a word is a read-modify-write.
+
+Port 0 of every macro (read and write) serves the lookup pipeline, refill installs, snoop state updates, scrub
+write-backs and the tag clear walk. Port 1 (read only) serves the snoop pipeline and the scrubber. The macros register
+the address on the rising edge and drive read data after the falling edge, and their Liberty view is typical only.
+Every read is therefore captured in a flop at the next rising edge with no logic in front, and checked in the
+following cycle. These capture flops sit inside the memory wrappers (``magpie_tag_ram``, ``magpie_data_ram``), so that
+the floorplan can place the port-1 ones right at the macros' dout1 pins.
+
+A port-1 read of a row that port 0 writes in the same cycle returns an undefined word in the kit's model. The port-0
+arbiter announces every granted write, and a port-1 reader that read the same row in that cycle repeats its read in
+the next one.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Lookup pipeline
+     - ``magpie_lookup``
+     - core reads and stores, hits, read-modify-write, victim choice, miss allocation
+   * - Miss and eviction buffer
+     - ``magpie_meb``
+     - ``MEB_DEPTH`` entries (12), each a line address, kind, state, 128 data bits with their 28 check bits, and the
+       waiting core request
+   * - Snoop pipeline
+     - ``magpie_snoop``
+     - snoops and configuration packets on port 1, state updates through port 0
+   * - Preload engine
+     - ``magpie_preload``
+     - walks a descriptor's range and sends each line into the lookup pipeline as an internal read with a lock flag
+   * - Scrubber
+     - ``magpie_scrub``
+     - walks the sets at the configured interval, reads locked lines on port 1, writes corrected rows back on port 0
+   * - Port-0 arbiter
+     - ``magpie_port0_arb``
+     - fixed priority (snoop update, refill install, scrub write-back, lookup), the record of recent writes, error
+       injection
+   * - Configuration
+     - ``magpie_config``
+     - lock ranges, preload descriptor queue, scrub interval, unlock request, error injection
+   * - SEC-DED
+     - ``magpie_secded_encode``, ``magpie_secded_decode``
+     - Hsiao encoder and decoder for 23-bit tags and 32-bit words
+   * - Wrappers
+     - ``magpie_tag_ram``, ``magpie_data_ram``, ``magpie_clock_gate``, ``magpie_reset_sync``
+     - macros with their read capture flops, the clock gate cell, the reset synchronizer
+
+The pipelines, their stalls, replays and bypasses, and the contract between the units are given in section
+Microarchitecture below.
+
+MESI transitions
+----------------
+
+Each line is in state I, S, E or M. The table gives the next state and the fabric request for each event. A store
+leaves its line in M. Lock bits follow the line: an invalidating snoop clears the lock, and an eviction never picks a
+locked way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - I
+     - S
+     - E
+     - M
+   * - Core read
+     - shared read; install S or E as granted
+     - hit
+     - hit
+     - hit
+   * - Core store
+     - unique read; install M
+     - upgrade, shared copy given up; install M
+     - hit, tag write to M
+     - hit
+   * - Shared snoop
+     - not present
+     - hit, stays S
+     - hit, to S
+     - hit with data, to S
+   * - Invalidating snoop
+     - not present
+     - hit, to I
+     - hit, to I
+     - hit with data, to I
+   * - Eviction (victim)
+     - nothing
+     - clean evict
+     - clean evict
+     - write-back
+
+Reset and the tag clear walk
+----------------------------
+
+The macros keep their contents through reset and come up unknown at power-on, so a read accepted in the first cycle
+after reset would capture unknown tags, or find both ways locked in every set. After every release a clear walk
+therefore writes state I, lock 0 and a valid code into all 256 sets of both tag macros on port 0, one set a cycle.
+``core_req_ready`` stays low until the walk ends. The snoop port accepts from the first cycle after release and
+answers every snoop as not present without a tag read, since the cache holds nothing. The preload engine and the
+scrubber start after the walk. Data rows need no clearing, because no row is read before a refill has written it.
+
+Throughput
+----------
+
+The lookup pipeline accepts one request per cycle and answers a read hit 7 cycles after the accepting handshake.
+One hit per cycle (16 bytes at 80 MHz, 1.28 GB/s) holds for read hits and for whole-word store hits to lines in
+state M. The first store to an E line takes one tag port-0 slot for the change to M, and a partial store takes one
+data port-0 slot for its write, so a stream of either runs at about one request in two cycles. A read hit needs the
+response queue behind L6 to have room, which holds while ``core_rsp_ready`` stays high. The testbench's ``workload``
+run measures both rates and prints them.
+
+.. include:: plan_microarchitecture.rst
+
+Floorplan
+---------
+
+The plan's floorplan follows the data flow. Core requests enter on the west edge, walk east through the lookup
+stages along a central channel, meet the tags at the east end of the south macro row, and leave to the fabric on the
+east edge. Read data returns west to the response registers.
+
+::
+
+   +--------------------------------------------------------------+-----------+
+   |  north strip: port-1 read registers (dout1 of the north row) |           |
+   |  [ data0 ]   [ data1 ]   [ data2 ]           north row, R0   |  fabric   |
+   |                                                              |  column:  |
+   |  core pins -> accept, L1 ... L6 -> response    central       |  MEB,     |
+   |  (west)       ECC, merge, write and read buses  channel      |  snoop,   |
+   |                                                              |  preload, |
+   |  [ data3 ]   [ check ]   [ tag0 ] [ tag1 ]    south row, MX  |  scrub,   |
+   |  south strip: port-1 read registers                          |  config   |
+   +--------------------------------------------------------------+-----------+
+
+The macros stand in two rows, 60 um apart within a row, with port 0 facing the central channel. Each row stands
+back from its core edge by a strip of standard-cell rows, 30 to 60 um high, that holds the port-1 read registers
+right at the dout1 pins. A dout1 pin allows only 27.6 fF, which is about 140 um of met2 or met3 with a flop's input,
+so the register cannot sit across the channel. The registered port-1 data turns down the gaps between macros into
+the channel. The east column, free of macros, holds the MEB, snoop, preload, scrub and configuration logic, and the
+fabric pins spread over the whole east edge on met3. The core pins enter the channel mouth on the west edge.
+
+The outline is a rectangle about 1.6:1, wide east-west, fixed at RTL freeze. Its size follows from the starting
+utilization, defined as the synthesized standard-cell area plus the macro area over the core area, which is what
+``initialize_floorplan -utilization`` computes, set to 45%. The standard-cell density outside the macros and their
+halos is reported beside it. The flow's scripts, the measured area and the outline that they give are recorded in
+the runs.
+
+Power
+-----
+
+The block's grid is met1 rails and met4 straps. The chip grid's met5 straps cross the block at the chip's pitch, are
+drawn in the block, feed the SRAMs' met4 rings through via4 and carry the block's ``VPWR`` and ``VGND`` pins. Signals
+route on met1 to met4 only. Static IR drop must stay within 3% per rail, taking 8 mW for each active SRAM, with the
+supply fed where the met5 straps enter the block on its west and east edges. This block is one level of the chip, so
+the chip's own drop from its pads to these straps comes on top, and the 3% is this block's share.
+
+Clock
+-----
+
+The clock enters on the west edge at the channel mouth. An untapped feed takes it to the middle of the channel, and
+from there a balanced double-width trunk on met3, with met4 branches into the gaps between macros, reaches both ends.
+A trunk fed from the west end would reach the fabric-port registers about 1.4 ns after the core-port registers,
+while sign-off holds registers on port paths within 500 ps of their mean arrival. The tree below the trunk reaches
+the registers and the fourteen SRAM clock pins. Trunk and branch nets keep 0.4 ns of transition at ss. Leaf nets are
+built to about 0.23 ns at ss, because sign-off holds clock pins to 150 ps at typical and the kit's clock buffers are
+about 1.55 times slower at ss.
+
+Clock gates (``magpie_clock_gate``, sky130_fd_sc_hd__sdlclkp) gate the data registers of the miss and eviction
+buffer, whose 156-bit entries load only on allocation, refill and store merge. They are opened by ``scan_en``.
+
+Scan
+----
+
+Every flop but the reset synchronizer's becomes a scan flop before placement. Eight chains of equal length, within
+one flop, are stitched by location after placement, from ``scan_in`` to ``scan_out``. No chain ends on the first stage
+of a synchronizer. Shift runs at 20 MHz.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro area
+     - 5 x 683.1 x 416.54 um + 2 x 479.78 x 397.5 um
+     - 1.804 mm2
+   * - SRAM read arrival at ss
+     - falling edge 6.25 ns + 0.529 ns x 1.213 (typical view, derated)
+     - 6.89 ns, leaving about 5.2 ns for the wire to the capture flop
+   * - Stage budget at ss
+     - 12.5 ns - 0.375 ns uncertainty - about 0.3 ns setup and clock-to-output, with cell delays derated 1.1025
+     - about 10.8 ns of derated logic and wire
+   * - Core port budget
+     - 12.5 ns - 5.0 ns outside
+     - 7.5 ns inside, for a flop or skid buffer at each pin
+   * - Fabric port budget
+     - 12.5 ns - 6.25 ns outside
+     - 6.25 ns inside, so no path runs straight through the block
+   * - Clock-pin slew at ss
+     - 150 ps at typical x 1.55
+     - about 0.23 ns on leaf nets
+   * - Response queue
+     - read hits issued in L4 land in L6 two cycles later, and a registered ``core_rsp_ready`` takes one more cycle to
+       stop L4
+     - at least 4 entries

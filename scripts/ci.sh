@@ -1,0 +1,21 @@
+#!/bin/bash
+# Runs every CI target, keeps going past a failure, and ends with the count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+targets=(signoff-function ci-model-ref ci-flow ci-early check-floorplan check-floorplan-bad)
+passed=0
+failed=0
+for target in "${targets[@]}"; do
+    echo "=== $target"
+    start=$(date +%s)
+    if make --no-print-directory "$target"; then
+        passed=$((passed + 1))
+        echo "=== $target passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        echo "=== $target FAILED in $(( $(date +%s) - start )) s"
+    fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
