@@ -277,7 +277,10 @@ is idle and the answer register is empty or its last beat is being accepted.
 In cycle 3 the newest word of each way is taken in this order: the write record of cycle 2, the write record of
 cycle 1, the word read. A way hits when its corrected word is valid and its tag matches. An uncorrectable word does
 not match and sets status bit 2. The MEB check looks for the line in a refilled entry (without ``fab_rsp_error``) or a
-write-back entry in state send or wait. A configuration packet drives ``cfg_write`` in cycle 3, and
+write-back entry in state send or wait. A refilled entry counts only when its refill's handshake came before the
+snoop's, because the fabric orders a snoop that it sent while the refill was still owed before the request. The MEB
+therefore notes, at the snoop's handshake, which entries are refilled or have their refill in the response register,
+and cycle 3 looks at those alone. A refill accepted at the same edge as the snoop comes after it. A configuration packet drives ``cfg_write`` in cycle 3, and
 ``cfg_queue_full`` sets status bit 3. Reserved opcodes and snoops during the clear walk are answered with status 0.
 
 .. list-table::
@@ -613,10 +616,10 @@ entry numbers are 4 bits wide, so ``MEB_DEPTH`` may be 8 to 16.
      - ``rsp_room`` in; ``rsp_push``, ``rsp_id``, ``rsp_data``, ``rsp_error`` out
      - pushed in the cycle of the install
    * - snoop
-     - ``snoop_line`` in; ``snoop_hit``, ``snoop_index``, ``snoop_writeback``, ``snoop_state`` out;
+     - ``snoop_accept``, ``snoop_line`` in; ``snoop_hit``, ``snoop_index``, ``snoop_writeback``, ``snoop_state`` out;
        ``snoop_update``, ``snoop_update_index``, ``snoop_update_invalidate`` in; ``snoop_read_index`` in,
        ``snoop_read_data``, ``snoop_read_valid`` out
-     - check and update in cycle 3, entry data for the data beat
+     - snapshot at the snoop's handshake, check and update in cycle 3, entry data for the data beat
    * - clock gates
      - ``scan_en`` in
      -
