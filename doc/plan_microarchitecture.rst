@@ -264,7 +264,7 @@ is idle and the answer register is empty or its last beat is being accepted.
    * - 1
      - set to both tag macros on port 1 (not during the clear walk, for configuration packets or reserved opcodes)
    * - 2
-     - tag macros read, outputs captured in the wrappers
+     - tag macros read, outputs captured in the wrappers; the write record compared with the set
    * - 3
      - record words replace the words read, SEC-DED correction, compare, MEB check, configuration write,
        status beat decided and loaded; MEB entry updated; tag writes to the set blocked
@@ -275,7 +275,9 @@ is idle and the answer register is empty or its last beat is being accepted.
        captured two cycles later, corrected into the data register, then sent as the data beat
 
 In cycle 3 the newest word of each way is taken in this order: the write record of cycle 2, the write record of
-cycle 1, the word read. A way hits when its corrected word is valid and its tag matches. An uncorrectable word does
+cycle 1, the word read. The set compares behind this choice are made in cycle 2 and registered, against the record
+of cycle 1 and the tag write being granted in cycle 2, because cycle 3 already holds the correction, the compare and
+the MEB check. A way hits when its corrected word is valid and its tag matches. An uncorrectable word does
 not match and sets status bit 2. The MEB check looks for the line in a refilled entry (without ``fab_rsp_error``) or a
 write-back entry in state send or wait. A refilled entry counts only when its refill's handshake came before the
 snoop's, because the fabric orders a snoop that it sent while the refill was still owed before the request. The MEB
@@ -546,7 +548,7 @@ entry numbers are 4 bits wide, so ``MEB_DEPTH`` may be 8 to 16.
      - the ``inject_*`` fields in, ``inject_done`` out
      -
    * - write record
-     - ``record1_valid``, ``_set``, ``_ways`` [1:0], ``_word`` out, and ``record2_*``
+     - ``record1_valid``, ``_set``, ``_ways`` [1:0], ``_word`` out, and ``record2_valid``, ``_set``, ``_word``
      - tag writes of the previous cycle and the one before
    * - announcement
      - ``p0_write_valid``, ``p0_write_tag``, ``p0_write_data``, ``p0_write_set``, ``p0_write_way`` out
@@ -637,8 +639,9 @@ entry numbers are 4 bits wide, so ``MEB_DEPTH`` may be 8 to 16.
      - ``tag_read``, ``tag_read_set``, ``data_read``, ``data_read_row`` out; the wrappers' port-1 outputs in
      - always granted; the top gives the scrubber what is left
    * - port 0
-     - the snoop update group of the arbiter; the write record; ``p0_write_valid``, ``p0_write_data``,
-       ``p0_write_set``, ``p0_write_way`` in
+     - the snoop update group of the arbiter; ``record1_valid``, ``_set``, ``_ways``, ``_word`` and
+       ``record2_word``; ``p0_write_valid``, ``p0_write_tag``, ``p0_write_data``, ``p0_write_set``, ``p0_write_way``
+       in
      -
    * - partial stores
      - ``partial_valid``, ``partial_rows`` in
