@@ -46,12 +46,12 @@ Lookup pipeline
        read
    * - 3
      - L3
-     - SEC-DED correction of both tag words, compare, state and lock of each way, victim choice, MEB check, check
-       bits of the store data
+     - SEC-DED correction of both tag words, compare, state and lock of each way, MEB check, check bits of the store
+       data
    * - 4
      - L4
-     - commit or replay; row address {way, set} to the five data macros; tag write, whole-word data write, MEB
-       allocation
+     - victim choice; commit or replay; row address {way, set} to the five data macros; tag write, whole-word data
+       write, MEB allocation
    * - 5
      - L5
      - data macros read, outputs captured
@@ -93,14 +93,14 @@ The MEB check (``magpie_meb``) looks up every entry that is not free and returns
 a miss or eviction in flight (line busy), which ways of the set are reserved by read, unique read or upgrade entries,
 and whether any such entry of the set will install its line locked.
 
-The victim way is chosen among the ways that are neither locked nor reserved: an invalid one (way 0 before way 1),
-else the way that was not used most recently, else the only candidate. There is none when both ways are locked or
-reserved. The replacement state holds one bit per set, the way used most recently, and is updated when L4 commits a
-hit and when a refill is installed. L2 reads it, and L2 and L3 take an update to the same set that is made in their
-own cycle.
-
 L4 commit
 ^^^^^^^^^
+
+L4 first chooses the victim way among the ways that are neither locked nor reserved: an invalid one (way 0 before
+way 1), else the way that was not used most recently, else the only candidate. There is none when both ways are
+locked or reserved. The replacement state holds one bit per set, the way used most recently, and is updated when L4
+commits a hit and when a refill is installed. L2 reads it, and L2 and L3 take an update to the same set that is made
+in their own cycle, so L4 sees every update made before it.
 
 L4 commits its request when none of the replay conditions below holds and the arbiter grants the port-0 access that
 the request needs. Otherwise the request replays.
@@ -158,8 +158,8 @@ Every hit committed by L4 updates the replacement bit. The victim's tag is writt
 invalid, so that every MEB allocation leaves a tag write in the write record.
 
 A miss or a preload hit is installed or locked only when the lock is allowed: the other way is not locked and no MEB
-entry of the set carries the lock flag. A core miss asks for the lock when its line lies in an enabled lock range, and
-a preload line always asks for it. A line that cannot be locked is handled unlocked.
+entry of the set carries the lock flag. A core miss asks for the lock when its line lies in an enabled lock range,
+and a preload line always asks for it. A line that cannot be locked is handled unlocked.
 
 L4 replays its request when any of these holds:
 
@@ -229,7 +229,7 @@ unique read, upgrade, write-back and clean evict.
      - ``fab_rsp`` with its id is captured, and the next cycle updates the entry
      - refilled (reads), free (acknowledgements)
    * - refilled
-     - line arrived, merged with the waiting store, check bits encoded, not yet installed
+     - line arrived and merged with the waiting store, not yet installed
      - the install is granted, or for a refill with ``fab_rsp_error`` the error response is pushed
      - free
 
@@ -237,13 +237,13 @@ The fabric request register takes the lowest-numbered entry in state send, whene
 accepted. ``fab_rsp_ready`` is high whenever the block is out of reset, because every response has its entry waiting.
 
 A refill merges the waiting store's bytes into the line. The entry takes state M when a store was merged, else the
-granted state, and a response for an entry that is not waiting is ignored. The install register is loaded every
-cycle with the lowest-numbered refilled entry and its encoded tag and check bits, except in the cycle after an
+granted state, and a response for an entry that is not waiting is ignored. The install register is loaded every cycle
+with the lowest-numbered refilled entry and its encoded tag and check bits, but it stays empty for one cycle after an
 install was granted. In the next cycle it asks the arbiter for one tag and one data write of the reserved way: the
-tag with the entry's state and lock flag (a state of I installs lock 0), the row with all masks set. When a core request waits
-and the response queue has no room, it does not ask. On the grant it pushes the core response (the line for a read,
-zero for a store), updates the replacement bit and frees the entry. A refilled entry with ``fab_rsp_error`` writes
-nothing and pushes an error response with zero data. A preload entry pushes no response.
+tag with the entry's state and lock flag (a state of I installs lock 0), the row with all masks set. When a core
+request waits and the response queue has no room, it does not ask. On the grant it pushes the core response (the line
+for a read, zero for a store), updates the replacement bit and frees the entry. A refilled entry with
+``fab_rsp_error`` writes nothing and pushes an error response with zero data. A preload entry pushes no response.
 
 A write-back or clean-evict entry reserves no way. A line whose entry has not been freed is busy for the lookup, so
 a request to it replays.
@@ -251,8 +251,8 @@ a request to it replays.
 Snoop pipeline
 ~~~~~~~~~~~~~~
 
-The snoop pipeline (``magpie_snoop``) handles one snoop at a time. ``fab_snp_ready`` is a flop, high when the pipeline
-is idle and the answer register is empty or its last beat is being accepted.
+The snoop pipeline (``magpie_snoop``) handles one snoop at a time. ``fab_snp_ready`` is a flop, high when the
+pipeline is idle and the answer register is empty or its last beat is being accepted.
 
 .. list-table::
    :header-rows: 1
@@ -274,16 +274,17 @@ is idle and the answer register is empty or its last beat is being accepted.
      - for a line in M, port-1 data read once the tag write is done and no partial store to the row is in L5 to L7,
        captured two cycles later, corrected into the data register, then sent as the data beat
 
-In cycle 3 the newest word of each way is taken in this order: the write record of cycle 2, the write record of
-cycle 1, the word read. The set compares behind this choice are made in cycle 2 and registered, against the record
-of cycle 1 and the tag write being granted in cycle 2, because cycle 3 already holds the correction, the compare and
-the MEB check. A way hits when its corrected word is valid and its tag matches. An uncorrectable word does
-not match and sets status bit 2. The MEB check looks for the line in a refilled entry (without ``fab_rsp_error``) or a
-write-back entry in state send or wait. A refilled entry counts only when its refill's handshake came before the
-snoop's, because the fabric orders a snoop that it sent while the refill was still owed before the request. The MEB
-therefore notes, at the snoop's handshake, which entries are refilled or have their refill in the response register,
-and cycle 3 looks at those alone. A refill accepted at the same edge as the snoop comes after it. A configuration packet drives ``cfg_write`` in cycle 3, and
-``cfg_queue_full`` sets status bit 3. Reserved opcodes and snoops during the clear walk are answered with status 0.
+In cycle 3 the newest word of each way is taken in this order: the write record of cycle 2, the write record of cycle
+1, the word read. The set compares behind this choice are made in cycle 2 and registered, against the record of cycle
+1 and the tag write being granted in cycle 2, because cycle 3 already holds the correction, the compare and the MEB
+check. A way hits when its corrected word is valid and its tag matches. An uncorrectable word does not match and sets
+status bit 2. The MEB check looks for the line in a refilled entry (without ``fab_rsp_error``) or a write-back entry
+in state send or wait. A refilled entry counts only when its refill's handshake came before the snoop's, because the
+fabric orders a snoop that it sent while the refill was still owed before the request. The MEB therefore notes, at
+the snoop's handshake, which entries are refilled or have their refill in the response register, and cycle 3 looks at
+those alone. A refill accepted at the same edge as the snoop comes after it. A configuration packet drives
+``cfg_write`` in cycle 3, and ``cfg_queue_full`` sets status bit 3. Reserved opcodes and snoops during the clear walk
+are answered with status 0.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +474,8 @@ Leaf modules
 ``magpie_secded_encode #(DATA_WIDTH = 32, CHECK_WIDTH = (DATA_WIDTH <= 26) ? 6 : 7)`` takes ``data`` and gives
 ``check``, a combinational Hsiao code whose codeword is {check, data}. All-zero data encodes to all-zero check bits.
 ``magpie_secded_decode`` with the same parameters takes ``data`` and ``check`` and gives ``corrected``,
-``single_error`` and ``double_error``. One flipped codeword bit gives ``single_error`` and the original data, two give
-``double_error`` and the raw data.
+``single_error`` and ``double_error``. One flipped codeword bit gives ``single_error`` and the original data, two
+give ``double_error`` and the raw data.
 
 ``magpie_tag_ram`` wraps sky130_sram_1kbyte_1rw1r_32x256_8 as ``u_macro``. Port 0 has ``p0_read``, ``p0_write``,
 ``p0_addr`` [7:0], ``p0_wdata`` [31:0] and ``p0_rdata``, port 1 has ``p1_read``, ``p1_addr`` and ``p1_rdata``.
