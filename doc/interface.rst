@@ -328,7 +328,7 @@ answered normally and has no effect.
      - 0
    * - 0x20
      - ``PRELOAD``
-     - [31:4] first line, [40:32] number of lines, 1 to 256; 0 adds nothing
+     - [31:4] first line, [40:32] number of lines, 1 to 511; 0 adds nothing
      - queue empty
    * - 0x24
      - ``SCRUB_INTERVAL``
@@ -340,15 +340,17 @@ answered normally and has no effect.
      - none
    * - 0x2C
      - ``ERR_INJECT``
-     - [0] arm, [1] target (0 tag, 1 data), [2] double, [8:4] bit, [13:12] word
+     - [0] arm, [1] target (0 tag, 1 data), [2] double, [9:4] bit, [13:12] word
      - 0
 
 A line whose address lies in an enabled lock range (base up to limit, both included) is installed locked when a
 core miss brings it in, unless the other way of its set is already locked. Changing a range does not change lines
 already present.
 
-``PRELOAD`` pushes a descriptor onto a queue of four. The preload engine takes descriptors in order, and brings each
-line of the range into the cache locked, one line after the other, using cycles in which the core sends nothing,
+``PRELOAD`` pushes a descriptor onto a queue of four. The descriptor that the preload engine is working on stays in
+the queue until its last line has entered the lookup pipeline, so four descriptors can be pushed while the engine
+cannot start, for example during the tag clear walk, and a fifth is answered with queue full. The preload engine takes
+descriptors in order, and brings each line of the range into the cache locked, one line after the other, using cycles in which the core sends nothing,
 and at least one cycle in every 16. A line already present is locked in place. A line whose set already has a locked
 way in the other way is brought in unlocked, and a line whose set has both ways locked is skipped. A preload line is
 never seen at the core port. Preload lines count toward ``MEB_DEPTH`` like core misses.
@@ -356,14 +358,19 @@ never seen at the core port. Preload lines count toward ``MEB_DEPTH`` like core 
 The scrubber starts a step every ``SCRUB_INTERVAL`` cycles. A step visits the next set (0 to 255 and round again),
 reads its tags on the second read port, and for each locked way reads the data row. A tag or data word with a
 single-bit error is corrected and written back, and ``err_corrected`` pulses. An uncorrectable word pulses
-``err_uncorrected`` and is left as it is. After an ``UNLOCK`` write the scrubber makes one full pass of 256 steps,
-one every cycle it can, writing back every locked way's tag with the lock bit clear, and then returns to its interval.
+``err_uncorrected`` and is left as it is. After an ``UNLOCK`` write the scrubber makes one full pass of 256 steps
+without waiting for its interval (about 7 cycles a set), reading only the tags and writing back every locked way's tag
+with the lock bit clear, and then returns to its interval. The pass runs even with the interval at 0, and an
+``UNLOCK`` written during the tag clear walk starts its pass after the walk. A scrub write-back of a row rewrites a
+word with an uncorrectable error as it was read.
 
 ``ERR_INJECT`` plants an error for the testbench or the chip's own test. While armed, the next port-0 write of the
-chosen kind flips one codeword bit (``double`` 0) or two adjacent bits (``double`` 1, bits *bit* and *bit*\ +1) and
+chosen kind that stores a line's tag or words flips one codeword bit (``double`` 0) or two adjacent bits (``double`` 1, bits *bit* and *bit*\ +1) and
 disarms. For a tag write the bit counts in the 29-bit tag codeword (tag word bits [28:0]). For a data write it counts
 in the 39-bit codeword of word ``word`` of the row, data bits 0 to 31 and check bits 32 to 38, and the injection waits
-for a write that writes that word. The clear walk is never injected.
+for a write that writes that word. A bit beyond the codeword flips nothing. The clear walk and the invalidation of a
+miss's victim way, which only makes room for the install that follows, are never injected, so a tag injection armed
+before a miss lands in that miss's install.
 
 Errors
 ------
