@@ -368,7 +368,7 @@ word with an uncorrectable error as it was read.
 chosen kind that stores a line's tag or words flips one codeword bit (``double`` 0) or two adjacent bits (``double`` 1, bits *bit* and *bit*\ +1) and
 disarms. For a tag write the bit counts in the 29-bit tag codeword (tag word bits [28:0]). For a data write it counts
 in the 39-bit codeword of word ``word`` of the row, data bits 0 to 31 and check bits 32 to 38, and the injection waits
-for a write that writes that word. A bit beyond the codeword flips nothing. The clear walk and the invalidation of a
+for a write that writes that word. Tag bits 29 to 31 flip the word's unused bits, which no check reads, and data bits beyond 38 flip nothing. The clear walk and the invalidation of a
 miss's victim way, which only makes room for the install that follows, are never injected, so a tag injection armed
 before a miss lands in that miss's install.
 
