@@ -272,6 +272,7 @@ module magpie_l2_tb;
     longint last_ack;
     longint last_evict_taken;
     longint last_answer;
+    longint last_grant;
   endclass
 
   // Bench state
@@ -720,6 +721,7 @@ module magpie_l2_tb;
           else if (record.agent_state == STATE_M) record.agent_state = STATE_S;
           response.data = record.memory;
           record.holder = (response.state == STATE_S) ? HOLD_SHARED : HOLD_OWNER;
+          record.last_grant = cycle;
           record.granted_modified = (response.state == STATE_M);
           record.applied_min = record.placed;
           if (message.opcode == REQ_UPGRADE) begin
@@ -731,6 +733,8 @@ module magpie_l2_tb;
       end
       REQ_WRITE_BACK: begin
         if (record.lock == LOCK_YES && record.holder != HOLD_NONE) fail($sformatf("locked %s written back", name));
+        if (record.holder == HOLD_NONE && record.last_answer <= record.last_grant)
+          fail($sformatf("write-back of %s, which the cache did not hold", name));
         if (record.holder == HOLD_OWNER) close_epoch(record, message.data, "write-back");
         else if (message.data != record.last_cache_data && !record.poisoned)
           fail($sformatf("late write-back of %s carries %h, not the %h it last gave the fabric", name, message.data,
@@ -742,6 +746,8 @@ module magpie_l2_tb;
       end
       REQ_CLEAN_EVICT: begin
         if (record.lock == LOCK_YES && record.holder != HOLD_NONE) fail($sformatf("locked %s evicted", name));
+        if (record.holder == HOLD_NONE && record.last_answer <= record.last_grant)
+          fail($sformatf("clean evict of %s, which the cache did not hold", name));
         if (record.holder == HOLD_OWNER) close_epoch_clean(record, "clean evict");
         record.holder = HOLD_NONE;
         unlock_line(record);
@@ -856,7 +862,7 @@ module magpie_l2_tb;
     while (i < directory.size()) begin
       entry = directory[i];
       record = line_of(entry.line);
-      go = !blocked.exists(entry.line);
+      go = !blocked.exists(entry.line) || (entry.op != null && entry.op.stack);
       if (go && entry.message != null) go = (record.snoops_open == 0) && !record.hold_requests;
       if (go && entry.op != null)
         go = (entry.op.eligible <= cycle) && !record.grant_pending && (record.snoops_open == 0 || entry.op.stack);
@@ -1217,16 +1223,20 @@ module magpie_l2_tb;
     end
     if (!rst_n) since_release = 0;
     else if (since_release < 1000000) since_release++;
-    check_reset_outputs();
-    track_release();
-    check_stability();
-    sample_errors();
-    monitor_core_response();
-    monitor_core_request();
-    monitor_fabric_response();
-    monitor_fabric_request();
-    monitor_snoop_response();
-    monitor_snoop_request();
+
+    // outputs mean nothing before the first reset
+    if (reset_checks) begin
+      check_reset_outputs();
+      track_release();
+      check_stability();
+      sample_errors();
+      monitor_core_response();
+      monitor_core_request();
+      monitor_fabric_response();
+      monitor_fabric_request();
+      monitor_snoop_response();
+      monitor_snoop_request();
+    end
     directory_step();
     drive_core_request();
     drive_fabric_response();
@@ -1924,7 +1934,14 @@ module magpie_l2_tb;
     // third reset in the middle of misses, asserted just after a rising edge
     random_traffic(700, 90, 20, 3, 5);
     pulse_reset(4, 0.89);
+    held_read = make_store(line_at(6, 10), 16'h00FF);
+    send(held_read);
+    held_snoop = direct_snoop(line_at(6, 10), 1);
     wait_walk();
+    wait_request(held_read);
+    if (held_read.accepted != since_release_to_cycle(first_core_ready))
+      fail("store waiting at the end of the walk was not taken at once");
+    wait_op(held_snoop);
     random_traffic(1500, 80, 10, 2, 3);
     flush_and_check();
   endtask
@@ -2532,7 +2549,10 @@ module magpie_l2_tb;
       request = make_read(line);
       send(request);
       while (line_of(line).requests[REQ_SHARED_READ] == 0) step();
-      snoop_line(line, variant, 0, 1, op);
+      op = make_snoop(line, variant, 0, 1);
+      op.stack = 1;
+      agent(op);
+      wait_op(op);
       line_of(line).hold_requests = 0;
       wait_request(request);
     end
