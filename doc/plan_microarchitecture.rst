@@ -20,10 +20,12 @@ neither all set nor all clear) and a preload flag. The window has three pointers
 issue pointer of the next request for L1, and the head, the oldest request not yet committed in L4.
 
 ``core_req_ready`` is a flop, high when at least two entries will be free in the next cycle. A preload line from
-``magpie_preload`` is taken in a cycle in which the window is ready and either no core request is valid or
-``pre_req_urgent`` is high. When a core request and an urgent preload line arrive together, both are written, the
-core request first. Because the window holds every request until L4 commits it, it is also the skid buffer of the
-core request channel, and ``core_req_ready`` depends on no input of the same cycle.
+``magpie_preload`` is taken in a cycle in which the window is ready, holds no other preload line, and either no core
+request is valid or ``pre_req_urgent`` is high. With one preload line in the window at a time, a preload that meets a
+full MEB stops the engine on its current descriptor, so the descriptor queue fills as a software writer expects. When
+a core request and an urgent preload line arrive together, both are written, the core request first. Because the
+window holds every request until L4 commits it, it is also the skid buffer of the core request channel, and
+``core_req_ready`` depends on no input of the same cycle.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -145,17 +147,17 @@ the request needs. Otherwise the request replays.
      -
      -
    * - miss (read, store or preload) with a victim way
-     - victim tag written with state I and lock 0; miss entry (shared read, or unique read for a store); a victim
-       in M gets a write-back entry and a data read, one in S or E a clean-evict entry
-     - tag write, data read for a write-back
+     - a valid victim's tag written with state I and lock 0; miss entry (shared read, or unique read for a store); a
+       victim in M gets a write-back entry and a data read, one in S or E a clean-evict entry
+     - tag write for a valid victim, data read for a write-back
      - one free MEB entry, two with a valid victim
    * - preload miss with both ways locked
      - nothing, the line is skipped
      -
      -
 
-Every hit committed by L4 updates the replacement bit. The victim's tag is written even when the way is already
-invalid, so that every MEB allocation leaves a tag write in the write record.
+Every hit committed by L4 updates the replacement bit. A victim way that is already invalid is not written, so the
+next tag write after an allocation into an empty way is the install, which is where an armed tag injection lands.
 
 A miss or a preload hit is installed or locked only when the lock is allowed: the other way is not locked and no MEB
 entry of the set carries the lock flag. A core miss asks for the lock when its line lies in an enabled lock range,
@@ -163,7 +165,8 @@ and a preload line always asks for it. A line that cannot be locked is handled u
 
 L4 replays its request when any of these holds:
 
-#. the write record shows a tag write to the request's set granted in its L2 or L3 cycle (see Write record);
+#. the write record shows a tag write to the request's set granted in its L2 or L3 cycle (see Write record), or
+   L4 allocated MEB entries for the same set in the request's L3 cycle, which L3's MEB check could not see;
 #. L3 found the line busy in the MEB;
 #. the request is a miss and no victim way exists (a preload with both ways locked is skipped instead);
 #. the MEB has too few free entries;
@@ -383,7 +386,8 @@ announcement ``p0_write_valid``, ``p0_write_tag``, ``p0_write_data``, ``p0_write
 in the cycle of every granted write, the walk included (with way 0). The arbiter also applies error injection: while
 ``inject_armed`` is set, the next tag write (for target tag) or the next data write that writes word
 ``inject_word`` (for target data) gets its codeword bits flipped on the way to the macro, and ``inject_done`` pulses.
-The walk is never injected.
+The walk is never injected, and neither is the invalidation of a victim way in L4, which only clears the way for the
+install that follows, so a tag injection armed before a miss lands in the installed tag.
 
 Write record
 ~~~~~~~~~~~~
@@ -539,8 +543,8 @@ entry numbers are 4 bits wide, so ``MEB_DEPTH`` may be 8 to 16.
      - as ``magpie_scrub``
      -
    * - L4
-     - ``l4_req``, ``l4_set``, ``l4_way``, ``l4_tag_write``, ``l4_tag``, ``l4_data_read``, ``l4_data_write``,
-       ``l4_data_mask``, ``l4_data``, ``l4_check`` in, ``l4_grant`` out
+     - ``l4_req``, ``l4_set``, ``l4_way``, ``l4_tag_write``, ``l4_tag_victim``, ``l4_tag``, ``l4_data_read``,
+       ``l4_data_write``, ``l4_data_mask``, ``l4_data``, ``l4_check`` in, ``l4_grant`` out
      - all of the request's access, or none
    * - L1
      - ``l1_req``, ``l1_set`` in, ``l1_grant`` out
