@@ -400,7 +400,8 @@ two cycles. The record serves two readers:
   happen, because they are refused.
 - L4 replays when a tag write to its set was granted in its L2 or L3 cycle. Its own L1 read held the tag port, so no
   tag write to its set can fall between that read and its L2 cycle. A tag write by another writer in L4's own cycle
-  is ordered after the request.
+  is ordered after the request. An allocation into an invalid way writes no tag, so the lookup also keeps the set of
+  the previous cycle's allocation beside the record.
 
 Two snoops never overlap, so they are ordered by acceptance. A lookup store to an E line writes M in L4, and a snoop
 whose cycle 3 follows sees M in the record or the tags. A snoop that wrote first makes the store replay and miss.
@@ -456,13 +457,18 @@ The Magpie-L2 interface leaves a few outcomes open. The block behaves as follows
    * - ``ERR_INJECT`` bit field
      - the field has five bits, so a data injection reaches data bits 0 to 31 only, and a double injection at bit 31
        flips data bit 31 and check bit 0; a tag injection at bits 29 to 31 flips bits outside the codeword
+   * - Tag injection armed before a miss that evicts a valid line
+     - lands in the install of the new line, not in the invalidation of the victim
+   * - Preload lines beside a full MEB
+     - one preload line waits in the request window at a time, so the engine keeps its descriptor and the queue of
+       four fills
    * - Snoops back to back
      - one at a time; ``fab_snp_ready`` returns the cycle after the last beat of the answer is accepted, so a
        status-only answer allows one snoop every five cycles
    * - Stream of partial stores
      - one in two cycles to different sets, one in four cycles to one row
    * - ``core_req_ready`` after the clear walk
-     - high from the second cycle after ``walk_done``
+     - rises one cycle after ``walk_done``, 256 cycles after ``fab_snp_ready``
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
