@@ -395,8 +395,8 @@ module magpie_l2_tb;
     return {key * 32'h9e3779b1, key * 32'h85ebca77, key * 32'hc2b2ae3d, key * 32'h27d4eb2f};
   endfunction
 
-  // Store bytes have bit 7 clear before the salt and every other writer sets it, so a store changes every byte it
-  // writes and the order of stores can be read back from a line.
+  // Under a mask of its own, every line's store bytes have bit 7 clear and all other bytes have it set, so a store
+  // changes every byte it writes and the order of stores can be read back from the line.
   localparam bit [127:0] HIGH_BITS = {16{8'h80}};
 
   function automatic bit [127:0] initial_pattern(bit [27:0] line);
@@ -1609,6 +1609,19 @@ module magpie_l2_tb;
       for (int t = 0; t < 3; t++) read_line(line_at(first_tag + t, set));
   endtask
 
+  // Two lines of a set, then three more twice: both first lines must have been evicted
+  task automatic check_evictable(int set, int first_tag);
+    int previous[2];
+    for (int i = 0; i < 2; i++) begin
+      read_line(line_at(first_tag + i, set));
+      previous[i] = evictions(line_at(first_tag + i, set));
+    end
+    press_set(set, first_tag + 2);
+    for (int i = 0; i < 2; i++)
+      if (evictions(line_at(first_tag + i, set)) == previous[i])
+        fail($sformatf("unlocked line %h of set %0d never evicted", address_of(line_at(first_tag + i, set)), set));
+  endtask
+
   // Random traffic
   function automatic bit [15:0] random_strobe();
     bit [31:0] draw = random32();
@@ -1989,6 +2002,9 @@ module magpie_l2_tb;
     bit [3:0] status;
     start_bench();
 
+    // with no lock anywhere, every line of a set can be evicted
+    check_evictable(19, 40);
+
     // lock ranges hold their lines against any amount of misses
     lock_range(0, base, base + 3);
     for (int i = 0; i < 4; i++) read_line(base + i);
@@ -2000,6 +2016,7 @@ module magpie_l2_tb;
       press_set(20 + i, 32);
     end
     for (int i = 0; i < 4; i++) read_line(base + i);
+    check_evictable(24, 44);
 
     // a second range line in a set whose other way is locked comes in unlocked
     lock_range(1, line_at(6, 20), line_at(6, 20));
@@ -2093,12 +2110,15 @@ module magpie_l2_tb;
     previous = evictions(line_at(10, 41));
     press_set(41, 34);
     if (evictions(line_at(10, 41)) == previous) fail("preloaded line still locked after the unlock pass");
+    check_evictable(41, 48);
     flush_and_check();
   endtask
 
   task automatic test_queue_full();
     bit [27:0] stuck = line_at(20, 80);
     bit [27:0] rejected_line;
+    bit [27:0] accepted_lines[$];
+    bit [27:0] refused_lines[$];
     snoop_packet packet;
     agent_op behind;
     bit [3:0] status;
@@ -2150,6 +2170,35 @@ module magpie_l2_tb;
     configure(REG_PRELOAD, preload_value(rejected_line, 2));
     wait_quiet();
     if (fetches(rejected_line) != 1 || fetches(rejected_line + 1) != 1) fail("repeated descriptor not completed");
+
+    // short descriptors back to back, so that pushes meet the engine's pops
+    accepted_lines.delete();
+    refused_lines.delete();
+    for (int d = 0; d < 60; d++) begin
+      config_write(REG_PRELOAD, preload_value(line_at(60 + d, 0), 1 + d % 8), status);
+      for (int i = 0; i < 1 + d % 8; i++) begin
+        if (status == 0) accepted_lines.push_back(line_at(60 + d, i));
+        else refused_lines.push_back(line_at(60 + d, i));
+      end
+    end
+    wait_quiet();
+    foreach (accepted_lines[i]) if (fetches(accepted_lines[i]) != 1) fail("line of an accepted descriptor not fetched once");
+    foreach (refused_lines[i]) if (fetches(refused_lines[i]) != 0) fail("line of a refused descriptor fetched");
+    note($sformatf("queue full: %0d lines of 270 taken from 60 short descriptors", accepted_lines.size()));
+
+    // the queue still holds four after all that
+    for (int i = 0; i < 16; i++) hold_line(line_at(36, 160 + i));
+    configure(REG_PRELOAD, preload_value(line_at(36, 160), 16));
+    step(30);
+    accepted = 1;
+    status = 0;
+    for (int d = 0; d < 6 && status == 0; d++) begin
+      config_write(REG_PRELOAD, preload_value(line_at(37 + d, 180), 1), status);
+      if (status == 0) accepted++;
+    end
+    if (accepted < 4 || accepted > 5) fail($sformatf("descriptor queue took %0d descriptors after the stream", accepted));
+    for (int i = 0; i < 16; i++) line_of(line_at(36, 160 + i)).hold_requests = 0;
+    wait_quiet();
 
     // queue full under random traffic
     pool.delete();
@@ -2398,6 +2447,7 @@ module magpie_l2_tb;
   task automatic test_snoop_race();
     int tag = 100;
     bit [27:0] line;
+    bit [27:0] hit_line;
     bit [27:0] other;
     core_request request;
     agent_op op;
@@ -2478,14 +2528,24 @@ module magpie_l2_tb;
       read_line(other);
     end
 
-    // snoops right after a refill handshake (M-1, M-2 and DR-5)
-    for (int kind = 0; kind < 5; kind++) begin
-      for (int delay = 0; delay < 10; delay++) begin
+    // snoops right after a refill handshake (M-1, M-2 and DR-5); with the response queue full, the refill also waits
+    // in the buffer for its install while the snoop meets it
+    own_line(line_at(tag, 250), 0);
+    hit_line = line_at(tag++, 250);
+    for (int trial = 0; trial < 100; trial++) begin
+      int kind = trial % 5;
+      int delay = (trial / 5) % 10;
+      bit queue_full = trial >= 50;
+      begin
         line = line_at(tag++, delay + 10 * kind);
         op = make_snoop(line, kind == 1 || kind == 2 || kind == 4, 1, 0);
         op.grant_delay = delay;
         follow_grant(line, op);
         modified_percent = kind == 2 ? 100 : 0;
+        if (queue_full) begin
+          channel_closed[PACE_CORE_RESPONSE] = 1;
+          for (int h = 0; h < 3 + trial % 4; h++) send(make_read(hit_line));
+        end
         if (kind <= 2) begin
           request = make_store(line, 16'h0F00);
           send(request);
@@ -2493,8 +2553,10 @@ module magpie_l2_tb;
           request = make_read(line);
           send(request);
         end
-        wait_request(request);
+        for (int waited = 0; waited < 300 && !op.done; waited++) step();
+        channel_closed[PACE_CORE_RESPONSE] = 0;
         wait_op(op);
+        wait_request(request);
         if (kind <= 2 && (op.status[1:0] != 2'b11 || request.store_index >= op.placed_after))
           fail($sformatf("snoop %0d cycles after a store miss's refill answered %b without the store", delay + 1,
                          op.status));
@@ -2510,6 +2572,7 @@ module magpie_l2_tb;
           store_line(line, 16'h0001);
           if (line_of(line).requests[REQ_UPGRADE] != previous + 1) fail("store after a shared snoop sent no upgrade");
         end
+        wait_quiet();
       end
     end
     modified_percent = 0;
