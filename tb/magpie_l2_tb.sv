@@ -1557,7 +1557,7 @@ module magpie_l2_tb;
     value[0] = 1;
     value[1] = data;
     value[2] = double_bit;
-    value[8:4] = bit_index;
+    value[9:4] = bit_index;
     value[13:12] = word;
     return value;
   endfunction
@@ -1837,6 +1837,7 @@ module magpie_l2_tb;
     core_request held_read;
     agent_op held_snoop;
     snoop_packet packet;
+    snoop_packet walk_packets[$];
     bit [27:0] stale[$];
     bit [27:0] victim;
     int fetched;
@@ -1858,10 +1859,14 @@ module magpie_l2_tb;
     packet = push_config(REG_LOCK_LIMIT, lock_limit_value(line_at(3, 10)));
     packet = push_config(REG_LOCK_BASE, lock_base_value(line_at(3, 10), 1));
     packet = push_config(REG_PRELOAD, preload_value(line_at(4, 20), 4));
+    for (int d = 0; d < 4; d++) walk_packets.push_back(push_config(REG_PRELOAD, preload_value(line_at(5 + d, 30), 1)));
     step(6);
     rst_n = 1;
     wait_walk();
     reset_noise = 0;
+    for (int d = 0; d < 4; d++)
+      if (walk_packets[d].status != (d == 3 ? 4'b1000 : 4'b0000))
+        fail($sformatf("descriptor %0d written during the walk answered %b", d + 2, walk_packets[d].status));
     if (held_snoop.accepted != since_release_to_cycle(first_snoop_ready))
       fail("snoop held through reset was not taken in the first cycle fab_snp_ready rose");
     wait_request(held_read);
@@ -1876,6 +1881,8 @@ module magpie_l2_tb;
       if (fetches(line_at(4, 20 + i)) != 1) fail("descriptor written during the walk was not preloaded");
       mark_locked(line_at(4, 20 + i));
     end
+    for (int d = 0; d < 4; d++)
+      if (fetches(line_at(5 + d, 30)) != (d == 3 ? 0 : 1)) fail("queue of four during the walk not kept");
     if (line_of(line_at(3, 10)).lock != LOCK_YES) fail("lock range written during the walk was not applied");
 
     // traffic, then a reset in the middle of it
@@ -2097,10 +2104,8 @@ module magpie_l2_tb;
 
     // unlock: the next scrub pass clears every lock bit
     for (int n = 0; n < 4; n++) configure(REG_LOCK_BASE + 8 * n, lock_base_value(0, 0));
-    configure(REG_SCRUB_INTERVAL, 4);
     configure(REG_UNLOCK, random128());
-    step(1500);
-    configure(REG_SCRUB_INTERVAL, 0);
+    step(2500);
     forget_locks();
     for (int i = 0; i < 4; i++) begin
       previous = evictions(base + i);
@@ -2140,7 +2145,7 @@ module magpie_l2_tb;
     end
     note($sformatf("queue full: %0d descriptors taken before status queue full", accepted));
     if (status != 4'b1000) fail("descriptor queue never answered queue full");
-    if (accepted < 4 || accepted > 5) fail($sformatf("descriptor queue took %0d descriptors, expected a queue of four", accepted));
+    if (accepted != 4) fail($sformatf("descriptor queue took %0d descriptors, expected a queue of four", accepted));
 
     // a snoop behind a refused descriptor is answered while the engine still waits
     for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
@@ -2196,7 +2201,7 @@ module magpie_l2_tb;
       config_write(REG_PRELOAD, preload_value(line_at(37 + d, 180), 1), status);
       if (status == 0) accepted++;
     end
-    if (accepted < 4 || accepted > 5) fail($sformatf("descriptor queue took %0d descriptors after the stream", accepted));
+    if (accepted != 4) fail($sformatf("descriptor queue took %0d descriptors after the stream", accepted));
     for (int i = 0; i < 16; i++) line_of(line_at(36, 160 + i)).hold_requests = 0;
     wait_quiet();
 
@@ -2228,11 +2233,11 @@ module magpie_l2_tb;
     start_bench();
     errors_expected = 1;
 
-    // single-bit data errors seen by core reads
-    for (int trial = 0; trial < 8; trial++) begin
+    // single-bit data errors seen by core reads, in data bits and check bits
+    for (int trial = 0; trial < 12; trial++) begin
       line = line_at(60, trial);
       word = trial % 4;
-      bit_index = (trial * 9) % 32;
+      bit_index = trial < 8 ? (trial * 9) % 32 : 32 + (trial - 8) * 2;
       read_line(line);
       configure(REG_ERR_INJECT, inject_value(1, 0, bit_index, word));
       store_line(line, 16'hFFFF);
@@ -2288,10 +2293,10 @@ module magpie_l2_tb;
       fail("data error not injected into the write of its word");
 
     // double-bit data errors: reads, snoop data and partial stores
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
       line = line_at(62, trial);
-      word = trial;
-      bit_index = trial == 3 ? 31 : trial * 7;
+      word = trial % 4;
+      bit_index = trial == 3 ? 31 : trial == 4 ? 37 : trial == 5 ? 34 : trial * 7;
       read_line(line);
       configure(REG_ERR_INJECT, inject_value(1, 1, bit_index, word));
       store_line(line, 16'hFFFF);
