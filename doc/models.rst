@@ -115,6 +115,34 @@ With both fixes and that fabric rule, the model passes. Every other rule of the 
 upgrade that gives up its shared copy, the answers from a write-back in flight, the not-present answer for a clean
 evict in flight or a read not yet answered, and the acknowledgement of an eviction from a cache no longer recorded.
 
+Pipeline model
+--------------
+
+``model/pipeline.m`` follows one set with two ways cycle by cycle, as the Magpie-L2 design specification gives it
+in section Microarchitecture: the request window and L1 to L7 with their issue and replay rules, the port-0
+arbiter with its priorities and the write record of the last two cycles, the snoop pipeline with its blocked window
+and its data read, the MEB entries with the install register, and the scrubber with its cancel flag. A port-1 read
+of a row that port 0 writes in the same cycle returns an unusable word, and a unit that uses such a word stops the
+model. Three lines map to the set (line A lies in a lock range), so a miss can find both ways full and evict.
+
+Findings of the pipeline model
+------------------------------
+
+**P-1, refill installed twice.** The shortest trace has one read miss and no other traffic. The install register
+asks in cycle 9 and is granted, and the entry is freed at the end of that cycle. The specification loads the
+register in every cycle except the one after a grant, so at the end of cycle 9 it loads the entry again, which is
+still refilled in that cycle. In cycle 10 the register asks again, installs the same line a second time and pushes
+a second response for the same request. The fix is that the register is not loaded in the cycle of a grant. The
+cycle after the grant needs no exception, since the entry is free by then.
+
+**P-2, refill overtaking the snoop's data beat (fabric side).** A line is in M, and a partial store to it commits
+in L4 in cycle 4 of a shared snoop, so it is ordered before the snoop and belongs in the snoop's data beat. A second
+store finds the line in S and sends an upgrade while the snoop's data read still waits for the partial store's L7
+write. If the fabric answered the upgrade at that point, it would return the memory's old line, and the partial
+store would be lost. The fabric must therefore answer no request for a line until it has taken every beat of the
+answer that it expects from this cache for a snoop of that line sent earlier. The fabric of the message model
+works that way, and the interface section "What the fabric must guarantee" should say it.
+
 Decisions
 ---------
 
@@ -126,7 +154,9 @@ These choices were made while writing the models, and the specification should s
 - A write-back entry answers one snoop with its data. After a shared snoop it counts as S, after an invalidating
   snoop as I, and a later snoop finds it not present, as the interface says for lines that are not in M. The
   write-back still goes out, and the fabric acknowledges it.
-- The fabric takes no eviction from a cache that owes it a snoop answer (M-3).
+- The fabric takes no eviction from a cache that owes it a snoop answer (M-3), and answers no request for a line
+  until the answer to its earlier snoop of that line has arrived, data beat included (P-2).
+- The install register is not loaded in the cycle of a grant (P-1).
 
 Counterexamples
 ---------------
@@ -166,3 +196,13 @@ Each counterexample becomes a directed testbench run. Offsets count clock edges 
      - snoop handshake from 3 cycles before to 3 cycles after the miss's handshake
      - status beat hit or not present, never data; exactly one clean evict; the testbench's fabric takes the
        clean evict only after the answer
+   * - P-1
+     - read miss to an idle block, refill answered at once
+     - none
+     - exactly one response on ``core_rsp`` for the read; a read of the line afterwards hits
+   * - P-2
+     - line in M; shared snoop to it; a partial store to it accepted so that it reaches L4 in cycle 4 of the snoop;
+       a whole-word store to it right behind
+     - snoop handshake from 3 cycles before to 2 cycles after the partial store's handshake
+     - data beat with the partial store merged; the second store sends an upgrade; the testbench's fabric answers
+       the upgrade only after the data beat, and the line it returns holds the partial store
