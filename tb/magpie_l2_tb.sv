@@ -500,7 +500,7 @@ module magpie_l2_tb;
     end
   endfunction
 
-  // The largest number of open stores, at least least, whose merge onto the last placed value gives seen
+  // Largest number of open stores, no fewer than least, whose merge onto the last placed value gives seen
   function automatic int match_prefix(line_record record, bit [127:0] seen, int least);
     bit [127:0] value = newest(record);
     int open = record.stores.size() - record.placed;
@@ -2379,24 +2379,25 @@ module magpie_l2_tb;
       end
     end
 
-    // scrubber corrects locked lines and leaves uncorrectable words
+    // scrubber leaves an uncorrectable word and corrects the rest; the last write before the pass is a correctable
+    // plant, so a write-back cancelled without cause shows
     lock_range(0, line_at(65, 100), line_at(65, 103));
     for (int i = 0; i < 3; i++) read_line(line_at(65, 100 + i));
-    store_line(line_at(65, 100), 16'hFFFF);
-    configure(REG_ERR_INJECT, inject_value(1, 0, 17, 1));
-    store_line(line_at(65, 100), 16'hFFFF);
-    configure(REG_ERR_INJECT, inject_value(0, 0, 7, 0));
-    store_line(line_at(65, 101), 16'hFFFF);
     store_line(line_at(65, 102), 16'hFFFF);
     configure(REG_ERR_INJECT, inject_value(1, 1, 9, 3));
     store_line(line_at(65, 102), 16'hFFFF);
     expected = newest(line_of(line_at(65, 102)));
     expected = merge(expected, 16'hFFFF, line_of(line_at(65, 102)).stores[1].data);
     line_of(line_at(65, 102)).poisoned = 1;
+    configure(REG_ERR_INJECT, inject_value(0, 0, 7, 0));
+    store_line(line_at(65, 101), 16'hFFFF);
+    store_line(line_at(65, 100), 16'hFFFF);
+    configure(REG_ERR_INJECT, inject_value(1, 0, 17, 1));
+    store_line(line_at(65, 100), 16'hFFFF);
     begin
       longint start = cycle;
       configure(REG_SCRUB_INTERVAL, 1);
-      step(1200);
+      step(3000);
       configure(REG_SCRUB_INTERVAL, 0);
       step(20);
       if (pulses_between(corrected_pulses, start, cycle) < 2) fail("scrubber did not report two single-bit errors");
@@ -2415,8 +2416,38 @@ module magpie_l2_tb;
     wait_request(request);
     if (((request.data ^ expected) & ~word_mask(4'b1000)) != 0) fail("scrubber changed an uncorrectable line");
 
+    // one scrub pass corrects a single-bit error at every position of the 39-bit data codeword
+    op = make_snoop(line_at(65, 102), 1, 1, 0);
+    op.allow_bad = 1;
+    agent(op);
+    wait_op(op);
+    lock_range(1, line_at(66, 0), line_at(66, 99));
+    lock_range(2, line_at(66, 104), line_at(66, 159));
+    for (int i = 0; i < 156; i++) send(make_read(sweep_line(i)));
+    wait_quiet();
+    for (int i = 0; i < 156; i++) begin
+      configure(REG_ERR_INJECT, inject_value(1, 0, i / 4, i % 4));
+      store_line(sweep_line(i), 16'hFFFF);
+    end
+    begin
+      longint start = cycle;
+      configure(REG_SCRUB_INTERVAL, 1);
+      step(3000);
+      configure(REG_SCRUB_INTERVAL, 0);
+      step(20);
+      if (pulses_between(corrected_pulses, start, cycle) < 156)
+        fail($sformatf("scrubber reported %0d of 156 single-bit errors", pulses_between(corrected_pulses, start, cycle)));
+      if (pulses_between(uncorrected_pulses, start, cycle) != 0) fail("scrubber reported a single-bit error as uncorrectable");
+    end
+    for (int i = 0; i < 156; i++) send(make_read(sweep_line(i)));
+    begin
+      longint start = cycle;
+      wait_quiet();
+      if (pulses_between(corrected_pulses, start, cycle) != 0) fail("scrubber left a single-bit error in place");
+    end
+
     // refills refused by the fabric
-    line = line_at(66, 0);
+    line = line_at(67, 0);
     line_of(line).fail_next = 1;
     request = make_read(line);
     request.expect_error = 1;
@@ -2425,7 +2456,7 @@ module magpie_l2_tb;
     wait_request(request);
     read_line(line);
     if (fetches(line) != 2) fail("refused refill was installed");
-    line = line_at(66, 1);
+    line = line_at(67, 1);
     line_of(line).fail_next = 1;
     request = make_store(line, 16'h00FF);
     request.expect_error = 1;
@@ -2433,7 +2464,7 @@ module magpie_l2_tb;
     send(request);
     wait_request(request);
     read_line(line);
-    line = line_at(66, 2);
+    line = line_at(67, 2);
     line_of(line).fail_next = 1;
     configure(REG_PRELOAD, preload_value(line, 1));
     wait_quiet();
@@ -2441,6 +2472,11 @@ module magpie_l2_tb;
     if (fetches(line) != 2) fail("refused preload line was installed");
     flush_and_check();
   endtask
+
+  // Lines of the scrub sweep, one in each set from 0 to 99 and from 104 to 159
+  function automatic bit [27:0] sweep_line(int index);
+    return line_at(66, index < 100 ? index : index + 4);
+  endfunction
 
   // Sets up line in state E (modified 0) or M (modified 1)
   task automatic own_line(bit [27:0] line, bit modified);
