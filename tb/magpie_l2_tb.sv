@@ -2227,7 +2227,7 @@ module magpie_l2_tb;
     agent_op op;
     int word;
     int bit_index;
-    int tag_bits[7] = '{0, 11, 19, 20, 21, 22, 26};
+    int tag_bits[9] = '{0, 11, 19, 20, 21, 22, 23, 26, 28};
     bit [127:0] expected;
     bit [127:0] mask;
     start_bench();
@@ -2334,20 +2334,20 @@ module magpie_l2_tb;
     if (pulses_between(uncorrected_pulses, request.accepted, request.answered) == 0)
       fail("no err_uncorrected before a partial store over a double-bit error");
 
-    // single-bit tag errors, repaired by the next write of the tag
-    foreach (tag_bits[i]) begin
-      line = line_at(63, i);
-      configure(REG_ERR_INJECT, inject_value(0, 0, tag_bits[i], 0));
+    // single-bit tag errors in both ways, repaired by the next write of the tag
+    for (int i = 0; i < 18; i++) begin
+      line = line_at(63 + i / 9, 200 + i % 9);
+      configure(REG_ERR_INJECT, inject_value(0, 0, tag_bits[i % 9], 0));
       read_line(line);
       request = make_read(line);
       send(request);
       wait_request(request);
       if (pulses_between(corrected_pulses, request.accepted, request.answered) == 0)
-        fail($sformatf("no err_corrected for tag bit %0d", tag_bits[i]));
-      if (fetches(line) != 1) fail($sformatf("tag with bit %0d flipped missed", tag_bits[i]));
+        fail($sformatf("no err_corrected for tag bit %0d", tag_bits[i % 9]));
+      if (fetches(line) != 1) fail($sformatf("tag with bit %0d flipped missed", tag_bits[i % 9]));
       snoop_line(line, 0, 1, 0, op);
       if (pulses_between(corrected_pulses, op.accepted, op.answered) == 0)
-        fail($sformatf("no err_corrected for a snoop of tag bit %0d", tag_bits[i]));
+        fail($sformatf("no err_corrected for a snoop of tag bit %0d", tag_bits[i % 9]));
       request = make_read(line);
       send(request);
       wait_request(request);
@@ -2429,10 +2429,16 @@ module magpie_l2_tb;
       configure(REG_ERR_INJECT, inject_value(1, 0, i / 4, i % 4));
       store_line(sweep_line(i), 16'hFFFF);
     end
+    pool.delete();
+    read_only_pool.delete();
+    for (int i = 0; i < 12; i++) pool.push_back(line_at(69 + i % 3, 170 + i / 3));
+    store_percent = 50;
+    partial_percent = 30;
     begin
       longint start = cycle;
       configure(REG_SCRUB_INTERVAL, 1);
-      step(3000);
+      random_traffic(3000, 40, 25, 2, 0);
+      wait_quiet();
       configure(REG_SCRUB_INTERVAL, 0);
       step(20);
       if (pulses_between(corrected_pulses, start, cycle) < 156)
@@ -2746,6 +2752,46 @@ module magpie_l2_tb;
                        line_of(line).requests[REQ_CLEAN_EVICT] - previous));
     end
     exclusive_percent = 100;
+
+    // refill answered at once gives one response and installs once (P-1)
+    for (int i = 0; i < 6; i++) begin
+      response_delay_min = 0;
+      response_delay_max = 0;
+      line = line_at(tag++, 230 + i);
+      read_line(line);
+      step(i);
+      previous = fetches(line);
+      read_line(line);
+      if (fetches(line) != previous) fail("read after a refill answered at once missed");
+      response_delay_min = 1;
+      response_delay_max = 4;
+    end
+
+    // shared snoop of an M line against a partial store and a whole-word store behind it (P-2)
+    ahead = 0;
+    for (int offset = -3; offset <= 2; offset++) begin
+      line = line_at(tag++, 236 + offset + 3);
+      own_line(line, 1);
+      request = make_store(line, 16'h0002);
+      op = make_snoop(line, 0, 1, 0);
+      if (offset >= 0) begin
+        send(request);
+        send(make_store(line, 16'h00F0));
+        step(offset);
+        agent(op);
+      end else begin
+        agent(op);
+        step(-offset);
+        send(request);
+        send(make_store(line, 16'h00F0));
+      end
+      wait_op(op);
+      wait_quiet();
+      if (op.status[1:0] != 2'b11) fail("shared snoop of an M line sent no data");
+      if (request.store_index < op.placed_after) ahead++;
+      read_line(line);
+    end
+    if (ahead == 0) fail("no partial store was ordered ahead of the shared snoop");
 
     // random snoop pressure on a few lines
     pool.delete();
