@@ -1374,7 +1374,7 @@ module magpie_l2_tb;
     end
     if (first_snoop_ready < 3 || first_snoop_ready > 4)
       fail($sformatf("fab_snp_ready first high %0d edges after rst_n rose", first_snoop_ready));
-    if (first_core_ready - first_snoop_ready < 256 || first_core_ready - first_snoop_ready > 258)
+    if (first_core_ready - first_snoop_ready != 256)
       fail($sformatf("core_req_ready rose %0d cycles after fab_snp_ready, expected the 256-cycle walk",
                      first_core_ready - first_snoop_ready));
   endtask
