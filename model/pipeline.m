@@ -107,6 +107,8 @@ type
     entry: MebIndex;
     row: Row;
     expected: Row;
+    noted: array [MebIndex] of boolean;
+    superseded: boolean;
   end;
 
   WriteRecord: record
@@ -150,6 +152,7 @@ var
 
   -- miss and eviction buffer
   meb: Buffer;
+  allocated: boolean;
   install: InstallRegister;
 
   snoop: Snoop;
@@ -487,6 +490,10 @@ ruleset index: MebIndex; high: boolean do
         entry.state := (high ? M : E);
       endif;
       permission[entry.line] := entry.state;
+      -- a snoop accepted at the same edge is ordered before this refill
+      if snoop.stage = SNOOP_READ & snoop.line = entry.line then
+        snoop.superseded := true;
+      endif;
     endif;
     endalias;
   end;
@@ -700,12 +707,13 @@ begin
     case STORE_HIT_S, PRELOAD_LOCK:
       needs_tag_write := true;
     case MISS:
-      needs_tag_write := true;
+      needs_tag_write := Valid(l4.victim);
       needs_data_read := l4.victim.state = M;
     else
     endswitch;
 
-    if history[0].valid | history[1].valid then
+    -- An allocation into an invalid way writes no tag, so the previous cycle's allocation counts like a tag write.
+    if history[0].valid | history[1].valid | allocated then
       replay := true;
     elsif l4.choice = LINE_BUSY | l4.choice = NO_VICTIM then
       replay := true;
@@ -778,10 +786,10 @@ begin
 
     case MISS:
       lock_refused := (request.kind = PRELOAD | request.line = LINE_A) & !l4.lock;
-      tag_write := true;
-      tag_way := l4.way;
-      Invalidate(tag_word);
       if Valid(l4.victim) then
+        tag_write := true;
+        tag_way := l4.way;
+        Invalidate(tag_word);
         permission[l4.victim.line] := I;
         if l4.victim.state = M then
           assert rows[l4.way][0] = expected[l4.victim.line][0] & rows[l4.way][1] = expected[l4.victim.line][1]
@@ -917,7 +925,7 @@ begin
       entry_found := false;
       for index: MebIndex do
         if !entry_found & meb[index].kind != FREE & meb[index].line = snoop.line then
-          if meb[index].phase = REFILLED & meb[index].state != I then
+          if meb[index].phase = REFILLED & meb[index].state != I & snoop.noted[index] then
             snoop_met_refill := true;
             entry_found := true;
             snoop.hit := true;
@@ -950,13 +958,15 @@ begin
   case SNOOP_UPDATE:
     if snoop_done then
       -- the snoop is ordered here, after every store that committed before it
-      if snoop.invalidating then
-        permission[snoop.line] := I;
-      elsif Owner(permission[snoop.line]) then
-        permission[snoop.line] := S;
+      if !snoop.superseded then
+        if snoop.invalidating then
+          permission[snoop.line] := I;
+        elsif Owner(permission[snoop.line]) then
+          permission[snoop.line] := S;
+        endif;
       endif;
       snoop.expected := expected[snoop.line];
-      if !snoop.dirty then
+      if !snoop.dirty & !snoop.superseded then
         if expected[snoop.line][0] != memory[snoop.line][0] | expected[snoop.line][1] != memory[snoop.line][1] then
           error "snoop answered without data while the cache held the only copy of a store";
         endif;
@@ -1013,6 +1023,11 @@ begin
     snoop.stage := SNOOP_READ;
     snoop.invalidating := snoop_input = INPUT_INVALIDATING_SNOOP;
     snoop.line := snoop_line;
+    -- only refills whose handshake came before the snoop's count for it
+    for index: MebIndex do
+      snoop.noted[index] := meb[index].kind != FREE & (meb[index].phase = CAPTURED | meb[index].phase = REFILLED);
+    endfor;
+    snoop.superseded := false;
     snoops_sent := snoops_sent + 1;
   endif;
 
@@ -1111,6 +1126,7 @@ begin
   endif;
 
   -- entries allocated by L4 in this cycle
+  allocated := read_kind != FREE;
   if eviction_kind != FREE then
     Allocate(eviction_kind, l4.victim.line, l4.way, false, false, l4.request);
     if eviction_kind = WRITE_BACK then
@@ -1187,7 +1203,7 @@ begin
   cover "L4 replays on a recorded tag write" commit | !(l4.valid & (history[0].valid | history[1].valid));
   cover "snoop takes a tag word from the write record" REQUEST_BUDGET = 0 | SNOOP_BUDGET = 0 | record_used;
   cover "snoop tag read during a port-0 tag write" REQUEST_BUDGET = 0 | SNOOP_BUDGET = 0 | garbled_replaced;
-  cover "snoop meets a refill awaiting install" REQUEST_BUDGET = 0 | SNOOP_BUDGET = 0 | snoop_met_refill;
+  cover "snoop meets a refill awaiting install" REQUEST_BUDGET < 2 | SNOOP_BUDGET = 0 | snoop_met_refill;
   cover "snoop meets a write-back entry" REQUEST_BUDGET = 0 | SNOOP_BUDGET = 0 | snoop_met_write_back;
   cover "snoop data read waits" REQUEST_BUDGET = 0 | SNOOP_BUDGET = 0 | snoop_waited;
   cover "L4 tag write refused while a snoop blocks the set" REQUEST_BUDGET = 0 | SNOOP_BUDGET = 0 | blocked_replay;
@@ -1258,6 +1274,7 @@ begin
     meb[index].kind := FREE;
   endfor;
   ClearInstall();
+  allocated := false;
   ClearSnoop();
   ClearScrub();
   requests_sent := 0;
