@@ -40,7 +40,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=lock_preload",
+      "+test=queue_full",
+      "+test=errors",
+      "+test=snoop_race",
+      "+test=partial",
+      "+test=backpressure",
+      "+test=scrub_race"
     ]
   },
   "spec": "doc/plan.rst",
