@@ -264,6 +264,9 @@ The cache relies on these rules, and the testbench's fabric keeps them:
 - The fabric applies every snoop answer that this cache owes it before it takes a write-back or clean evict from
   this cache. The answer and the eviction travel on different channels, so without this rule a late answer could
   record a sharer that has already left.
+- The fabric answers no request of this cache for a line until it has taken every beat of this cache's answer to an
+  earlier snoop of that line, the data beat included. A partial store ordered before a snoop can still be on its way
+  into the data that the snoop returns, and an upgrade answered from memory before that beat would lose it.
 - The fabric never holds ``fab_rsp_ready`` or ``fab_snprsp_ready`` against a request of this cache: responses and
   snoop answers are accepted whatever the request channel does. The cache, in turn, never lets a waiting
   configuration write or a full request channel hold the snoop channel.
