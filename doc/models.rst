@@ -29,22 +29,22 @@ multiply the states.
      - three core requests or preload lines, no snoop, no scrub step
      - 5,521,849
      - 10,348,461
-     - 171 s
+     - 175 s
    * - ``pipeline-snoop``
      - two requests, one snoop
      - 4,992,431
      - 8,932,830
-     - 153 s
+     - 146 s
    * - ``pipeline-snoops``
      - one request, two snoops
      - 276,821
      - 447,069
-     - 8.8 s
+     - 8.5 s
    * - ``pipeline-scrub``
      - one request, one snoop, one scrub step
      - 1,103,696
      - 1,905,673
-     - 33.5 s
+     - 32 s
 
 The times were taken on the shared build machine under load from other jobs, so they vary by about a factor of two.
 
@@ -170,7 +170,7 @@ locked or not, and way 1 holds line B in I, S or M. Then, in each cycle, a core 
 and a scrub step may arrive, until the run's budget of each is spent. Line C is only read or preloaded. A store
 writes its own request number into its bytes (a partial store into one byte, alternating between two bytes for
 consecutive stores), so every lost store shows as a wrong byte. The fabric may answer any waiting entry at any clock
-edge with either granted state.
+edge with either granted state, except a line whose snoop answer it still expects (M-3 and P-2 below).
 
 .. list-table::
    :header-rows: 1
@@ -209,11 +209,11 @@ the four configurations above.
 Findings of the pipeline model
 ------------------------------
 
-**P-1, refill installed twice.** The shortest trace has one read miss and no other traffic. The install register
-asks in cycle 9 and is granted, and the entry is freed at the end of that cycle. The specification then loaded the
-register in every cycle except the one after a grant, so at the end of cycle 9 it loaded the entry again, which was
-still refilled in that cycle. In cycle 10 the register asked again, installed the same line a second time and
-pushed a second response for the same request. The fix is that the register is not loaded in the cycle of a grant,
+**P-1, refill installed twice.** The shortest trace has one read miss and no other traffic, 11 cycles long. The
+install register asks and is granted in one cycle, and the entry is freed at the end of that cycle. The
+specification then loaded the register in every cycle except the one after a grant, so at the end of the grant's
+cycle it loaded the same entry again, which was still refilled in that cycle. In the next cycle the register asked
+again, installed the same line a second time and pushed a second response for the same request. The fix is that the register is not loaded in the cycle of a grant,
 so it is empty in the cycle after, which the specification now states.
 
 **P-2, refill overtaking the snoop's data beat (fabric side).** A line is in M, and a partial store to it commits
@@ -222,8 +222,8 @@ store finds the line in S and sends an upgrade while the snoop's data read still
 write. If the fabric answered the upgrade at that point, it would return the memory's old line, and the partial
 store would be lost. The fabric must therefore answer no request for a line until it has taken every beat of the
 answer that it expects from this cache for a snoop of that line sent earlier. The fabric of the message model works
-that way, since its directory serializes each line, but the interface section "What the fabric must guarantee" does
-not yet say it.
+that way, since its directory serializes each line, and the interface section "What the fabric must guarantee" now
+states the rule.
 
 **P-3, two guards on one scrub hazard.** The scrubber's tag read is protected twice against a port-0 write in the
 same cycle: the cancel window includes the read's own cycle, and the read is repeated after a collision. One-off
@@ -271,8 +271,7 @@ run then stops at once with "snoop used a tag word read during a port-0 write".
 Decisions
 ---------
 
-These choices were made while writing the models. The specification states all of them except the fabric rule of
-P-2, which the interface section "What the fabric must guarantee" should add.
+These choices were made while writing the models, and the specification now states all of them.
 
 - The MEB merges a store miss into its entry when the refill handshake happens, not at the install (M-1).
 - A snoop changes the state of a refill awaiting install, and the install writes the state that the entry holds,

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD := ../build/model
 THREADS := 4
 LIMIT := 300
-RUMUR := rumur --threads $(THREADS) --deadlock-detection stuck --set-capacity 2147483648
+RUMUR := rumur --threads $(THREADS) --deadlock-detection stuck --set-capacity 2147483648 --pack-state off
 CC := cc -O2 -mcx16
 
 # pipeline model configurations: core requests, snoops and scrub steps of one run

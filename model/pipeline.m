@@ -521,7 +521,6 @@ var
   data_way: Way;
   data_row: Row;
   tag_port_used: boolean;
-  data_port_used: boolean;
   blocked: boolean;
   commit: boolean;
   replay: boolean;
@@ -540,7 +539,6 @@ var
   install_was_granted: boolean;
   request: Request;
   entry_found: boolean;
-  row: Row;
   eviction_kind: MebKind;
   read_kind: MebKind;
   send_found: boolean;
@@ -834,7 +832,6 @@ begin
 
   -- tag macros on port 0 belong to the writer, else to L1
   tag_port_used := tag_write;
-  data_port_used := data_write;
 
   -- L1 issue rules
   partial_behind := (l2.valid & l2.request.kind = STORE_PARTIAL) | (l3.valid & l3.request.kind = STORE_PARTIAL);
