@@ -14,11 +14,18 @@ sdc = ["constraints/magpie_l2.func.sdc"]
 name = "shift"
 sdc = ["constraints/magpie_l2.shift.sdc"]
 
+# The flow's copies of the kit's LEFs, with an antenna gate area on every input pin (flow/grade.py)
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the kit's SRAM views give the address and mask inputs a 0.04 ns transition limit that no sky130hd cell can drive; the SDC's 1.0 ns data limit holds them instead"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

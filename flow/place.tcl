@@ -1,0 +1,66 @@
+# Placement: timing-driven global placement, repair at both corners, legalization
+source [file dirname [info script]]/setup.tcl
+
+read_db $out/3_pdn.odb
+read_sdc_strict $out/1_synth.sdc
+source $platform/setRC.tcl
+# Long nets here run on met2 and met3, whose resistance is a sixth of met1's.
+set_wire_rc -signal -layers {met2 met3}
+
+# global placement
+# conb_1 beside some cells breaks npc.2 in the deck, so it keeps one site clear on each side. CI places without
+# timing, because the timing-driven passes repair every net twice and take ten times as long.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+    global_placement -density 0.55 -pad_left 1 -pad_right 1
+    check_constrained {rst_n}
+    write_db $out/3_5_global.odb
+    exit
+}
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+check_constrained {rst_n}
+
+# ties, one beside each load
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__conb_1/HI
+
+# The read capture registers were fixed beside the macro pins in the floorplan and are legalized from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# electrical repair
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# timing repair at the slow corner, then hold at the fast one
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.02
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/4_place_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 3 > $out/4_place_hold.rpt
+puts [format "setup at ss: WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max -corner ss] \
+    [sta::total_negative_slack -max -corner ss]]
+puts [format "hold at ff: WNS %.3f ns" [sta::worst_slack -min -corner ff]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# congestion estimate
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.1
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out/4_place_congestion.rpt
+
+write_db $out/4_place.odb

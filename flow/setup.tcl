@@ -1,0 +1,86 @@
+# Libraries, corners and checks shared by the OpenROAD stages
+set_thread_count 4
+
+set kit $::env(KIT)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+
+# abstracts
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef [lsort [glob $kit/sky130_sram_*.lef]] {
+    read_lef $lef
+}
+
+# corners
+# The SRAMs have a typical view only, so it serves both corners and the SDC derates it.
+define_corners ss ff
+read_liberty -corner ss $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner ff $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach lib [lsort [glob $kit/sky130_sram_*.lib]] {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff $lib
+}
+
+# Every warning raised while the SDC is read stops the stage, so a constraint that matches nothing is an error.
+proc read_sdc_strict {path} {
+    rename ::sta::sta_warn ::sta::sta_warn_quiet
+    proc ::sta::sta_warn {id message} {
+        error "STA-$id while reading the SDC: $message"
+    }
+    set failed [catch {read_sdc $path} message]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_quiet ::sta::sta_warn
+    if {$failed} {
+        error $message
+    }
+}
+
+# An endpoint without a constraint, a register without a clock or a port without a delay stops the stage. The
+# asynchronous inputs named are bounded by set_max_delay and have no port delay.
+proc check_constrained {asynchronous} {
+    set problems 0
+    foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+        set objects {}
+        foreach object [lrange $problem 1 end] {
+            if {$object ni $asynchronous} {
+                lappend objects $object
+            }
+        }
+        if {[llength $objects] || [llength $problem] == 1} {
+            puts "[lindex $problem 0] [lrange $objects 0 9]"
+            incr problems
+        }
+    }
+    if {$problems} {
+        report_checks -unconstrained -path_delay max -group_path_count 5 -format end
+        error "check_setup found unconstrained or unclocked logic"
+    }
+}
+
+# Every supply pin of every instance sits on a supply net of its kind.
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                if {$open < 10} {
+                    puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are not on a supply net"
+    }
+    foreach net {VPWR VGND} {
+        check_power_grid -net $net
+    }
+}
