@@ -233,7 +233,7 @@ A line is in one of the MESI states, I, S, E or M (0 to 3). The cache holds at m
      - acknowledgement
 
 Every fabric request gets exactly one response with the same ``fab_req_id``, and ``fab_req_id`` is not reused until
-that response has been accepted. At most ``MEB_DEPTH`` (12) requests are outstanding. For an acknowledgement the
+that response has been accepted. At most ``MEB_DEPTH`` (8) requests are outstanding. For an acknowledgement the
 fabric's ``fab_rsp_state`` and ``fab_rsp_data`` are ignored. The fabric may answer in any order.
 
 For an upgrade the cache gives up its shared copy when it sends the request, and the fabric answers with the line's

@@ -107,7 +107,7 @@ Units
      - core reads and stores, hits, read-modify-write, victim choice, miss allocation
    * - Miss and eviction buffer
      - ``magpie_meb``
-     - ``MEB_DEPTH`` entries (12), each a line address, kind, state, 128 data bits with their 28 check bits, and the
+     - ``MEB_DEPTH`` entries (8), each a line address, kind, state, 128 data bits with their 28 check bits, and the
        waiting core request
    * - Snoop pipeline
      - ``magpie_snoop``

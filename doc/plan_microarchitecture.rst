@@ -281,13 +281,13 @@ In cycle 3 the newest word of each way is taken in this order: the write record 
 1, the word read. The set compares behind this choice are made in cycle 2 and registered, against the record of cycle
 1 and the tag write being granted in cycle 2, because cycle 3 already holds the correction, the compare and the MEB
 check. A way hits when its corrected word is valid and its tag matches. An uncorrectable word does not match and sets
-status bit 2. The MEB check looks for the line in a refilled entry (without ``fab_rsp_error``) or a write-back entry
-in state send or wait. A refilled entry counts only when its refill's handshake came before the snoop's, because the
-fabric orders a snoop that it sent while the refill was still owed before the request. The MEB therefore notes, at
-the snoop's handshake, which entries are refilled or have their refill in the response register, and cycle 3 looks at
-those alone. A refill accepted at the same edge as the snoop comes after it. A configuration packet drives
-``cfg_write`` in cycle 3, and ``cfg_queue_full`` sets status bit 3. Reserved opcodes and snoops during the clear walk
-are answered with status 0.
+status bit 2. The MEB check looks for the line in a refilled entry (without ``fab_rsp_error`` and in a state other
+than I) or a write-back entry in state send or wait. A refilled entry counts only when its refill's handshake came
+before the snoop's, because the fabric orders a snoop that it sent while the refill was still owed before the
+request. The MEB therefore notes, at the snoop's handshake, which entries are refilled or have their refill in the
+response register, and cycle 3 looks at those alone. A refill accepted at the same edge as the snoop comes after it.
+A configuration packet drives ``cfg_write`` in cycle 3, and ``cfg_queue_full`` sets status bit 3. Reserved opcodes
+and snoops during the clear walk are answered with status 0.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +322,10 @@ are answered with status 0.
      - status 0
 
 A refilled entry set to I is still installed, with state I, and its core request is answered with the refilled line.
-The data beat from a write-back entry waits until the entry's data has arrived from L6.
+Until then the MEB check no longer finds it, because the line is not present. A shared snoop that follows an
+invalidating one to the same waiting refill is therefore answered not present and leaves the entry in I. If it hit,
+it would set the entry to S and install a line that the other agent has since written. The data beat from a
+write-back entry waits until the entry's data has arrived from L6.
 
 The tag write of cycle 4 has the highest priority after a reserved L7 write, so it is granted in cycle 4 unless a
 partial store writes in that cycle, and at most three cycles later. From cycle 3 until the cycle in which this tag
@@ -522,7 +525,7 @@ granted by ``scrub_wb_grant``. It pulses ``scrub_corrected`` and ``scrub_uncorre
 Core units
 ^^^^^^^^^^
 
-The top ``magpie_l2`` (parameter ``MEB_DEPTH``, 12) holds the units, the seven macros, the port-1 multiplexer and
+The top ``magpie_l2`` (parameter ``MEB_DEPTH``, 8) holds the units, the seven macros, the port-1 multiplexer and
 the error registers ``err_corrected`` and ``err_uncorrected``, each the registered OR of the units' pulses. MEB
 entry numbers are 4 bits wide, so ``MEB_DEPTH`` may be 8 to 16.
 

@@ -26,7 +26,7 @@ module magpie_l2_tb;
   localparam bit [7:0] REG_UNLOCK = 8'h28;
   localparam bit [7:0] REG_ERR_INJECT = 8'h2C;
 
-  localparam int MEB_DEPTH = 12;
+  localparam int MEB_DEPTH = 8;
 
   // Directory view of this cache
   localparam int HOLD_NONE = 0;
@@ -2101,6 +2101,17 @@ module magpie_l2_tb;
     config_write(REG_PRELOAD, preload_value(line_at(13, 80), 0), status);
     wait_quiet();
     if (status != 0 || fetches(line_at(13, 80)) != 0) fail("preload descriptor of 0 lines did something");
+
+    // preload descriptors at unlisted offsets one bit away from PRELOAD
+    for (int k = 0; k < 8; k++) begin
+      bit [7:0] offset = REG_PRELOAD ^ (8'h01 << k);
+      if (offset < 8'h30 && offset[1:0] == 0) continue;
+      line = line_at(13, 81 + k);
+      config_write(offset, preload_value(line, 1), status);
+      wait_quiet();
+      if (status != 0 || fetches(line) != 0)
+        fail($sformatf("preload descriptor written to unlisted offset %h did something", offset));
+    end
 
     // unlock: the next scrub pass clears every lock bit
     for (int n = 0; n < 4; n++) configure(REG_LOCK_BASE + 8 * n, lock_base_value(0, 0));
