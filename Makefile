@@ -21,9 +21,15 @@ signoff-function:
 ci-model-ref:
 	/usr/bin/python3 -m pytest -q model
 
-# constraints and taps on the placed database
-ci-early: build/magpie_l2/4_place.odb
-	signoff run $(CONFIG) -j $(JOBS) --early build/magpie_l2/4_place.odb --out build/signoff/early
+# constraints and taps on the globally placed database
+ci-early: build/magpie_l2/3_5_global.odb
+	signoff run $(CONFIG) -j $(JOBS) --early build/magpie_l2/3_5_global.odb --out build/signoff/early
+
+# the floorplan check must fail on settings that miss the targets
+ci-floorplan-bad:
+	@if $(MAKE) --no-print-directory check-floorplan-bad; then \
+	  echo "check_floorplan passed settings that miss the targets"; exit 1; \
+	else echo "check_floorplan failed the wrong settings, as expected"; fi
 
 model:
 	$(MAKE) -C model

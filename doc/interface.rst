@@ -171,7 +171,9 @@ holding no line, and must drop any response or snoop answer that it still owed t
 
 After the release the block clears both tag memories, one set a cycle, which takes 256 cycles. During this walk
 ``core_req_ready`` is low. ``fab_snp_ready`` is high from the first cycle after the release, and every snoop is then
-answered as not present. Configuration writes are applied normally. ``fab_rsp_ready`` is high, but no response is
+answered as not present. Counting as edge 1 the first rising edge of ``clk`` after ``rst_n`` rises, ``fab_snp_ready``
+is first sampled high at edge 4 and ``core_req_ready`` at edge 260, so a snoop or a core request offered from the
+release on is accepted at exactly those edges. Configuration writes are applied normally. ``fab_rsp_ready`` is high, but no response is
 expected. The first core request can be accepted in the cycle after the walk ends. The configuration registers
 return to the values in the register table, and the preload queue is emptied.
 
@@ -233,7 +235,8 @@ A line is in one of the MESI states, I, S, E or M (0 to 3). The cache holds at m
      - acknowledgement
 
 Every fabric request gets exactly one response with the same ``fab_req_id``, and ``fab_req_id`` is not reused until
-that response has been accepted. At most ``MEB_DEPTH`` (8) requests are outstanding. For an acknowledgement the
+that response has been accepted. At most ``MEB_DEPTH`` (8) requests are outstanding. A miss takes one buffer entry, and one more when it evicts a
+valid line, so eight misses into invalid ways can all be outstanding at once, and a ninth waits for a response. For an acknowledgement the
 fabric's ``fab_rsp_state`` and ``fab_rsp_data`` are ignored. The fabric may answer in any order.
 
 For an upgrade the cache gives up its shared copy when it sends the request, and the fabric answers with the line's
@@ -360,7 +363,9 @@ never seen at the core port. Preload lines count toward ``MEB_DEPTH`` like core 
 
 The scrubber starts a step every ``SCRUB_INTERVAL`` cycles. A step visits the next set (0 to 255 and round again),
 reads its tags on the second read port, and for each locked way reads the data row. A tag or data word with a
-single-bit error is corrected and written back, and ``err_corrected`` pulses. An uncorrectable word pulses
+single-bit error is corrected and written back, and ``err_corrected`` pulses. Once a step has passed a locked line
+with a single-bit error, and no other write has touched its way since the step read it, a read of the line finds no
+error. An uncorrectable word pulses
 ``err_uncorrected`` and is left as it is. After an ``UNLOCK`` write the scrubber makes one full pass of 256 steps
 without waiting for its interval (about 7 cycles a set), reading only the tags and writing back every locked way's tag
 with the lock bit clear, and then returns to its interval. The pass runs even with the interval at 0, and an
