@@ -25,6 +25,12 @@ ci-model-ref:
 ci-early: build/magpie_l2/3_5_global.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/magpie_l2/3_5_global.odb --out build/signoff/early
 
+# the grade must refuse to loosen the kit
+ci-grade-bad:
+	@if $(MAKE) --no-print-directory grade-bad; then \
+	  echo "the grade accepted a looser limit"; exit 1; \
+	else echo "the grade refused the looser limit, as expected"; fi
+
 # the floorplan check must fail on settings that miss the targets
 ci-floorplan-bad:
 	@if $(MAKE) --no-print-directory check-floorplan-bad; then \
