@@ -261,6 +261,39 @@ Every flop but the reset synchronizer's becomes a scan flop before placement. Ei
 one flop, are stitched by location after placement, from ``scan_in`` to ``scan_out``. No chain ends on the first stage
 of a synchronizer. Shift runs at 20 MHz.
 
+Size
+----
+
+The first synthesis counted 59,174 cells at ``MEB_DEPTH`` 12 and 51,160 at depth 8, against the 35,000 that the
+requirements plan, with the MEB at about 2,030 cells an entry. Depth 8 comes nearest, so the block uses it, and
+51,160 cells is the measured size that replaces the plan's estimate. The count by unit is in the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (depth 8)
+   * - MEB
+     - 17,145
+   * - Lookup pipeline with its request window
+     - 16,299
+   * - Response queue
+     - 5,643
+   * - Snoop pipeline
+     - 3,934
+   * - Scrubber
+     - 3,224
+   * - Port-0 arbiter
+     - 1,916
+   * - Configuration
+     - 1,662
+   * - Preload engine
+     - 321
+   * - Memory wrappers, top and reset synchronizer
+     - 1,012
+   * - Total
+     - 51,160
+
 Sizes and margins
 -----------------
 
