@@ -15,7 +15,7 @@ JOBS ?= 8
 
 # sign-off's function checks on the RTL and bench
 signoff-function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # reference model's own tests
 ci-model-ref:
