@@ -273,6 +273,8 @@ module magpie_l2_tb;
     longint last_evict_taken;
     longint last_answer;
     longint last_grant;
+    int last_id;
+    longint last_request;
   endclass
 
   // Bench state
@@ -308,6 +310,7 @@ module magpie_l2_tb;
   snoop_packet snoop_current;
   snoop_packet snoop_answers[$];
   int agent_open;
+  int request_credits = -1;
   longint last_fabric_request;
 
   int stall_percent[PACES];
@@ -1013,6 +1016,7 @@ module magpie_l2_tb;
     int open = 0;
     if (!(fab_req_valid && fab_req_ready)) return;
     last_fabric_request = cycle;
+    if (request_credits > 0) request_credits--;
     message = new;
     message.opcode = fab_req_opcode;
     message.id = fab_req_id;
@@ -1028,6 +1032,8 @@ module magpie_l2_tb;
     if (fab_req_opcode <= REQ_UPGRADE && record.evictions_open > 0)
       fail($sformatf("request for line %h before its eviction was acknowledged", fab_req_addr));
     if (fab_req_opcode < 5) record.requests[fab_req_opcode]++;
+    record.last_id = fab_req_id;
+    record.last_request = cycle;
     if (fab_req_opcode >= REQ_WRITE_BACK) record.evictions_open++;
     if (fab_req_opcode == REQ_WRITE_BACK) record.writebacks_open.push_back(fab_req_data);
     fabric_id_open[fab_req_id] = 1;
@@ -1211,6 +1217,7 @@ module magpie_l2_tb;
   function automatic void drive_readies();
     next_core_rsp_ready = channel_open(PACE_CORE_RESPONSE);
     next_fab_req_ready = channel_open(PACE_FABRIC_REQUEST);
+    if (request_credits >= 0) next_fab_req_ready = request_credits > 0;
     next_fab_snprsp_ready = channel_open(PACE_SNOOP_RESPONSE);
   endfunction
 
@@ -1352,16 +1359,31 @@ module magpie_l2_tb;
     while (cycle < target) @(negedge clk);
   endtask
 
-  // Asserts reset at a fraction of a period after the next falling edge, then releases it on a falling edge
-  task automatic pulse_reset(int cycles, real phase);
+  // Asserts reset at a fraction of a period after the next falling edge; a phase past one half with one cycle gives a
+  // pulse with no rising edge inside it
+  task automatic assert_reset(real phase);
     @(negedge clk);
     #(period_ns * phase);
     rst_n = 0;
     reset_checks = 1;
     bench_reset_state();
+  endtask
+
+  task automatic pulse_reset(int cycles, real phase);
+    assert_reset(phase);
     step(cycles);
     rst_n = 1;
   endtask
+
+  // Drives the queued request and snoop from the next falling edge on, so they are offered from the release
+  function automatic void offer_now();
+    drive_core_request();
+    drive_snoop();
+  endfunction
+
+  // Edge 1 is the first rising edge after rst_n rises
+  localparam int SNOOP_READY_EDGE = 4;
+  localparam int CORE_READY_EDGE = 260;
 
   task automatic wait_walk();
     int waited = 0;
@@ -1372,11 +1394,24 @@ module magpie_l2_tb;
         finish_run();
       end
     end
-    if (first_snoop_ready < 3 || first_snoop_ready > 4)
-      fail($sformatf("fab_snp_ready first high %0d edges after rst_n rose", first_snoop_ready));
-    if (first_core_ready - first_snoop_ready != 256)
-      fail($sformatf("core_req_ready rose %0d cycles after fab_snp_ready, expected the 256-cycle walk",
-                     first_core_ready - first_snoop_ready));
+    if (first_snoop_ready != SNOOP_READY_EDGE)
+      fail($sformatf("fab_snp_ready first sampled high at edge %0d after rst_n rose, expected edge %0d",
+                     first_snoop_ready, SNOOP_READY_EDGE));
+    if (first_core_ready != CORE_READY_EDGE)
+      fail($sformatf("core_req_ready first sampled high at edge %0d after rst_n rose, expected edge %0d",
+                     first_core_ready, CORE_READY_EDGE));
+  endtask
+
+  // A request and a snoop offered from the release on are taken at exactly the edges of the first ready
+  task automatic check_offers(core_request request, agent_op snoop, string name);
+    wait_op(snoop);
+    if (snoop.accepted != since_release_to_cycle(SNOOP_READY_EDGE))
+      fail($sformatf("%s: snoop offered from the release taken at edge %0d, expected edge %0d", name,
+                     snoop.accepted - since_release_to_cycle(0), SNOOP_READY_EDGE));
+    wait_request(request);
+    if (request.accepted != since_release_to_cycle(CORE_READY_EDGE))
+      fail($sformatf("%s: core request offered from the release taken at edge %0d, expected edge %0d", name,
+                     request.accepted - since_release_to_cycle(0), CORE_READY_EDGE));
   endtask
 
   task automatic start_bench();
@@ -1622,6 +1657,58 @@ module magpie_l2_tb;
         fail($sformatf("unlocked line %h of set %0d never evicted", address_of(line_at(first_tag + i, set)), set));
   endtask
 
+  task automatic wait_fetches(bit [27:0] line, int count, int limit = 2000);
+    int waited = 0;
+    while (fetches(line) < count) begin
+      step();
+      if (++waited > limit) begin
+        fail($sformatf("no fabric request for line %h in %0d cycles", address_of(line), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_response_taken(bit [27:0] line, int limit = 2000);
+    int waited = 0;
+    while (fabric_id_open[line_of(line).last_id]) begin
+      step();
+      if (++waited > limit) begin
+        fail($sformatf("fabric response for line %h not taken in %0d cycles", address_of(line), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_answered(bit [27:0] line, int limit = 2000);
+    int waited = 0;
+    while (line_of(line).waiting.size() != 0) begin
+      step();
+      if (++waited > limit) begin
+        fail($sformatf("request to line %h not answered in %0d cycles", address_of(line), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Read misses with their responses held, sent one after the other so that they take buffer entries in order
+  task automatic hold_misses(bit [27:0] targets[$]);
+    int count;
+    foreach (targets[i]) begin
+      count = fetches(targets[i]);
+      hold_line(targets[i]);
+      send(make_read(targets[i]));
+      wait_fetches(targets[i], count + 1);
+    end
+  endtask
+
+  // Five read hits with core_rsp_ready low leave the response queue without room, so a refill that answers a core
+  // request stays in the buffer until the queue drains
+  task automatic fill_response_queue(bit [27:0] hit_line);
+    channel_closed[PACE_CORE_RESPONSE] = 1;
+    for (int i = 0; i < 5; i++) send(make_read(hit_line));
+    step(40);
+  endtask
+
   // Random traffic
   function automatic bit [15:0] random_strobe();
     bit [31:0] draw = random32();
@@ -1848,11 +1935,7 @@ module magpie_l2_tb;
     exclusive_percent = 100;
     modified_percent = 0;
     reset_noise = 1;
-    @(negedge clk);
-    #(period_ns * 0.3);
-    rst_n = 0;
-    reset_checks = 1;
-    bench_reset_state();
+    assert_reset(0.3);
     held_read = make_read(line_at(3, 10));
     send(held_read);
     held_snoop = direct_snoop(line_at(3, 11), 0);
@@ -1867,13 +1950,7 @@ module magpie_l2_tb;
     for (int d = 0; d < 4; d++)
       if (walk_packets[d].status != (d == 3 ? 4'b1000 : 4'b0000))
         fail($sformatf("descriptor %0d written during the walk answered %b", d + 2, walk_packets[d].status));
-    if (held_snoop.accepted != since_release_to_cycle(first_snoop_ready))
-      fail("snoop held through reset was not taken in the first cycle fab_snp_ready rose");
-    wait_request(held_read);
-    if (held_read.accepted != since_release_to_cycle(first_core_ready))
-      fail($sformatf("request held through the walk accepted at cycle %0d, not when core_req_ready rose at %0d",
-                     held_read.accepted, since_release_to_cycle(first_core_ready)));
-    wait_op(held_snoop);
+    check_offers(held_read, held_snoop, "reset from power-up");
     wait_quiet();
     note($sformatf("reset: fab_snp_ready %0d edges after rst_n rose, core_req_ready %0d edges after", first_snoop_ready,
                    first_core_ready));
@@ -1915,15 +1992,7 @@ module magpie_l2_tb;
     fetched = 0;
     foreach (stale[i]) fetched += fetches(stale[i]);
 
-    pulse_reset(3, 0.37);
-    held_read = make_read(line_at(3, 10));
-    send(held_read);
-    held_snoop = direct_snoop(line_at(3, 21), 1);
-    wait_walk();
-    wait_request(held_read);
-    if (held_read.accepted != since_release_to_cycle(first_core_ready))
-      fail("request waiting at the end of the walk after a mid-traffic reset was not taken at once");
-    wait_op(held_snoop);
+    reset_with_offers(3, 0.37, make_read(line_at(3, 10)), line_at(3, 21), 1, "reset in mid-traffic");
     wait_quiet();
 
     // lock ranges were cleared: the line that was locked is now an ordinary victim
@@ -1943,27 +2012,27 @@ module magpie_l2_tb;
     pace(PACE_SNOOP_RESPONSE, 40, 10, 60);
     pace(PACE_FABRIC_REQUEST, 30, 5, 40);
     random_traffic(900, 90, 20, 3, 5);
-    pulse_reset(1, 0.61);
-    held_read = make_read(line_at(5, 21));
-    send(held_read);
-    held_snoop = direct_snoop(line_at(5, 21), 0);
-    wait_walk();
-    wait_request(held_read);
-    wait_op(held_snoop);
+    reset_with_offers(1, 0.61, make_read(line_at(5, 21)), line_at(5, 21), 0, "reset pulse shorter than a period");
 
     // third reset in the middle of misses, asserted just after a rising edge
     random_traffic(700, 90, 20, 3, 5);
-    pulse_reset(4, 0.89);
-    held_read = make_store(line_at(6, 10), 16'h00FF);
-    send(held_read);
-    held_snoop = direct_snoop(line_at(6, 10), 1);
-    wait_walk();
-    wait_request(held_read);
-    if (held_read.accepted != since_release_to_cycle(first_core_ready))
-      fail("store waiting at the end of the walk was not taken at once");
-    wait_op(held_snoop);
+    reset_with_offers(4, 0.89, make_store(line_at(6, 10), 16'h00FF), line_at(6, 10), 1, "reset in the middle of misses");
     random_traffic(1500, 80, 10, 2, 3);
     flush_and_check();
+  endtask
+
+  // Reset pulse with a request and a snoop offered from the release on
+  task automatic reset_with_offers(int cycles, real phase, core_request request, bit [27:0] target, bit invalidate,
+                                   string name);
+    agent_op snoop;
+    assert_reset(phase);
+    send(request);
+    snoop = direct_snoop(target, invalidate);
+    offer_now();
+    step(cycles);
+    rst_n = 1;
+    wait_walk();
+    check_offers(request, snoop, name);
   endtask
 
   function automatic longint since_release_to_cycle(int edges);
@@ -2007,6 +2076,9 @@ module magpie_l2_tb;
     int wrote;
     longint start;
     bit [3:0] status;
+    bit refuse[8] = '{1, 0, 1, 0, 0, 1, 0, 1};
+    int release_order[8] = '{5, 2, 7, 0, 3, 6, 1, 4};
+    core_request scrambled[8];
     start_bench();
 
     // with no lock anywhere, every line of a set can be evicted
@@ -2127,6 +2199,70 @@ module magpie_l2_tb;
     press_set(41, 34);
     if (evictions(line_at(10, 41)) == previous) fail("preloaded line still locked after the unlock pass");
     check_evictable(41, 48);
+
+    // eight misses at once, in a lock range or not and refused or not, answered in a scrambled order: every line keeps
+    // its own lock and every request its own error
+    lock_range(1, line_at(89, 141), line_at(89, 144));
+    for (int i = 0; i < 8; i++) begin
+      line = line_at(89, 140 + i);
+      hold_line(line);
+      line_of(line).fail_next = refuse[i];
+      scrambled[i] = (i == 3 || i == 7) ? make_store(line, 16'h0FF0) : make_read(line);
+      scrambled[i].expect_error = refuse[i];
+      scrambled[i].skip_check = refuse[i] && !scrambled[i].write;
+      scrambled[i].refused = refuse[i] && scrambled[i].write;
+      send(scrambled[i]);
+    end
+    for (int i = 0; i < 8; i++) wait_fetches(line_at(89, 140 + i), 1);
+    for (int i = 0; i < 8; i++) begin
+      line_of(line_at(89, 140 + release_order[i])).hold_requests = 0;
+      step(random_range(0, 3));
+    end
+    wait_quiet();
+    for (int i = 0; i < 8; i++) begin
+      line = line_at(89, 140 + i);
+      previous = evictions(line);
+      press_set(140 + i, 95);
+      if (refuse[i]) begin
+        if (evictions(line) != previous) fail($sformatf("refused line %h was evicted", address_of(line)));
+        read_line(line);
+        if (fetches(line) != 2) fail($sformatf("refused line %h was installed", address_of(line)));
+      end else if (i >= 1 && i <= 4) begin
+        if (evictions(line) != previous) fail($sformatf("lock-range line %h was not locked", address_of(line)));
+      end else if (evictions(line) == previous) begin
+        fail($sformatf("line %h outside the lock ranges was never evicted", address_of(line)));
+      end
+    end
+
+    // a refill that waits in the buffer behind a full response queue is invalidated there by a snoop; a lock-range
+    // miss to its set must still be installed locked, whichever entry the invalidated refill holds
+    lock_range(0, line_at(86, 100), line_at(86, 106));
+    read_line(line_at(88, 150));
+    for (int entry = 0; entry < MEB_DEPTH - 1; entry++) begin
+      bit [27:0] held[$];
+      bit [27:0] refilled = line_at(85, 100 + entry);
+      bit [27:0] ranged = line_at(86, 100 + entry);
+      agent_op op;
+      for (int i = 0; i < entry; i++) held.push_back(line_at(87, 110 + entry * (entry - 1) / 2 + i));
+      hold_misses(held);
+      hold_line(refilled);
+      send(make_read(refilled));
+      wait_fetches(refilled, 1);
+      fill_response_queue(line_at(88, 150));
+      line_of(refilled).hold_requests = 0;
+      wait_response_taken(refilled);
+      step(3);
+      snoop_line(refilled, 1, 1, 0, op);
+      send(make_read(ranged));
+      wait_fetches(ranged, 1);
+      channel_closed[PACE_CORE_RESPONSE] = 0;
+      foreach (held[i]) line_of(held[i]).hold_requests = 0;
+      wait_quiet();
+      press_set(100 + entry, 92);
+      read_line(ranged);
+      if (evictions(ranged) != 0 || fetches(ranged) != 1)
+        fail($sformatf("lock-range line %h beside a refill invalidated in the buffer was not locked", address_of(ranged)));
+    end
     flush_and_check();
   endtask
 
@@ -2140,7 +2276,39 @@ module magpie_l2_tb;
     bit [3:0] status;
     int accepted = 1;
     int waited;
+    int outstanding;
+    int released;
+    int ninth;
+    longint freed;
     start_bench();
+
+    // eight misses into invalid ways are outstanding at once with their responses held, and a ninth waits for one
+    for (int i = 0; i < 9; i++) begin
+      hold_line(line_at(90, 200 + i));
+      send(make_read(line_at(90, 200 + i)));
+    end
+    step(200);
+    outstanding = 0;
+    released = -1;
+    ninth = -1;
+    for (int i = 0; i < 9; i++) begin
+      outstanding += fetches(line_at(90, 200 + i));
+      if (released < 0 && fetches(line_at(90, 200 + i)) != 0) released = i;
+      if (fetches(line_at(90, 200 + i)) == 0) ninth = i;
+    end
+    if (outstanding != MEB_DEPTH)
+      fail($sformatf("%0d fabric requests went out for nine misses into invalid ways, expected %0d", outstanding,
+                     MEB_DEPTH));
+    if (released < 0 || ninth < 0) finish_run();
+    line_of(line_at(90, 200 + released)).hold_requests = 0;
+    for (waited = 0; waited < 200 && fabric_id_open[line_of(line_at(90, 200 + released)).last_id]; waited++) step();
+    freed = cycle;
+    for (waited = 0; waited < 200 && fetches(line_at(90, 200 + ninth)) == 0; waited++) step();
+    if (fetches(line_at(90, 200 + ninth)) == 0) fail("ninth miss never went out after a response freed an entry");
+    else if (line_of(line_at(90, 200 + ninth)).last_request <= freed) fail("ninth miss went out before a response");
+    for (int i = 0; i < 9; i++) line_of(line_at(90, 200 + i)).hold_requests = 0;
+    wait_quiet();
+
     read_line(line_at(21, 90));
     store_line(line_at(21, 90), 16'hFFFF);
 
@@ -2241,6 +2409,8 @@ module magpie_l2_tb;
     int tag_bits[9] = '{0, 11, 19, 20, 21, 22, 23, 26, 28};
     bit [127:0] expected;
     bit [127:0] mask;
+    // buffer entries of the miss, its victim and the refused refill
+    int trials[8][3] = '{'{0, 2, 3}, '{1, 2, 3}, '{0, 3, 2}, '{0, 2, 1}, '{0, 4, 5}, '{0, 5, 4}, '{0, 6, 7}, '{0, 7, 6}};
     start_bench();
     errors_expected = 1;
 
@@ -2461,6 +2631,82 @@ module magpie_l2_tb;
       longint start = cycle;
       wait_quiet();
       if (pulses_between(corrected_pulses, start, cycle) != 0) fail("scrubber left a single-bit error in place");
+    end
+
+    // a scrub step repairs a locked line whose planting store was the last port-0 write before it, in either way
+    lock_range(3, line_at(72, 160), line_at(72, 161));
+    read_line(line_at(73, 160));
+    read_line(line_at(72, 160));
+    read_line(line_at(72, 161));
+    for (int i = 0; i < 2; i++) begin
+      longint start;
+      longint pulse;
+      line = line_at(72, 160 + i);
+      configure(REG_ERR_INJECT, inject_value(1, 0, 11 + 9 * i, 2 - i));
+      store_line(line, 16'hFFFF);
+      start = cycle;
+      configure(REG_SCRUB_INTERVAL, 1);
+      wait_pulse(start, start + 5000, pulse);
+      step(30);
+      configure(REG_SCRUB_INTERVAL, 0);
+      if (pulse < 0) fail($sformatf("scrub pass never reported the error planted in locked line %h", address_of(line)));
+      request = make_read(line);
+      send(request);
+      wait_request(request);
+      if (pulses_between(corrected_pulses, request.accepted, request.answered + 2) != 0)
+        fail($sformatf("read of locked line %h found the error that a scrub step had passed", address_of(line)));
+    end
+
+    // a refused refill waits in the buffer behind a full response queue while a miss and its victim take entries
+    // around it; the waiting request must still be answered with core_rsp_error
+    read_line(line_at(78, 230));
+    foreach (trials[t]) begin
+      int miss_entry = trials[t][0];
+      int victim_entry = trials[t][1];
+      int refused_entry = trials[t][2];
+      bit [27:0] held[$];
+      bit [27:0] incoming = line_at(77, 220 + t);
+      bit [27:0] refused;
+      read_line(line_at(75, 220 + t));
+      read_line(line_at(76, 220 + t));
+      for (int i = 0; i <= (victim_entry > refused_entry ? victim_entry : refused_entry); i++)
+        held.push_back(line_at(79 + t, 210 + i));
+      refused = held[refused_entry];
+      line_of(refused).fail_next = 1;
+      foreach (held[i]) begin
+        if (i == refused_entry) begin
+          hold_line(refused);
+          request = make_read(refused);
+          request.expect_error = 1;
+          request.skip_check = 1;
+          send(request);
+          wait_fetches(refused, 1);
+        end else begin
+          hold_line(held[i]);
+          send(make_read(held[i]));
+          wait_fetches(held[i], 1);
+        end
+        if (line_of(held[i]).last_id != i)
+          note($sformatf("refused refill trial %0d: miss %0d took fabric id %0d", t, i, line_of(held[i]).last_id));
+      end
+      line_of(held[miss_entry]).hold_requests = 0;
+      line_of(held[victim_entry]).hold_requests = 0;
+      wait_answered(held[miss_entry]);
+      wait_answered(held[victim_entry]);
+      fill_response_queue(line_at(78, 230));
+      line_of(refused).hold_requests = 0;
+      wait_response_taken(refused);
+      step(3);
+      send(make_read(incoming));
+      wait_fetches(incoming, 1);
+      step(10);
+      channel_closed[PACE_CORE_RESPONSE] = 0;
+      foreach (held[i]) line_of(held[i]).hold_requests = 0;
+      wait_request(request);
+      wait_quiet();
+      read_line(refused);
+      if (fetches(refused) != 2) fail($sformatf("refused refill of line %h was installed", address_of(refused)));
+      foreach (held[i]) snoop_line(held[i], 1, 0, 0, op);
     end
 
     // refills refused by the fabric
@@ -2732,6 +2978,70 @@ module magpie_l2_tb;
     wait_quiet();
     if (line_of(line).requests[REQ_WRITE_BACK] + line_of(other).requests[REQ_WRITE_BACK] != previous + 1)
       fail("victim's write-back did not go out after snoops took its data");
+
+    // snoops of a write-back behind a closed request channel, held in the request register with fab_req_ready low, and
+    // sent but not acknowledged; misses held ahead of it move the write-back through the buffer's entries
+    for (int ahead_count = 0; ahead_count < MEB_DEPTH - 1; ahead_count++) begin
+      bit [27:0] held[$];
+      bit [27:0] incoming;
+      bit [127:0] first_data;
+      int attempt;
+      line = line_at(tag++, 242 + ahead_count);
+      other = line_at(tag++, 242 + ahead_count);
+      incoming = line_at(tag++, 242 + ahead_count);
+      own_line(line, 1);
+      own_line(other, 1);
+      for (int i = 0; i < ahead_count; i++) held.push_back(line_at(tag++, 208 + i));
+      hold_misses(held);
+      previous = line_of(line).requests[REQ_WRITE_BACK];
+      request_credits = 0;
+      step(2);
+      send(make_read(incoming));
+      step(30);
+      op = make_snoop(line, 0, 1, 0);
+      agent(op);
+      wait_op(op);
+      first_data = op.data;
+      if (op.status[1:0] != 2'b11) fail($sformatf("snoop of a write-back waiting to be sent answered %b", op.status));
+
+      // one request at a time until the write-back sits in the request register with fab_req_ready low
+      for (attempt = 0; attempt < 4; attempt++) begin
+        if (fab_req_valid && fab_req_opcode == REQ_WRITE_BACK && fab_req_addr == address_of(line)) break;
+        request_credits = 1;
+        for (int waited = 0; waited < 100 && request_credits > 0; waited++) step();
+        step(4);
+      end
+      if (!(fab_req_valid && fab_req_opcode == REQ_WRITE_BACK && fab_req_addr == address_of(line)))
+        fail("write-back of the victim never reached the fabric request register");
+      op = make_snoop(line, 0, 1, 0);
+      agent(op);
+      wait_op(op);
+      if (op.status[1:0] != 2'b11 || op.data != first_data)
+        fail($sformatf("snoop of a write-back held in the request register answered %b with %h, expected 11 with %h",
+                       op.status, op.data, first_data));
+
+      // sent, acknowledgement held
+      line_of(line).hold_acks = 1;
+      request_credits = -1;
+      for (int waited = 0; waited < 100 && line_of(line).requests[REQ_WRITE_BACK] == previous; waited++) step();
+      if (line_of(line).requests[REQ_WRITE_BACK] == previous) fail("write-back of the victim never went out");
+      step(3);
+      note($sformatf("snoop race: write-back in flight as fabric id %0d behind %0d held misses",
+                     line_of(line).last_id, ahead_count));
+      op = make_snoop(line, 1, 1, 0);
+      agent(op);
+      wait_op(op);
+      if (op.status[1:0] != 2'b11 || op.data != first_data)
+        fail($sformatf("snoop of a write-back sent but not acknowledged answered %b with %h, expected 11 with %h",
+                       op.status, op.data, first_data));
+
+      line_of(line).hold_acks = 0;
+      foreach (responses[i]) responses[i].held = 0;
+      foreach (held[i]) line_of(held[i]).hold_requests = 0;
+      wait_quiet();
+      foreach (held[i]) snoop_line(held[i], 1, 1, 0, op);
+      read_line(line);
+    end
 
     // shared snoop against the eviction of a shared line (M-3)
     exclusive_percent = 0;
