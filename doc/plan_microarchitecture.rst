@@ -25,7 +25,8 @@ request is valid or ``pre_req_urgent`` is high. With one preload line in the win
 full MEB stops the engine on its current descriptor, so the descriptor queue fills as a software writer expects. When
 a core request and an urgent preload line arrive together, both are written, the core request first. Because the
 window holds every request until L4 commits it, it is also the skid buffer of the core request channel, and
-``core_req_ready`` depends on no input of the same cycle.
+``core_req_ready`` depends on no input of the same cycle. Its next value is found both with and without a commit in
+L4, and the commit, which settles late, selects at the flop.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -101,8 +102,11 @@ L4 commit
 L4 first chooses the victim way among the ways that are neither locked nor reserved: an invalid one (way 0 before
 way 1), else the way that was not used most recently, else the only candidate. There is none when both ways are
 locked or reserved. The replacement state holds one bit per set, the way used most recently, and is updated when L4
-commits a hit and when a refill is installed. L2 reads it, and L2 and L3 take an update to the same set that is made
-in their own cycle, so L4 sees every update made before it.
+commits a hit and when a refill is installed. An install is written in the cycle of its grant. A hit is written one
+cycle after its commit, because the commit settles too late in the cycle to enable 256 flops, and when both land in
+one cycle the install is written last, as the newer update. L2 reads the bits, L2 and L3 take over the updates
+written in their own cycle, and L4 takes over the hit that the request ahead of it committed to the same set in the
+previous cycle. L4 therefore sees every update made before it, in order.
 
 L4 commits its request when none of the replay conditions below holds and the arbiter grants the port-0 access that
 the request needs. Otherwise the request replays.
@@ -251,6 +255,12 @@ for a read, zero for a store), updates the replacement bit and frees the entry. 
 A write-back or clean-evict entry reserves no way. A line whose entry has not been freed is busy for the lookup, so
 a request to it replays.
 
+L4's decision must start from flops, so the MEB keeps the two lowest free entries in registers (the first is the
+miss's entry, the second the victim's, and ``free_one`` and ``free_two`` say whether they exist). Every cycle it
+finds them for the next cycle from the entries that stay free, the entries freed in this cycle by an acknowledgement
+or an install, and each of L4's three outcomes (no allocation, a miss, a miss with its victim). L4's allocation only
+selects one of the three results at the flops. The registers hold exactly what the entry states would give.
+
 Snoop pipeline
 ~~~~~~~~~~~~~~
 
@@ -348,6 +358,10 @@ the data row of one way, or both in one set. Beside the writer, the lookup may r
 leaves the tag macros alone, L4 a data row when the writer leaves the data macros alone or is L4 itself. One writer a
 cycle keeps the announcement ``p0_write_*`` to a single set and way.
 
+The writers above L4 are chosen from their own requests alone, and L4 writes only in a cycle that none of them takes.
+Their grants and the early announcement (``p0_early_tag``, ``p0_early_data``, ``p0_early_set``, ``p0_early_way``,
+which leaves out L4) therefore never wait for L4's request, which is the last signal of the cycle to settle.
+
 .. list-table::
    :header-rows: 1
 
@@ -416,7 +430,9 @@ The snoop pipeline has priority on port 1. The scrubber's read is granted in any
 read the same macros, so a scrub data read can go beside a snoop tag read. Each reader uses the wrappers' port-1
 output exactly two cycles after its own read. A reader whose data read (or the scrubber's tag read) meets a port-0
 write of the same row in that cycle repeats it in the next cycle. The snoop's tag read needs no repeat, because the
-record word replaces it.
+record word replaces it. The scrubber finds its collisions without waiting for L4's request: it takes the early
+announcement, and counts L4 as writing its set whenever ``l4_write_intent`` is high, that is, L4 holds a store, a
+preload or a miss. It may therefore repeat a read that L4 did not meet, but never uses one that it did.
 
 Scrub cancel window
 ~~~~~~~~~~~~~~~~~~~
@@ -427,6 +443,12 @@ until the cycle in which the write-back is granted, sets the flag and drops the 
 tag or a row is a port-0 write and is announced in its own cycle, a write-back can never restore a state, a lock bit
 or data that a later write changed. The scrub write-back is itself refused while a snoop blocks the set, so it cannot
 fall between a snoop's decision and its update.
+
+The announcement settles late, behind L4's request, so the scrubber registers it and acts on each write one cycle
+later. The flag takes the writes of the tag read's cycle in the cycle after it (``TAG_WAIT``), and the write-back is
+not requested in a cycle that follows a matching write, so it is dropped before it can be granted. The window is
+the same as above. Only the scrubber's own granted write-back is left out of the registered announcement, so that it
+does not cancel the other way.
 
 Reset and the clear walk
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,9 +538,9 @@ line was offered and not taken, and falls when one is taken.
 ``magpie_scrub`` takes ``scrub_interval``, ``unlock_start`` and ``walk_done``. It reads port 1 with
 ``scrub_p1_req``, ``scrub_p1_data`` (0 tags of both ways, 1 data row), ``scrub_p1_set`` and ``scrub_p1_way``, granted
 in the same cycle by ``scrub_p1_grant``, and reads the shared ``tag_p1_rdata0``, ``tag_p1_rdata1``,
-``data_p1_rdata`` and ``check_p1_rdata`` two cycles later. It watches the announcement ``p0_write_valid``,
-``p0_write_tag``, ``p0_write_data``, ``p0_write_set`` and ``p0_write_way`` for its collision repeat and cancel flag,
-and asks for a write-back with ``scrub_wb_req``, ``scrub_wb_set``, ``scrub_wb_way``, ``scrub_wb_tag_en``,
+``data_p1_rdata`` and ``check_p1_rdata`` two cycles later. It registers the announcement ``p0_write_valid``,
+``p0_write_tag``, ``p0_write_data``, ``p0_write_set`` and ``p0_write_way`` for its cancel flag, takes the early
+announcement, ``l4_write_intent`` and ``l4_write_set`` (the lookup's ``l4_set``) for its collision repeat, and asks for a write-back with ``scrub_wb_req``, ``scrub_wb_set``, ``scrub_wb_way``, ``scrub_wb_tag_en``,
 ``scrub_wb_tag``, ``scrub_wb_data_en``, ``scrub_wb_data`` and ``scrub_wb_check`` (check byte *k* of word *k*),
 granted by ``scrub_wb_grant``. It pulses ``scrub_corrected`` and ``scrub_uncorrected``.
 
@@ -567,6 +589,9 @@ entry numbers are 4 bits wide, so ``MEB_DEPTH`` may be 8 to 16.
    * - announcement
      - ``p0_write_valid``, ``p0_write_tag``, ``p0_write_data``, ``p0_write_set``, ``p0_write_way`` out
      - every granted write, in its cycle
+   * - early announcement
+     - ``p0_early_tag``, ``p0_early_data``, ``p0_early_set``, ``p0_early_way`` out
+     - the granted write of a writer above L4, in its cycle
    * - macros
      - ``tag_p0_read``, ``tag_p0_write`` [1:0], ``tag_p0_addr``, ``tag_p0_wdata``, ``data_p0_read``,
        ``data_p0_write`` [3:0], ``data_p0_addr``, ``data_p0_wdata``, ``check_p0_write``, ``check_p0_wmask``,
@@ -586,7 +611,7 @@ entry numbers are 4 bits wide, so ``MEB_DEPTH`` may be 8 to 16.
      - ``pre_req_valid``, ``pre_req_line``, ``pre_req_urgent`` in, ``pre_req_ready`` out
      - a line is taken when valid and ready are high
    * - port 0
-     - L1, L4 and L7 groups of the arbiter; ``tag_p0_rdata0``, ``tag_p0_rdata1``, ``data_p0_rdata``,
+     - L1, L4 and L7 groups of the arbiter, and ``l4_write_intent`` out; ``tag_p0_rdata0``, ``tag_p0_rdata1``, ``data_p0_rdata``,
        ``check_p0_rdata`` in; ``record1_valid``, ``record1_set``, ``record2_valid``, ``record2_set`` in
      -
    * - MEB check
