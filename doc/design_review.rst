@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and got only the requirements and the
 plan. They worked concrete cases through it and reported only faults that they could show. The table keeps each
 finding, the fix that the plan took, and the test or run that covers it. Findings DR-14 on came from the
-specification work and the protocol models afterwards.
+specification work, the protocol models and the testbench afterwards.
 
 Bench runs are named by their plusargs (``test=NAME``) and are run by ``signoff run signoff/magpie_l2.toml --only
 bench``. Model findings M-1 to M-3 are described in Protocol models.
@@ -99,7 +99,8 @@ bench``. Model findings M-1 to M-3 are described in Protocol models.
      - The MEB estimate was smaller than an entry's own bits, and no buffer depth reaches 35,000 cells.
      - minor
      - The estimate is corrected from the first synthesis, counted by unit.
-     - the synthesis stage's count by unit, recorded in the runs
+     - the synthesis stage's count by unit (Runs, MEB depth from the first synthesis): 51,160 cells at depth 8,
+       which replaces the estimate
    * - DR-14
      - A store or read miss whose refill was accepted but not yet installed was snoop-able, and a snoop answered
        from the stale granted state (model finding M-1 and M-2), leaving two owners.
@@ -114,3 +115,22 @@ bench``. Model findings M-1 to M-3 are described in Protocol models.
      - The interface requires the fabric to apply every owed snoop answer before it takes an eviction; the bench's
        fabric does so.
      - the message model; the bench's fabric
+   * - DR-16
+     - The install register was loaded again at the edge of its own grant and installed the same line twice, with
+       two responses (model finding P-1).
+     - serious
+     - The install register is not loaded in the cycle of a grant.
+     - the pipeline model; every bench run checks exactly one response per request
+   * - DR-17
+     - An upgrade answered from memory before this cache's data beat for an earlier snoop lost a partial store that
+       was ordered before the snoop (model finding P-2).
+     - serious
+     - The interface requires the fabric to answer no request for a line until it has taken the whole answer to its
+       earlier snoop of that line; the bench's fabric does so.
+     - the pipeline model; ``test=snoop_race`` (partial store inside a shared snoop's window)
+   * - DR-18
+     - A shared snoop revived a refilled MEB entry that an earlier invalidating snoop had set to I, so a stale copy
+       was installed. Found by ``test=random +seed=2`` once the MEB depth became 8.
+     - serious
+     - A refilled entry counts as present for a snoop only while its state is not I.
+     - ``test=random +seed=2``; random seeds 1 to 40 passed at depths 8 and 12 in a one-off sweep
