@@ -3,6 +3,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_verilog $out/1_synth.v
 link_design $::env(TOP)
+exclude_cells
 read_sdc_strict $out/1_synth.sdc
 source $platform/setRC.tcl
 
@@ -42,7 +43,9 @@ puts [format "outline: core %.1f x %.1f um, cells %.0f um2, macros %.0f um2, uti
 # Port 0 (din0, dout0, wmask0, most of addr0) is on the macro's south edge and port 1 (dout1, clk1) on its north
 # edge. The north row keeps R0 and the south row is mirrored (MX), so that port 0 faces the central channel and
 # dout1 faces a strip of cell rows along the core edge. Each macro's top edge sits 0.8 um above a multiple of
-# 6.9 um, which lets the router reach the pins along it, and each strip ends up 40 to 47 um high.
+# 6.9 um, an offset at which the pins along that edge of sky130 SRAMs route (2.5 and 3.6 um overflowed), so each
+# strip ends up 40 to 47 um high. The rows start 30 um in from the west core edge, because addr0, csb0, web0 and
+# clk0 sit on the macro's west face and their wires need room.
 set strip 40.0
 set gap 60.0
 set west_margin 30.0
@@ -86,34 +89,18 @@ proc place_row {names orient} {
 place_row {u_data_ram0 u_data_ram1 u_data_ram2} R0
 place_row {u_data_ram3 u_check_ram u_tag_ram0 u_tag_ram1} MX
 
-# macro legality
+check_macros
+
+# halos and channel mouths
+# Rows stop 2 um short of every macro. The 60 um gaps between macros carry the port-1 data to the channel, so a
+# soft blockage keeps the global placer from filling them with logic.
+cut_rows -halo_width_x 2 -halo_width_y 2
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     }
 }
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$box xMin] < $core_west || [$box xMax] > $core_east || [$box yMin] < $core_south || [$box yMax] > $core_north} {
-        error "[$inst getName] lies outside the core"
-    }
-    if {[$box xMin] % 5 || [$box yMin] % 5} {
-        error "[$inst getName] is off the 5 nm manufacturing grid"
-    }
-    foreach other $macros {
-        set next [$other getBBox]
-        if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
-            [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
-            error "[$inst getName] overlaps [$other getName]"
-        }
-    }
-}
-
-# halos and channel mouths
-# Rows stop 2 um short of every macro. The 60 um gaps between macros carry the port-1 data to the channel, so a
-# soft blockage keeps the global placer from filling them with logic.
-cut_rows -halo_width_x 2 -halo_width_y 2
 foreach inst $macros {
     set box [$inst getBBox]
     foreach other $macros {

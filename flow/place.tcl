@@ -2,14 +2,19 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $out/3_pdn.odb
+exclude_cells
 read_sdc_strict $out/1_synth.sdc
 source $platform/setRC.tcl
 # Long nets here run on met2 and met3, whose resistance is a sixth of met1's.
 set_wire_rc -signal -layers {met2 met3}
 
+# The test inputs are left free while the flow repairs, so that scan_en and the reset bypass get buffered and the
+# shift paths are seen. Both go back to their functional value for the reports.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # global placement
 # conb_1 beside some cells breaks npc.2 in the deck, so it keeps one site clear on each side. CI places without
-# timing, because the timing-driven passes repair every net twice and take ten times as long.
+# timing, because the timing-driven passes repair the design twice on the way.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     global_placement -density 0.55 -pad_left 1 -pad_right 1
@@ -17,12 +22,22 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     write_db $out/3_5_global.odb
     exit
 }
+
+# Flops keep their size through electrical repair, and buffers take their loads. Resizing one flop retimes the
+# fanout of all 7,800 clock sinks, which made repair_design take forty times as long.
+set flops [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df*}]
+set_dont_use $flops
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 check_constrained {rst_n}
 
 # ties, one beside each load
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__conb_1/HI
+
+# port buffers
+# Every port gets a buffer of its own, which sign-off's electrical check asks for and which lets repair reach the
+# port nets.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # The read capture registers were fixed beside the macro pins in the floorplan and are legalized from here on.
 foreach inst [[ord::get_db_block] getInsts] {
@@ -36,6 +51,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # timing repair at the slow corner, then hold at the fast one
+unset_dont_use $flops
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.02
@@ -44,13 +60,33 @@ repair_timing -hold -hold_margin 0.02
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
 global_connect
-check_supplies
+if {[catch {check_supplies} message]} {
+    write_db $out/4_place.failed.odb
+    error $message
+}
 
 # reports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/4_place_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 3 > $out/4_place_hold.rpt
+# worst endpoints with their logic depth, for the RTL owners
+set report [open $out/4_place_paths.txt w]
+puts $report [format "%8s %6s  %s" slack levels "startpoint -> endpoint"]
+foreach path [find_timing_paths -path_delay max -group_path_count 40 -corner ss -unique_paths_to_endpoint -sort_by_slack] {
+    set levels -1
+    foreach point [get_property $path points] {
+        if {[get_property [get_property $point pin] direction] eq "output"} {
+            incr levels
+        }
+    }
+    puts $report [format "%8.3f %6d  %s -> %s" [get_property $path slack] $levels \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
+
 puts [format "setup at ss: WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max -corner ss] \
     [sta::total_negative_slack -max -corner ss]]
 puts [format "hold at ff: WNS %.3f ns" [sta::worst_slack -min -corner ff]]

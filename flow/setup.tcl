@@ -22,6 +22,12 @@ foreach lib [lsort [glob $kit/sky130_sram_*.lib]] {
     read_liberty -corner ff $lib
 }
 
+# The probe cells carry met5 shapes and the lpflow cells need other supplies, so repair never picks them. Called
+# once the design is loaded.
+proc exclude_cells {} {
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+}
+
 # Every warning raised while the SDC is read stops the stage, so a constraint that matches nothing is an error.
 proc read_sdc_strict {path} {
     rename ::sta::sta_warn ::sta::sta_warn_quiet
@@ -56,6 +62,37 @@ proc check_constrained {asynchronous} {
         report_checks -unconstrained -path_delay max -group_path_count 5 -format end
         error "check_setup found unconstrained or unclocked logic"
     }
+}
+
+# Every macro lies inside the core, on the manufacturing grid, and clear of every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] ||
+            [$box yMax] > [$core yMax]} {
+            error "[$inst getName] lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            error "[$inst getName] is off the manufacturing grid"
+        }
+        foreach other $macros {
+            set next [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+                [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+                error "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    puts "macros: [llength $macros] inside the core, on grid, no overlap"
 }
 
 # Every supply pin of every instance sits on a supply net of its kind.
