@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
+in mode ``func``, with the flow's placement-stage parasitic estimate. Overflow is the number of congested global-route
+cells in the congestion estimate at the end of placement. No run has reached detailed routing, so no DRC count
+exists yet. Area is the design area that OpenROAD reports (cells and macros) with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, flow
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ci-1
+     - 97e1688, d7751dc
+     - global placement (CI, not timed)
+     -
+     -
+     -
+     -
+     -
+     - core 2784.8 x 1738.1 um, 45.05% starting utilization
+     - ci_checks.rst
+   * - place-1
+     - ed707c4, d7751dc with flop sizes held
+     - placement, stopped in the supply check
+     - -2.196
+     - -2028.9
+     - 0.108
+     - not reached
+     -
+     -
+     - place_flop_sizing.rst, place_probe_cells.rst
+   * - place-2
+     - ed707c4, fe6461e
+     - placement
+     - -1.694
+     - -1354.6
+     - 0.152
+     - not kept
+     -
+     -
+     - place_rtl_cuts.rst
+   * - place-3
+     - 4c5aaff, fe6461e
+     - placement
+     - -0.075
+     - -1.003
+     - 0.147
+     - 212 (vertical)
+     -
+     - 2,372,232 um2, 49%
+     - place_rtl_cuts.rst
