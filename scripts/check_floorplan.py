@@ -46,6 +46,22 @@ def center(box):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
+def source(net):
+    """The port name or instance that drives a net, looking through buffers that repair inserted."""
+    for _ in range(100):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = next((t for t in net.getITerms() if t.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if not re.search(r"__(buf|clkbuf|dlygate|dlymetal)", inst.getMaster().getName()):
+            return inst
+        net = next(t.getNet() for t in inst.getITerms() if t.isInputSignal())
+    return None
+
+
 def main(database, settings_file):
     settings = json.load(open(settings_file))
     db = odb.dbDatabase.create()
@@ -212,26 +228,31 @@ def main(database, settings_file):
             (scan if "__sdf" in master else plain).append(inst)
     item("scan:flops", scan and not plain, f"{len(scan)} scan flops, {len(plain)} plain flops "
          f"{[i.getName() for i in plain[:3]]}")
-    enable = block.findNet("scan_en")
-    off_enable = [i.getName() for i in scan if i.findITerm("SCE").getNet() != enable]
-    item("scan:enable", not off_enable, f"{len(off_enable)} scan flops without scan_en on SCE")
-    own = [i for i in scan if i.findITerm("SCD").getNet() == i.findITerm("Q").getNet()]
+    off_enable = [i.getName() for i in scan if source(i.findITerm("SCE").getNet()) != "scan_en"]
+    item("scan:enable", not off_enable, f"{len(off_enable)} scan flops whose SCE is not driven from scan_en")
+    feeds = {}
+    for inst in scan:
+        feed = source(inst.findITerm("SCD").getNet())
+        feeds[inst.getName()] = feed if feed is None or isinstance(feed, str) else feed.getName()
+    own = [i for i in scan if feeds[i.getName()] == i.getName()]
     if len(own) == len(scan):
-        print(f"NOTE scan:chains: not stitched yet, every SCD takes its own Q")
+        print("NOTE scan:chains: not stitched yet, every SCD takes its own Q")
     else:
-        successors = {}
+        follows = {}
         for inst in scan:
-            successors[inst.findITerm("SCD").getNet().getName()] = inst
+            follows[feeds[inst.getName()]] = inst
         lengths = []
         for index in range(CHAINS):
-            net = block.findNet(f"scan_in[{index}]")
+            name = f"scan_in[{index}]"
             length = 0
-            while net is not None and net.getName() in successors and length <= len(scan):
-                inst = successors[net.getName()]
+            while name in follows and length <= len(scan):
+                inst = follows[name]
+                name = inst.getName()
                 length += 1
-                net = inst.findITerm("Q").getNet()
-            ends = {t.getName() for t in net.getBTerms()} if net else set()
-            lengths.append(length if f"scan_out[{index}]" in ends else -1)
+            out = block.findBTerm(f"scan_out[{index}]")
+            ends = out is not None and out.getNet() is not None and source(out.getNet()) is not None and \
+                getattr(source(out.getNet()), "getName", lambda: None)() == name
+            lengths.append(length if ends else -1)
         balanced = min(lengths) >= 0 and max(lengths) - min(lengths) <= 1 and sum(lengths) == len(scan)
         item("scan:chains", balanced, f"chain lengths {lengths}, {len(scan)} scan flops")
 
