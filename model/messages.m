@@ -118,7 +118,7 @@ begin
   if agent = THIS_CACHE then return OTHER_CACHE; else return THIS_CACHE; endif;
 end;
 
--- channel helpers
+-- channel procedures
 
 procedure SendRequest(agent: Agent; opcode: Opcode; data: Value);
 begin

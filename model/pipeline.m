@@ -308,7 +308,7 @@ begin
   undefine request_line[request.number];
 end;
 
--- meb helpers
+-- MEB procedures
 
 function IsRead(kind: MebKind): boolean;
 begin
