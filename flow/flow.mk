@@ -1,6 +1,6 @@
 # Magpie-L2 implementation flow: make synth, floorplan, pdn, place, ci-flow, check-floorplan
 
-# The lead Makefile includes this file first, so its own first target stays the default.
+# The top Makefile includes this file first, so its own first target stays the default.
 flow_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_HOME ?= /opt/orfs/flow
