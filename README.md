@@ -50,7 +50,7 @@ This is what CI runs (`.ci/run` installs pytest and make first). It runs sign-of
 and mutant checks on the RTL, the reference model's tests, the grade's refusal of a looser limit, the flow through
 global placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an
 open supply pin), `signoff run --early` on the placed database, and the floorplan check, once on the design and once
-on settings that must fail. It takes about 12 minutes on 15 cores.
+on settings that must fail. It took 13 minutes 41 seconds on a clean clone on 15 cores.
 
 Other targets:
 
