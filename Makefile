@@ -3,7 +3,6 @@
 # make ci        what CI runs on every landing
 # make model     the Murphi protocol models (outside CI)
 # make place     the flow through placement (flow/flow.mk)
-# make signoff   every stage to GDS, then the sign-off command and the project's own checks
 
 SHELL := /bin/bash
 CONFIG := signoff/magpie_l2.toml
