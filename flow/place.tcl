@@ -8,10 +8,6 @@ source $platform/setRC.tcl
 # Long nets here run on met2 and met3, whose resistance is a sixth of met1's.
 set_wire_rc -signal -layers {met2 met3}
 
-# The test inputs are left free while the flow repairs, so that scan_en and the reset bypass get buffered and the
-# shift paths are seen. Both go back to their functional value for the reports.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 # global placement
 # conb_1 beside some cells breaks npc.2 in the deck, so it keeps one site clear on each side. CI places without
 # timing, because the timing-driven passes repair the design twice on the way.
@@ -36,7 +32,10 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__c
 
 # port buffers
 # Every port gets a buffer of its own, which sign-off's electrical check asks for and which lets repair reach the
-# port nets.
+# port nets. The SDC holds scan_en and test_mode by case analysis, which would leave their nets unbuffered, so they
+# are freed for electrical repair and for hold, where the shift paths count too. Setup is repaired in the
+# functional mode, because the test inputs never switch at its period.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # The read capture registers were fixed beside the macro pins in the floorplan and are legalized from here on.
@@ -52,8 +51,10 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # timing repair at the slow corner, then hold at the fast one
 unset_dont_use $flops
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.02
 
 # legalization
