@@ -92,9 +92,11 @@ place_row {u_data_ram3 u_check_ram u_tag_ram0 u_tag_ram1} MX
 check_macros
 
 # halos and channel mouths
-# Rows stop 2 um short of every macro. The 60 um gaps between macros carry the port-1 data to the channel, so a
-# soft blockage keeps the global placer from filling them with logic.
-cut_rows -halo_width_x 2 -halo_width_y 2
+# Rows stop one global-routing cell (6.9 um) short of the macros' north and south edges, which hold the port-0 and
+# dout1 pins, and 2 um short of their sides. With 2 um all round, 206 routing cells along those edges were over
+# capacity after placement, and 5 with 6.9 um. The 60 um gaps between macros carry the port-1 data to the
+# channel, so a soft blockage keeps the global placer from filling them with logic.
+cut_rows -halo_width_x 2 -halo_width_y 6.9
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -177,7 +179,8 @@ puts "scan flops: $swapped"
 # read capture registers
 # The dout pins allow 27.6 fF, so the cell that each one drives is placed in the first row beyond the macro's
 # halo at the pin, and the capture flop that it feeds one row further out. They stay fixed through global
-# placement and are legalized with the rest.
+# placement and are legalized with the rest. A fence region would serve as well, but it keeps repair buffers out
+# of the strip, and legalization then moves them far.
 set row_orient {}
 foreach row [$block getRows] {
     dict set row_orient [[$row getBBox] yMin] [$row getOrient]
@@ -195,7 +198,7 @@ proc place_capture {macro bus} {
     global core_south
     set box [$macro getBBox]
     set row 2720
-    set halo 2000
+    set halo 6900
     foreach iterm [$macro getITerms] {
         if {![string match "$bus\\\[*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue

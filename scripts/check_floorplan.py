@@ -21,7 +21,8 @@ TOP_EDGE_PITCH = 6.9
 TOP_EDGE_OFFSET = 0.8
 NORTH_ROW = ["u_data_ram0", "u_data_ram1", "u_data_ram2"]
 SOUTH_ROW = ["u_data_ram3", "u_check_ram", "u_tag_ram0", "u_tag_ram1"]
-CAPTURE_DISTANCE = 20.0
+# 30 um of met2 or met3 adds at most 6.5 fF to the load's 2 fF, against the dout pin's 27.6 fF
+CAPTURE_DISTANCE = 30.0
 # a global placement may leave a cell a few microns over a macro edge, which legalization removes
 KEEPOUT_DEPTH = 10.0
 SIGNAL_LAYERS = ("met1", "met4")
