@@ -59,3 +59,23 @@ exists yet. Area is the design area that OpenROAD reports (cells and macros) wit
      -
      - 2,372,232 um2, 49%
      - place_rtl_cuts.rst
+   * - place-4
+     - 4c5aaff, a790fe2
+     - placement
+     - 0.004
+     - 0.000
+     - 0.149
+     - 212 (vertical)
+     -
+     - 2,371,373 um2, 49%
+     - place_test_inputs.rst
+   * - place-5
+     - 4c5aaff, d8b005d
+     - placement
+     - -0.160
+     - -0.160
+     - 0.150
+     - 5 (vertical)
+     -
+     - 2,370,816 um2, 49%
+     - place_macro_halo.rst
