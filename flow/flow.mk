@@ -50,7 +50,11 @@ $(KIT)/grade.log: $(KIT)/grade.hash
 	@mv $@.new $@
 	@tail -1 $@
 
-kit: $(KIT)/grade.log
+# Synthesis follows the graded views' content, so a rerun of the grade that writes the same views costs nothing.
+$(KIT)/kit.hash: $(KIT)/grade.log FORCE
+	$(call stamp,$(KIT)/*.lib $(KIT)/*.lef $(KIT)/*.tcl,)
+
+kit: $(KIT)/kit.hash
 
 # A grade that would loosen the kit must stop: this run asks for 2 ns, and the target exits non-zero when the
 # grade refuses it, as expected.
@@ -61,7 +65,7 @@ grade-bad:
 $(OUT)/synth.hash: FORCE
 	$(call stamp,flow/synth.tcl flow/cells_by_unit.py $(SDC) $(RTL),$(TOP))
 
-$(OUT)/1_synth.v: $(OUT)/synth.hash $(KIT)/grade.log
+$(OUT)/1_synth.v: $(OUT)/synth.hash $(KIT)/kit.hash
 	$(call run,1_synth,yosys -q -c flow/synth.tcl)
 	cp $(SDC) $(OUT)/1_synth.sdc
 	python3 flow/cells_by_unit.py $(OUT)/synth_stat.json $(TOP) $(OUT)/cells_by_unit.txt | tail -1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""End-of-life grade: run-time copies of the kit's views in build/kit, each only tighter than the kit."""
+"""End-of-life grade: tightened run-time copies of the kit's views in build/kit, checked against the originals."""
 
 import argparse
 import os
