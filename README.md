@@ -23,7 +23,7 @@ frozen.
 | First stores to E and partial stores | about 1 in 2 cycles | 0.446 per cycle | the same run |
 | Cells | 35,000 planned | 51,160 at `MEB_DEPTH` 8 | `make synth`, runs/size_meb_depth.rst |
 | Starting utilization | 45% | 45.05%, core 2784.8 x 1738.1 um | `make ci-flow`, `make check-floorplan` at 18b18fa |
-| Setup at ss after placement, func | worst slack no worse than -0.63 ns (5% of the period) at this stage | -0.075 ns WNS, -1.0 ns TNS; hold at ff +0.147 ns | run place-3, `make place` at fe6461e with RTL 4c5aaff (runs/place_rtl_cuts.rst) |
+| Setup at ss after placement, func | worst slack no worse than -0.63 ns (5% of the period) at this stage | -0.160 ns WNS, -0.160 ns TNS (one endpoint); hold at ff +0.150 ns; 5 congested routing cells | run place-5, `make place` at d8b005d with RTL 4c5aaff (runs/place_macro_halo.rst) |
 | Setup and hold at every corner, routed | no negative slack | not run yet | next stage |
 | Transition | 1.0 ns data, 0.4 ns clock | not run yet | next stage |
 | Static IR drop | at most 3% per rail | not run yet | next stage |
@@ -87,7 +87,8 @@ Other targets:
   entry 0 changes nothing that the ports can reach, since a write-back never takes entry 0. L4's write intent
   inverted (`l4_write || l4_preload`) only moves port-1 read repeats, which the kit's SRAM model does not make
   visible in simulation; it needs a better test.
-- The placed design meets the stage's setup target, but the scrubber's interval timer still misses by 0.075 ns, and
-  the congestion estimate has 212 vertical overflows along the macros' top edges.
+- The placed design meets the stage's setup target, but one path still misses by 0.160 ns (a port-1 read's SEC-DED
+  check into `err_corrected`), the scrubber's interval timer and the snoop's MEB update have about 10 to 50 ps to
+  spare, and one net has 1.07 ns of slew after legalization. The congestion estimate has 5 congested routing cells.
 - The flow's timing-driven placement takes about 25 minutes, so CI places without timing.
 - The planned size was 35,000 cells; the measured 51,160 replaces it in the specification.
