@@ -8,10 +8,13 @@ read_sdc_strict $out/1_synth.sdc
 source $platform/setRC.tcl
 
 # outline
-# Utilization is the synthesized cell area plus the macro area over the core, and the core is 1.6 times as wide
-# as it is high.
+# The outline was fixed at RTL freeze, when 45% starting utilization (synthesized cells plus macros over the core)
+# on a core 1.6 times as wide as high gave these figures. They stay as numbers, so that a netlist with other names
+# or a few more cells keeps the same die. The utilization below is reported against the target.
 set utilization 45
-initialize_floorplan -utilization $utilization -aspect_ratio [expr {1 / 1.6}] -core_space 10 -site unithd
+set die_outline {0 0 2810.65 1764.155}
+set core_outline {10.12 10.88 2800.48 1751.68}
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site unithd
 source $platform/make_tracks.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 
@@ -243,7 +246,7 @@ foreach macro $macros {
 # checks and checkpoint
 check_constrained {rst_n}
 set report [open $out/floorplan.json w]
-puts $report [format {{"utilization_target": %s, "cell_area_um2": %.1f, "macro_area_um2": %.1f, "core_area_um2": %.1f, "scan_flops": %d, "strip_um": [30, 60], "macro_gap_um": %s}} \
-    $utilization $cell_area $macro_area $core_area $swapped $gap]
+puts $report [format {{"utilization_target": %s, "die_um": [%s], "core_um": [%s], "cell_area_um2": %.1f, "macro_area_um2": %.1f, "core_area_um2": %.1f, "scan_flops": %d, "strip_um": [30, 60], "macro_gap_um": %s}} \
+    $utilization [join $die_outline ", "] [join $core_outline ", "] $cell_area $macro_area $core_area $swapped $gap]
 close $report
 write_db $out/2_floorplan.odb

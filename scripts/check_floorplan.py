@@ -12,6 +12,9 @@ import odb
 
 # targets of the specification's floorplan and scan plan
 UTILIZATION = 45.0
+# outline fixed at RTL freeze, in microns (x0, y0, x1, y1)
+DIE = (0.0, 0.0, 2810.65, 1764.155)
+CORE = (10.12, 10.88, 2800.48, 1751.68)
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
@@ -76,6 +79,10 @@ def main(database, settings_file):
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
     # outline and utilization
+    for name, box, target in (("die", die, DIE), ("core", core, CORE)):
+        measured = tuple(microns(v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        item(f"outline:{name}_box", all(abs(a - b) < 1e-3 for a, b in zip(measured, target)),
+             f"{name} {measured} um in the database, {target} um fixed at freeze")
     core_area = microns(core.dx()) * microns(core.dy())
     macro_area = sum(microns(m.getMaster().getWidth()) * microns(m.getMaster().getHeight()) for m in macros)
     item("settings:utilization", settings["utilization_target"] == UTILIZATION,
