@@ -1538,11 +1538,26 @@ module magpie_l2_tb;
     record.hold_requests = 1;
   endfunction
 
-  // Assigning through line_of() of an array element wrote the element itself in this simulator, so releases go
-  // through a local handle
+  // Releases take the line by value and go through a local handle, never through an assignment to line_of() of an
+  // array element. Each one reads the stored record back, and a list is compared with its own copy afterwards, so a
+  // release that missed its record or wrote the caller's list fails.
   function automatic void release_line(bit [27:0] line);
     line_record record = line_of(line);
     record.hold_requests = 0;
+    if (!lines.exists(line) || lines[line].hold_requests)
+      fail($sformatf("release of line %h did not reach its record", address_of(line)));
+  endfunction
+
+  function automatic void release_lines(ref bit [27:0] targets[$]);
+    bit [27:0] kept[$] = targets;
+    foreach (kept[i]) release_line(kept[i]);
+    if (targets.size() != kept.size())
+      fail($sformatf("releasing %0d held lines left %0d in the list", kept.size(), targets.size()));
+    else
+      foreach (kept[i])
+        if (targets[i] != kept[i])
+          fail($sformatf("releasing held lines changed entry %0d of the list from %h to %h", i, address_of(kept[i]),
+                         address_of(targets[i])));
   endfunction
 
   function automatic void follow_grant(bit [27:0] line, agent_op op);
@@ -2260,7 +2275,7 @@ module magpie_l2_tb;
     end
     for (int i = 0; i < 8; i++) wait_fetches(line_at(89, 140 + i), 1);
     for (int i = 0; i < 8; i++) begin
-      line_of(line_at(89, 140 + release_order[i])).hold_requests = 0;
+      release_line(line_at(89, 140 + release_order[i]));
       step(random_range(0, 3));
     end
     wait_quiet();
@@ -2294,14 +2309,14 @@ module magpie_l2_tb;
       send(make_read(refilled));
       wait_fetches(refilled, 1);
       fill_response_queue(line_at(88, 150));
-      line_of(refilled).hold_requests = 0;
+      release_line(refilled);
       wait_response_taken(refilled);
       step(3);
       snoop_line(refilled, 1, 1, 0, op);
       send(make_read(ranged));
       wait_fetches(ranged, 1);
       channel_closed[PACE_CORE_RESPONSE] = 0;
-      foreach (held[i]) line_of(held[i]).hold_requests = 0;
+      release_lines(held);
       wait_quiet();
       press_set(100 + entry, 92);
       read_line(ranged);
@@ -2345,20 +2360,20 @@ module magpie_l2_tb;
       fail($sformatf("%0d fabric requests went out for nine misses into invalid ways, expected %0d", outstanding,
                      MEB_DEPTH));
     if (released < 0 || ninth < 0) finish_run();
-    line_of(line_at(90, 200 + released)).hold_requests = 0;
+    release_line(line_at(90, 200 + released));
     for (waited = 0; waited < 200 && fabric_id_open[line_of(line_at(90, 200 + released)).last_id]; waited++) step();
     freed = cycle;
     for (waited = 0; waited < 200 && fetches(line_at(90, 200 + ninth)) == 0; waited++) step();
     if (fetches(line_at(90, 200 + ninth)) == 0) fail("ninth miss never went out after a response freed an entry");
     else if (line_of(line_at(90, 200 + ninth)).last_request <= freed) fail("ninth miss went out before a response");
-    for (int i = 0; i < 9; i++) line_of(line_at(90, 200 + i)).hold_requests = 0;
+    for (int i = 0; i < 9; i++) release_line(line_at(90, 200 + i));
     wait_quiet();
 
     read_line(line_at(21, 90));
     store_line(line_at(21, 90), 16'hFFFF);
 
     // the fabric holds every refill of the first descriptor, so the buffer fills and the engine stalls
-    for (int i = 0; i < 16; i++) line_of(stuck + i).hold_requests = 1;
+    for (int i = 0; i < 16; i++) hold_line(stuck + i);
     configure(REG_PRELOAD, preload_value(stuck, 16));
     step(30);
     status = 0;
@@ -2391,7 +2406,7 @@ module magpie_l2_tb;
     if (fetches(rejected_line) != 0 || fetches(rejected_line + 1) != 0) fail("refused descriptor had an effect");
 
     // release the engine, then repeat the refused descriptor
-    for (int i = 0; i < 16; i++) line_of(stuck + i).hold_requests = 0;
+    for (int i = 0; i < 16; i++) release_line(stuck + i);
     wait_quiet();
     for (int i = 0; i < 16; i++) if (fetches(stuck + i) != 1) fail("first descriptor not completed");
     for (int d = 0; d < accepted - 1; d++)
@@ -2426,7 +2441,7 @@ module magpie_l2_tb;
       if (status == 0) accepted++;
     end
     if (accepted != 4) fail($sformatf("descriptor queue took %0d descriptors after the stream", accepted));
-    for (int i = 0; i < 16; i++) line_of(line_at(36, 160 + i)).hold_requests = 0;
+    for (int i = 0; i < 16; i++) release_line(line_at(36, 160 + i));
     wait_quiet();
 
     // queue full under random traffic
@@ -2546,6 +2561,8 @@ module magpie_l2_tb;
       agent(op);
       wait_op(op);
       if (op.status[1:0] != 2'b11 || !op.data_status[2]) fail("snoop of an uncorrectable M line did not flag its data beat");
+      if (pulses_between(uncorrected_pulses, op.accepted, op.answered) == 0)
+        fail($sformatf("no err_uncorrected before the data beat of a snoop of data word %0d bit %0d", word, bit_index));
       if (((op.data ^ expected) & mask) != 0) fail("snoop data beside an uncorrectable word wrong");
     end
     line = line_at(62, 8);
@@ -2600,6 +2617,8 @@ module magpie_l2_tb;
         agent(op);
         wait_op(op);
         if (op.status != 4'b0100) fail($sformatf("snoop of an uncorrectable tag answered %b", op.status));
+        if (pulses_between(uncorrected_pulses, op.accepted, op.answered) == 0)
+          fail("no err_uncorrected before the answer to a snoop of an uncorrectable tag");
         line_of(line).lost_allowed = 1;
         read_line(line);
       end
@@ -2734,19 +2753,19 @@ module magpie_l2_tb;
         if (line_of(held[i]).last_id != i)
           note($sformatf("refused refill trial %0d: miss %0d took fabric id %0d", t, i, line_of(held[i]).last_id));
       end
-      line_of(held[miss_entry]).hold_requests = 0;
-      line_of(held[victim_entry]).hold_requests = 0;
+      release_line(held[miss_entry]);
+      release_line(held[victim_entry]);
       wait_answered(held[miss_entry]);
       wait_answered(held[victim_entry]);
       fill_response_queue(line_at(78, 230));
-      line_of(refused).hold_requests = 0;
+      release_line(refused);
       wait_response_taken(refused);
       step(3);
       send(make_read(incoming));
       wait_fetches(incoming, 1);
       step(10);
       channel_closed[PACE_CORE_RESPONSE] = 0;
-      foreach (held[i]) line_of(held[i]).hold_requests = 0;
+      release_lines(held);
       wait_request(request);
       wait_quiet();
       read_line(refused);
@@ -2957,7 +2976,7 @@ module magpie_l2_tb;
     // snoop of a line whose refill is not yet answered
     for (int variant = 0; variant < 2; variant++) begin
       line = line_at(tag++, 80 + variant);
-      line_of(line).hold_requests = 1;
+      hold_line(line);
       request = make_read(line);
       send(request);
       while (line_of(line).requests[REQ_SHARED_READ] == 0) step();
@@ -2965,7 +2984,7 @@ module magpie_l2_tb;
       op.stack = 1;
       agent(op);
       wait_op(op);
-      line_of(line).hold_requests = 0;
+      release_line(line);
       wait_request(request);
     end
 
@@ -3082,7 +3101,7 @@ module magpie_l2_tb;
 
       line_of(line).hold_acks = 0;
       foreach (responses[i]) responses[i].held = 0;
-      foreach (held[i]) line_of(held[i]).hold_requests = 0;
+      release_lines(held);
       wait_quiet();
       foreach (held[i]) snoop_line(held[i], 1, 1, 0, op);
       read_line(line);
