@@ -1,25 +1,98 @@
-# Hand-off views: make views writes GDS, LEF, Liberty for each corner, netlist, SPEF and SDC into build/views
+# Hand-off views: make views, check-views, check-views-bad, check-views-timing
 
-VIEWS ?= build/views
+# A release run names its own database and folder, for example
+# make views check-views VIEWS_DB=release/7_final.odb VIEWS_OUT=release/views
+VIEWS_DB ?= $(OUT)/7_final.odb
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_OUT ?= build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-export VIEWS
+VIEWS_SDC := $(SDC)
+export VIEWS_DB VIEWS_OUT VIEWS_SDC
 
-.PHONY: views
+VIEW_FILES := $(VIEWS_OUT)/magpie_l2.gds $(VIEWS_OUT)/magpie_l2.lef $(VIEWS_OUT)/magpie_l2.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/magpie_l2_$(corner).lib $(VIEWS_OUT)/magpie_l2_$(corner).spef) \
+  $(VIEWS_OUT)/magpie_l2.func.sdc $(VIEWS_OUT)/magpie_l2.shift.sdc
 
-$(VIEWS)/magpie_l2.view.sdc: $(SDC)
-	@mkdir -p $(VIEWS)
-	sed '/set_driving_cell/d' $(SDC) > $@
+.PHONY: views check-views check-views-bad check-views-timing
 
-# one OpenROAD session for each corner, typical first since it also writes the netlist, SPEF and LEF
-$(VIEWS)/magpie_l2_%.lib: $(OUT)/7_final.odb $(VIEWS)/magpie_l2.view.sdc flow/views.tcl $(KIT)/kit.hash
-	$(call run,views_$*,env CORNER=$* $(OPENROAD) flow/views.tcl)
+# Runs one OpenROAD session into its log in the views folder and shows the log's end if it fails.
+define view_run
+	@mkdir -p $(VIEWS_OUT)/logs
+	@echo "$(1)"
+	@start=$$(date +%s); $(2) > $(VIEWS_OUT)/logs/$(1).log 2>&1 || { tail -40 $(VIEWS_OUT)/logs/$(1).log; \
+	  echo "$(1) failed, see $(VIEWS_OUT)/logs/$(1).log"; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_OUT)/logs/times.txt
+endef
 
-$(VIEWS)/magpie_l2.gds: $(OUT)/7_final.gds
+# constraints for the timing model
+# The model is written from the functional constraints less five kinds of line. The port driver and load go,
+# because the model's arcs would count the driver's delay, and its output tables, which add their own load, would
+# count the SDC's load a second time. The case analysis on scan_en and test_mode goes, because held at 0 those
+# inputs get no arc at all, and the chip's shift-mode timing needs them. No other port's arcs change without it.
+# The derates go, since views.tcl builds them into derated copies of the libraries and parasitics.
+$(VIEWS_OUT)/magpie_l2.model.sdc: $(SDC)
+	@mkdir -p $(VIEWS_OUT)
+	sed -E '/^[[:space:]]*(set_driving_cell|set_load|set_case_analysis|set_timing_derate)[[:space:]]/d' $< > $@
+	@if grep -Eq 'set_driving_cell|set_load|set_case_analysis|set_timing_derate' $@; then \
+	  echo "$@ still sets a driver, a load, a case or a derate"; exit 1; fi
+
+# Liberty and SPEF of one corner
+$(VIEWS_OUT)/magpie_l2_%.lib $(VIEWS_OUT)/magpie_l2_%.spef: $(VIEWS_DB) $(VIEWS_OUT)/magpie_l2.model.sdc flow/views.tcl \
+    $(KIT)/kit.hash
+	$(call view_run,views_$*,env VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+# abstract and scan-inserted netlist
+$(VIEWS_OUT)/magpie_l2.lef $(VIEWS_OUT)/magpie_l2.v &: $(VIEWS_DB) flow/views.tcl $(KIT)/kit.hash
+	$(call view_run,views_abstract,env VIEWS_CORNER=none $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_OUT)/magpie_l2.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
-$(VIEWS)/magpie_l2.%.sdc: constraints/magpie_l2.%.sdc
+$(VIEWS_OUT)/magpie_l2.%.sdc: constraints/magpie_l2.%.sdc
+	@mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
-views: $(VIEWS)/magpie_l2_tt_025C_1v80.lib $(VIEWS)/magpie_l2_ss_100C_1v60.lib $(VIEWS)/magpie_l2_ff_n40C_1v95.lib \
-       $(VIEWS)/magpie_l2.gds $(VIEWS)/magpie_l2.func.sdc $(VIEWS)/magpie_l2.shift.sdc
-	@ls -l $(VIEWS)
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# checks of the views
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/magpie_l2_$(corner).lib)
+VIEW_CHECKS := $(VIEWS_OUT)/check
+
+check-views: $(VIEWS_OUT)/magpie_l2.v $(VIEWS_OUT)/magpie_l2.lef $(VIEW_LIBS)
+	@mkdir -p $(VIEW_CHECKS)
+	@python3 scripts/check_views.py $(VIEWS_OUT)/magpie_l2.v $(VIEWS_OUT)/magpie_l2.lef $(VIEW_LIBS) \
+	  | tee $(VIEW_CHECKS)/views.txt; exit $${PIPESTATUS[0]}
+	@$(MAKE) --no-print-directory check-views-timing
+
+# the slow view in a one-instance wrapper against the flat block, both with its SPEF and the functional SDC
+check-views-timing: $(VIEWS_OUT)/magpie_l2.v $(VIEWS_OUT)/magpie_l2.lef $(VIEWS_OUT)/magpie_l2_ss_100C_1v60.lib \
+    $(VIEWS_OUT)/magpie_l2_ss_100C_1v60.spef $(VIEWS_DB)
+	@mkdir -p $(VIEW_CHECKS)
+	@python3 scripts/check_views.py timing --netlist $(VIEWS_OUT)/magpie_l2.v --lef $(VIEWS_OUT)/magpie_l2.lef \
+	  --liberty $(VIEWS_OUT)/magpie_l2_ss_100C_1v60.lib --database $(VIEWS_DB) \
+	  --spef $(VIEWS_OUT)/magpie_l2_ss_100C_1v60.spef --sdc $(SDC) --kit $(KIT) --corner ss_100C_1v60 \
+	  --work $(VIEW_CHECKS)/timing | tee $(VIEW_CHECKS)/timing.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The bad views in tests/cases miss a pin, put one on the wrong edge and one on the wrong layer, lack VGND, and
+# leave out a pin, a hold arc and a clock-to-output arc in the Liberty view. This target exits 0 only when the
+# check fails each of them, and fails to run on a Liberty view cut short.
+VIEWS_BAD := tests/cases/views_bad.v tests/cases/views_bad.lef
+VIEWS_BAD_ITEMS := 'lef:pins: .*scan_out\[1\]' 'lef:edges: .*fab_rsp_valid' 'lef:layers: .*core_req_ready' \
+  'lef:supply/VGND' 'liberty:ss_100C_1v60:pins: .*err_corrected' 'liberty:ss_100C_1v60:hold_arcs: .*core_req_valid' \
+  'liberty:ss_100C_1v60:output_arcs: .*fab_req_valid'
+
+check-views-bad:
+	@mkdir -p $(VIEW_CHECKS)
+	@python3 scripts/check_views.py $(VIEWS_BAD) tests/cases/views_bad_ss_100C_1v60.lib > $(VIEW_CHECKS)/views_bad.txt; \
+	  status=$$?; cat $(VIEW_CHECKS)/views_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "check_views did not fail the bad views (status $$status)"; exit 1; fi; \
+	  for item in $(VIEWS_BAD_ITEMS); do \
+	    grep -q "^FAIL $$item" $(VIEW_CHECKS)/views_bad.txt || { echo "check_views passed $$item"; exit 1; }; \
+	  done
+	@python3 scripts/check_views.py $(VIEWS_BAD) tests/cases/views_truncated_ss_100C_1v60.lib \
+	  > $(VIEW_CHECKS)/views_truncated.txt; status=$$?; tail -1 $(VIEW_CHECKS)/views_truncated.txt; \
+	  if [ $$status -ne 2 ]; then echo "check_views read a Liberty view cut short (status $$status)"; exit 1; fi
+	@echo "check_views failed the bad views and could not run on the one cut short, as expected"
