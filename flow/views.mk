@@ -1,4 +1,4 @@
-# Hand-off views: make views, check-views, check-views-bad, check-views-timing
+# Hand-off views: make views, check-views, check-views-timing, check-views-bad, check-views-timing-bad
 
 # A release run names its own database and folder, for example
 # make views check-views VIEWS_DB=release/7_final.odb VIEWS_OUT=release/views
@@ -13,7 +13,7 @@ VIEW_FILES := $(VIEWS_OUT)/magpie_l2.gds $(VIEWS_OUT)/magpie_l2.lef $(VIEWS_OUT)
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/magpie_l2_$(corner).lib $(VIEWS_OUT)/magpie_l2_$(corner).spef) \
   $(VIEWS_OUT)/magpie_l2.func.sdc $(VIEWS_OUT)/magpie_l2.shift.sdc
 
-.PHONY: views check-views check-views-bad check-views-timing
+.PHONY: views check-views check-views-bad check-views-timing check-views-timing-bad
 
 # Runs one OpenROAD session into its log in the views folder and shows the log's end if it fails.
 define view_run
@@ -96,3 +96,25 @@ check-views-bad:
 	  > $(VIEW_CHECKS)/views_truncated.txt; status=$$?; tail -1 $(VIEW_CHECKS)/views_truncated.txt; \
 	  if [ $$status -ne 2 ]; then echo "check_views read a Liberty view cut short (status $$status)"; exit 1; fi
 	@echo "check_views failed the bad views and could not run on the one cut short, as expected"
+
+# The model constraints in tests/cases keep the SDC's port load, which the view's output tables then count twice
+# (76 to 122 ps on every clock-to-output at ss on release-3). This target builds that ss view in a folder of its
+# own and exits 0 only when the timing check fails its clock-to-output as pessimistic.
+VIEWS_BAD_OUT := $(VIEW_CHECKS)/model_load
+
+check-views-timing-bad: $(VIEWS_OUT)/magpie_l2.model.sdc $(VIEWS_OUT)/magpie_l2.v $(VIEWS_OUT)/magpie_l2.lef \
+    $(VIEWS_DB) flow/views.tcl $(KIT)/kit.hash
+	@mkdir -p $(VIEWS_BAD_OUT)/logs
+	cat tests/cases/views_model_load.sdc $(VIEWS_OUT)/magpie_l2.model.sdc > $(VIEWS_BAD_OUT)/magpie_l2.model.sdc
+	env VIEWS_OUT=$(VIEWS_BAD_OUT) VIEWS_CORNER=ss_100C_1v60 $(OPENROAD) flow/views.tcl \
+	  > $(VIEWS_BAD_OUT)/logs/views_ss_100C_1v60.log 2>&1
+	@python3 scripts/check_views.py timing --netlist $(VIEWS_OUT)/magpie_l2.v --lef $(VIEWS_OUT)/magpie_l2.lef \
+	  --liberty $(VIEWS_BAD_OUT)/magpie_l2_ss_100C_1v60.lib --database $(VIEWS_DB) \
+	  --spef $(VIEWS_BAD_OUT)/magpie_l2_ss_100C_1v60.spef --sdc $(SDC) --kit $(KIT) --corner ss_100C_1v60 \
+	  --work $(VIEWS_BAD_OUT)/timing > $(VIEWS_BAD_OUT)/timing.txt; status=$$?; \
+	  grep '^[A-Z]* timing:ideal:clock_to_output' $(VIEWS_BAD_OUT)/timing.txt; \
+	  if [ $$status -ne 1 ]; then echo "check_views did not fail the view with the load counted twice (status $$status)"; \
+	    exit 1; fi; \
+	  grep -q '^FAIL timing:ideal:clock_to_output: .*, [1-9][0-9]* pessimistic' $(VIEWS_BAD_OUT)/timing.txt || \
+	    { echo "check_views did not find the clock-to-output pessimistic"; exit 1; }
+	@echo "check_views failed the view with the load counted twice, as expected"

@@ -53,6 +53,14 @@ seven items, and a Liberty view cut short stops the check as unreadable (``make 
    FAIL liberty:ss_100C_1v60:hold_arcs: 1 data inputs with no hold arc to clk core_req_valid
    FAIL check_views could not run: tests/cases/views_truncated_ss_100C_1v60.lib:32: expected 'word', found 'end'
 
+``make check-views-timing-bad`` builds an ss view from the model constraints with the port load of
+``tests/cases/views_model_load.sdc`` put back, which counts that load twice (see below), and the timing
+comparison fails it:
+
+.. code-block:: text
+
+   FAIL timing:ideal:clock_to_output: 0 of 445 outputs optimistic by more than 20 ps , 445 pessimistic by more than 50 ps
+
 The first views failed the check
 --------------------------------
 
