@@ -4,81 +4,431 @@ Integration notes
 Each of the four cores has its own Magpie-L2. The block is a hard macro with the core on its west edge and the
 coherent fabric on its east edge. This page is for the chip team that places it, wires it and times it.
 
-Placing the block
------------------
+Every figure here comes from run release-3, the latest full sign-off run (``make signoff`` with RTL 0292d71 and flow
+45e4554), or from the views written from its database, and each table says so. A later release run will replace the
+tables one for one. Sign-off's verdict on run
+release-3 is SIGNOFF FAIL, so the block is not signed off and the views carry its open misses (section Open misses
+below).
 
-The block's outline is a rectangle about 1.6:1, wide east-west. The core's pins (``core_*``) lie on the west edge and
-the fabric's pins (``fab_*``) on the east edge, both on met3. The clock enters on the west edge beside the core
-pins. ``err_*``, ``scan_*``, ``test_mode`` and ``rst_n`` sit on the edges that the flow's pin script gives them, which
-the LEF shows. Signals inside the block use met1 to met4 only, so the chip may route met5 over it freely, apart from
-its own power straps.
+Outline and pins
+----------------
 
-Power
+The outline is a rectangle about 1.6:1, wide east-west, fixed at RTL freeze. All coordinates here are for the block
+in R0, with the origin at the lower left corner of the die, which the LEF, DEF and GDS share.
+
+.. list-table:: Outline (run release-3)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (the LEF's ``SIZE``)
+     - 2810.65 x 1764.155 um
+   * - Core, the standard-cell rows
+     - (10.12, 10.88) to (2800.48, 1751.68) um, 2790.36 x 1740.8 um
+   * - Macros
+     - seven SRAMs in two rows inside the core, with the central channel between them
+
+Every signal pin is a met3 rectangle, 0.8 um deep and 0.3 um wide, on the west or east die edge (``clk`` is 0.6 um
+deep). No pin sits on the north or south edge. Pins are at least two met3 tracks apart, and the exact places are in
+the LEF.
+
+.. list-table:: Pin edges (run release-3)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span (y, um)
+   * - west
+     - ``clk``
+     - 879.43 to 879.73
+   * - west
+     - ``core_*``, ``err_corrected``, ``err_uncorrected``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+       (331 pins)
+     - 725.07 to 1268.01
+   * - east
+     - ``fab_*``, ``scan_out[7:0]`` (615 pins)
+     - 20.59 to 1281.61
+
+The west pins enter the mouth of the central channel, so the core's wiring should arrive at that height. The fabric
+pins spread from the south end of the east edge to about three quarters of its height.
+
+Obstructions
+~~~~~~~~~~~~
+
+``make views`` writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. Every layer on which the block
+holds any shape is therefore obstructed by one rectangle over the whole block. Written from the release-3 database,
+the abstract obstructs nwell, pwell, li1 and met1 to met5, each from (0, 10.64) to (2810.65, 1752.48) um.
+
+Note that met5 is obstructed too, including the space between the supply straps. The chip can route no signal
+across the block on any layer, and on met5 it can only join the ``VPWR`` and ``VGND`` pins. The 10.64 um strip along
+the south edge and the 11.675 um strip along the north edge lie outside the obstruction and hold no shape of the
+block. If the chip needs met5 signal tracks over the block, the abstract has to be written from the real shapes
+instead.
+
+The block's own keep-outs stay inside it and are not in the abstract. They are the macro halos (rows stop 6.9 um
+short of a macro's north and south edges and 2 um short of its sides) and soft placement blockages in the 60 um
+gaps between macros, which carry the port-1 read data to the channel (flow/floorplan.tcl).
+
+Supplies
+--------
+
+The block's own grid is met1 rails on every cell row and vertical met4 straps, 1.6 um wide, with ``VGND`` and
+``VPWR`` alternating every 27.2 um. The chip grid's met5 straps are drawn in the block and are its ``VPWR`` and
+``VGND`` pins. Each met5 strap crosses the core from west to east and meets every met4 strap and every SRAM ring
+side below it through via4, so the block's only connection to the chip grid is at these straps (flow/pdn.tcl). The
+SRAMs' ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
+
+.. list-table:: Supply pins on met5 (run release-3)
+   :header-rows: 1
+
+   * - Net
+     - Shapes
+     - Centres (y, um)
+     - x extent (um)
+   * - ``VGND``
+     - 64 straps, 1.6 um wide
+     - 24.48 + 27.2 *k*, *k* = 0 to 63
+     - 10.12 to 2800.48
+   * - ``VPWR``
+     - 64 straps, 1.6 um wide
+     - 38.08 + 27.2 *k*, *k* = 0 to 63
+     - 10.12 to 2800.48
+
+The chip's met5 straps must therefore keep the same 27.2 um pitch, and the block must be placed so that the chip's
+``VGND`` straps fall at the block's y + 24.48 um and its ``VPWR`` straps 13.6 um above them. The straps end 10.12 um
+inside the west edge and 10.17 um inside the east edge, within the met5 obstruction. A chip strap that stops at the
+block's edge leaves that gap open, so the chip's straps must run on over the block onto the pin shapes.
+
+Sign-off measured the block's static drop with every one of the 64 met5 pin shapes of a net held at the ideal supply.
+The resistance of the met5 straps themselves is therefore not in the block's figure. It belongs to the chip grid,
+and the chip must count it in its own share together with the drop from its pads to the block's edges.
+
+.. list-table:: Power and static drop on the workload (run release-3, ``test=workload``, func, tt_025C_1v80)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Total power
+     - 141.0 mW (SRAMs 84.4, registers 22.2, clock network 18.8, combinational logic 15.6), 0.11 mW of it leakage
+   * - Static drop, ``VPWR``
+     - 0.061% (1.09 mV, worst at ``u_data_ram2``)
+   * - Static drop, ``VGND``
+     - 0.058% (1.04 mV, worst at ``u_data_ram3``)
+   * - Left to the chip of the 3% per rail
+     - 2.939% on ``VPWR``, 2.942% on ``VGND``
+
+The SRAM power rests on the specification's 8 mW for each active macro and the kit's typical view, so the power and
+the drop are estimates.
+
+Clock
 -----
 
-The block draws ``VPWR`` and ``VGND`` from the chip's met5 grid. Its own met5 straps follow the chip grid's pitch and
-carry its supply pins, so the chip grid lands on them by abutment of straps. The SRAMs' vccd1 and vssd1 are on the same
-nets. The block's static IR drop budget is 3% of the supply, measured from the points where the met5 straps enter on
-the west and east edges. The chip's own drop from its pads to those points comes on top of it, so the chip budget must
-leave room for both.
+``clk`` is the only clock, 12.5 ns (80 MHz) in functional mode and 50 ns (20 MHz) in scan shift. It enters on met3
+at the west edge at y = 879.58 um, where two clkbuf_16 take it to the middle of the channel. From there a balanced
+double-width trunk on met3, with met4 branches into the gaps between macros, feeds 1,444 buffers and delay cells and
+57 clock gates, down to the 7,271 registers and the fourteen SRAM clock pins.
 
-Clock and reset
----------------
+The chip's tree should take ``clk`` as one sink with the insertion delay below and balance it against the core's and
+the fabric's registers. The Liberty views are written with the clock propagated, so they give this delay as minimum and
+maximum clock tree path arcs on ``clk``.
 
-``clk`` is the only clock, 80 MHz in functional mode and 20 MHz in scan shift. Its insertion delay inside the block is
-reported by the clock tree stage and carried in the timing model, so the chip's tree can balance it against the core
-and fabric registers. ``rst_n`` is asserted asynchronously and released inside the block through a two-flop
-synchronizer. The block needs 2 cycles after ``rst_n`` rises and then 256 cycles of tag clearing before it accepts a
-core request. It accepts snoops from the first cycle after the synchronizer.
+.. list-table:: Insertion delay and skew by corner (run release-3)
+   :header-rows: 1
 
-Port timing
------------
+   * - Corner
+     - Register insertion delay, min / mean / max (ns)
+     - Register skew (ns)
+     - SRAM clock pins, mean and spread (ns)
+     - Mean arrival at the registers, sign-off (ns)
+     - Port-register skew, sign-off (ns)
+     - Worst clock-pin slew (ns)
+   * - ss_100C_1v60
+     - 4.615 / 4.936 / 5.174
+     - 0.559
+     - 4.928, 0.344
+     - 4.641
+     - 0.463
+     - 0.213
+   * - tt_025C_1v80
+     - 2.673 / 2.849 / 2.988
+     - 0.315
+     - 2.845, 0.172
+     - 2.600
+     - 0.260
+     - 0.139
+   * - ff_n40C_1v95
+     - 1.841 / 1.969 / 2.068
+     - 0.227
+     - 1.967, 0.119
+     - 1.727
+     - 0.166
+     - 0.107
 
-.. list-table::
+The insertion delay, skew and slew columns come from ``make clock-report`` on the final database, which times the
+tree on the placement estimate of the parasitics with the late derates of the functional SDC. The two sign-off
+columns are on extracted parasitics and take the mean of early and late arrival. Sign-off holds the port registers
+within 0.5 ns of that mean and every clock pin to 150 ps at typical, and both held in run release-3.
+
+Port budgets
+------------
+
+The block was closed against the budgets below (constraints/magpie_l2.func.sdc and constraints/magpie_l2.shift.sdc).
+Every output comes from a flop, and every input goes into a flop or skid buffer before any logic that reaches an
+output, so no path runs through the block. Budgets count from the block's mean clock arrival at its registers.
+Both SDCs give as ``-reference_pin`` the register clock pin whose arrival lies nearest that mean, found by the
+sign-off command's ``sdc.tcl``, so they read only where that command is installed.
+
+.. list-table:: Port budgets
    :header-rows: 1
 
    * - Ports
-     - Outside budget (func)
-     - Inside the block
+     - Mode
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
    * - ``core_*``
-     - 5.0 ns input and output delay
-     - a flop or skid buffer at each pin
+     - func
+     - 5.0, 0
+     - 5.0, 0
    * - ``fab_*``
-     - 6.25 ns input and output delay
-     - a flop or skid buffer at each pin; no path runs through the block
-   * - other ports
-     - 5.0 ns
-     - flops
-   * - every port in ``shift``
-     - 20 ns
+     - func
+     - 6.25, 0
+     - 6.25, 0
+   * - ``scan_en``, ``test_mode``, ``scan_in*``, ``err_*``, ``scan_out*``
+     - func
+     - 5.0, 0
+     - 5.0, 0
+   * - every port but ``clk`` and ``rst_n``
+     - shift
+     - 20.0, 0
+     - 20.0, 0
+   * - ``rst_n``
+     - both
+     - no input delay; ``set_max_delay`` of one period with clock latency ignored, no hold check
      -
 
-Budgets are counted from the mean clock arrival at the block's registers, and each port is driven by a
-sky130_fd_sc_hd__buf_4 into 20 fF in the block's own timing runs.
+Each port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 20 fF in the block's own timing. The clock carries
+0.375 ns of setup and 0.05 ns of hold uncertainty, and functional mode holds ``scan_en`` and ``test_mode`` at 0 by
+case analysis.
+
+.. list-table:: Port paths (run release-3, func)
+   :header-rows: 1
+
+   * - Check
+     - Worst slack (ns)
+     - Path
+   * - output setup at ss_100C_1v60
+     - +1.305
+     - ``u_meb.request_out`` to ``fab_req_data[34]``
+   * - output hold at ff_n40C_1v95
+     - +0.297
+     - ``u_response_queue.core_rsp_data[96]`` to ``core_rsp_data[96]``
+
+Reset, test_mode and scan_en
+----------------------------
+
+``rst_n`` is active low, asserted asynchronously and released inside the block through a two-flop synchronizer. While
+it is low, and for the synchronizer's two cycles after it rises, every valid and ready output and both ``err_``
+outputs are low, and everything in flight is dropped. The core must treat every request that it has not had answered
+as lost, and the fabric must treat this cache as holding no line.
+
+After the release the block clears both tag memories, one set a cycle. Counting as edge 1 the first rising edge of
+``clk`` after ``rst_n`` rises, ``fab_snp_ready`` is first sampled high at edge 4 and ``core_req_ready`` at edge 260.
+Snoops in between are answered as not present, and configuration writes are applied. Every configuration register
+returns to its reset value, so the lock ranges and the scrub interval must be written again after every reset. The
+Magpie-L2 interface, section Reset, gives the whole behaviour.
+
+``test_mode`` and ``scan_en`` must be 0 in functional use. In scan shift both are 1: every scan flop takes its scan
+input, the 57 clock gates stay open, and ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches every
+flop's reset directly and must be held high while the tester shifts. Capture with ``test_mode`` at 1 and ``scan_en``
+at 0 is not a mode of either SDC and has not been timed.
+
+Scan chains
+-----------
+
+Every flop but the reset synchronizer's two is a scan flop, 7,269 in all, stitched by position into eight chains
+from the ``scan_in`` pins on the west edge to the ``scan_out`` pins on the east edge. The shift clock is ``clk`` at
+50 ns. Every scan flop takes the rising edge of ``clk``, so no chain has a lockup latch. After stitching, each
+``scan_out`` is a buffer on the last flop of its chain and toggles in functional use, so the chip must ignore it there.
+
+.. list-table:: Scan chains (run release-3)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - First flop (after ``scan_in``)
+     - Last flop (before ``scan_out``)
+     - ``scan_out`` at y (um)
+   * - 0
+     - 909
+     - ``u_config.inject_bit[1]``
+     - ``u_tag_ram1.p1_read_issued``
+     - 1120.98
+   * - 1
+     - 909
+     - ``u_lookup.u_window.entry_wdata[84]``
+     - ``u_meb.response_data[126]``
+     - 1212.10
+   * - 2
+     - 908
+     - ``u_lookup.u_window.entry_wdata[62]``
+     - ``u_meb.response_data[50]``
+     - 1244.74
+   * - 3
+     - 909
+     - ``u_lookup.u_window.entry_wdata[345]``
+     - ``u_meb.response_data[55]``
+     - 1191.70
+   * - 4
+     - 909
+     - ``u_lookup.u_window.entry_wdata[324]``
+     - ``u_meb.response_data[102]``
+     - 1217.54
+   * - 5
+     - 908
+     - ``u_response_queue.core_rsp_data[93]``
+     - ``u_meb.response_data[51]``
+     - 1246.10
+   * - 6
+     - 909
+     - ``u_lookup.u_window.entry_line[173]``
+     - ``u_meb.response_data[19]``
+     - 1133.22
+   * - 7
+     - 908
+     - ``u_response_queue.core_rsp_data[92]``
+     - ``u_data_ram2.p1_read_issued``
+     - 1280.10
+
+The ``scan_in`` pins lie at y = 1252.90 um (``scan_in[7]``) to 1262.42 um (``scan_in[0]``) in steps of 1.36 um.
+The full list of each chain, in shift order, is build/magpie_l2/scan_chains.json, written by the placement stage.
+The table gives each flop by its register; the instance in the netlist carries the synthesis suffix (for example
+``u_config.inject_bit[1]$_DFFE_PN0P_``). In run release-3, ``make scan-shift`` shifted alternating bits, a walking
+one and pseudo-random bits through every chain of the final database's netlist, and all eight chains matched with
+no unknown output. That simulation has no delays, and shift hold at ff is one of the open misses.
 
 What the fabric must do
 -----------------------
 
-The fabric must keep the rules of the Magpie-L2 interface, section What the fabric must guarantee. In short, it sends
-no snoop for a line to this cache while a refill for that line to this cache is still owed, it applies every snoop
-answer before it takes an eviction from the same cache, it acknowledges stale evictions without writing memory, and it
-never holds back responses or snoop answers because of the request channel. Memory must also keep the
-``fab_req_error`` flag of a write-back with its line and answer every later read of that line with ``fab_rsp_error``
-until the line is written again without the flag. A snoop's data beat with status bit 2 set carries the same meaning
-and needs the same treatment when the fabric forwards or stores it.
+The fabric must keep the rules of the Magpie-L2 interface, section What the fabric must guarantee. In short:
 
-Scan
-----
+- It sends no snoop for a line to this cache that it ordered after this cache's read, unique read or upgrade of
+  that line until the response has been accepted. A snoop that arrives while the cache waits for its line is
+  therefore answered as not present.
+- It applies every snoop answer that this cache owes it before it takes a write-back or clean evict from this
+  cache, and it answers no request of this cache for a line until it has taken every beat of the answer to an
+  earlier snoop of that line.
+- It acknowledges a write-back or clean evict from a cache that it no longer records as owner or sharer without
+  writing memory.
+- It never holds ``fab_rsp_ready`` or ``fab_snprsp_ready`` because of the request channel.
+- Memory keeps the ``fab_req_error`` flag of a write-back with its line and answers every later read, unique read
+  or upgrade of that line, from any agent, with ``fab_rsp_error`` until the line is written again without the
+  flag. A snoop's data beat with status bit 2 set carries the same meaning and needs the same treatment when the
+  fabric forwards or stores it.
 
-``test_mode`` and ``scan_en`` are 0 in functional use. In scan shift both are 1: the reset synchronizer is bypassed,
-the clock gates are open, and eight chains of equal length run from ``scan_in`` to ``scan_out``.
+Configuration reaches the block only as configuration writes on the snoop channel (``fab_snp_opcode`` 2), with the
+register offset in ``fab_snp_addr[7:0]`` and the value in ``fab_snp_data``. The registers are the four lock ranges,
+the preload queue, the scrub interval, the unlock request and error injection, listed in the Magpie-L2 interface,
+section Configuration registers. They cannot be read back. Each write is answered with one status beat, and a
+preload descriptor that finds the queue of four full is answered with status bit 3 and has no effect, so the sender
+must repeat it later. A configuration write never waits, so it never holds back the snoops behind it.
 
 Hand-off views
 --------------
 
-The hand-off views are the GDS, the LEF abstract, a Liberty timing view for each corner, the scan-inserted netlist,
-SPEF and the SDC of each mode. ``make views`` writes them into ``build/views`` from the final database. Each Liberty
-view is written in an OpenROAD session of its own, so that the fast view carries the fast clock-to-output delays,
-and from the functional constraints without their driving cell, which would otherwise be counted into every arc.
-SRAM arcs rest on the kit's typical-only SRAM model with a 10% derate at ss, so every timing figure through the SRAMs
-is an estimate. The block is not signed off, so the views carry its open timing misses (see the README).
+``make views`` writes the views into ``build/views`` from the final database, and ``make check-views`` holds them
+to the ports, the pin plan and the flat block's timing (Runs, Hand-off views and their check). Each Liberty view is
+written in an OpenROAD session of its own, so that the fast view carries the fast clock-to-output delays and hides no
+hold miss. Each session extracts the block with the kit's rules for its RC corner, maximum at ss, nominal at tt and
+minimum at ff, and that extraction is also the corner's SPEF.
+
+The timing model is built from the functional SDC less its port driver, port load, case analysis and derates. The
+derates go into the session instead, as scaled copies of the cell libraries and of the extracted wire resistances,
+because ``write_timing_model`` sets the SDC's derates aside. The Liberty arcs therefore already carry the end-of-life
+derate (cells 1.1025 late and 0.95 early, nets 1.05 and 0.95) and the SRAM derate (1.213 late and 0.855 early). The
+chip must set the cell derate of the block's instance to 1.0, or the derates count twice. With the case analysis left
+out, ``scan_en`` and ``test_mode`` have arcs for the chip's shift timing.
+
+.. list-table:: Which view to use
+   :header-rows: 1
+
+   * - View
+     - File in ``build/views``
+     - Use
+   * - GDS
+     - ``magpie_l2.gds``
+     - stream-out, chip DRC and LVS; it holds the kit's cell and SRAM layouts
+   * - LEF abstract
+     - ``magpie_l2.lef``
+     - floorplan, placement, power grid and routing
+   * - Liberty, slow
+     - ``magpie_l2_ss_100C_1v60.lib``
+     - setup and hold at ss_100C_1v60 with maximum RC
+   * - Liberty, typical
+     - ``magpie_l2_tt_025C_1v80.lib``
+     - power and clock-pin slew at tt_025C_1v80
+   * - Liberty, fast
+     - ``magpie_l2_ff_n40C_1v95.lib``
+     - hold at ff_n40C_1v95 with minimum RC
+   * - scan-inserted netlist
+     - ``magpie_l2.v``
+     - gate-level simulation, test pattern generation and flat timing; fill, tap and decap cells are left out, and
+       antenna diodes stay
+   * - SPEF
+     - ``magpie_l2_ss_100C_1v60.spef``, ``magpie_l2_tt_025C_1v80.spef``, ``magpie_l2_ff_n40C_1v95.spef``
+     - flat timing of the netlist at the same corner, not derated
+   * - SDC
+     - ``magpie_l2.func.sdc``, ``magpie_l2.shift.sdc``
+     - the block's own constraints in each mode, for flat timing
+
+The SRAM Liberty of the kit is typical only (TT, 1.8 V, 25 C) and serves all three corners, derated by 10% in each
+direction. Every arc through a macro, at ss and ff alike, is therefore an estimate. The Liberty view is a model of
+the ports only, and the block's internal misses do not show in it, so the chip's timing with the views cannot stand
+in for the block's own sign-off.
+
+The check of the views on run release-3's database found the ss view within 38 ps of the flat block for setup and
+within 41 ps for clock-to-output, always on the pessimistic side, with ideal port drivers. Three limits of the views
+matter to the chip:
+
+- Each output has one clock-to-output table, the latest. The flat block's earliest clock-to-output at ss is 0.84 to
+  3.50 ns shorter, down to 5.164 ns, so hold checks that the chip makes on paths from the block's outputs are
+  optimistic by that much. Such paths should be timed flat or held to the flat figure.
+- With a sky130_fd_sc_hd__buf_4 driving each input at the top, the view is optimistic for setup by up to 0.163 ns
+  (``fab_snp_addr[5]``) and for clock-to-output by up to 0.058 ns, because its constraints were taken at ideal slew.
+- ``VPWR`` and ``VGND`` appear in each Liberty view as plain input pins, since ``write_timing_model`` writes every
+  port of the block.
+
+Open misses
+-----------
+
+Run release-3 left these misses, each with a row in signoff/pending. The views written from its database carry them.
+
+.. list-table:: Open misses (run release-3)
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Effect on integration
+   * - setup, func, ss_100C_1v60
+     - -1.247 ns on 112 endpoints (port-1 tag read to the scrubber's error register)
+     - internal only, but the block misses 80 MHz at ss until it is closed
+   * - hold, func and shift, ff_n40C_1v95 and tt_025C_1v80
+     - -0.035 ns at ff on 9 endpoints, -0.004 ns at tt on 1
+     - the paths end on scan inputs of flops, so shift is not yet safe at tt and ff
+   * - data slew, ss_100C_1v60 and tt_025C_1v80
+     - 1,117 pins over 1.0 ns at ss (worst 2.179 ns), 6 at tt
+     - internal only
+   * - capacitance, ss_100C_1v60
+     - 2 buffer outputs over their limit
+     - internal only
+   * - clock trunk layers (``make trunk-layers``)
+     - 38 feed, trunk and branch nets have met1 or met2 pieces away from their pins, up to 42.3 um long
+     - internal only
+   * - comparison of the netlist with the RTL
+     - not proved equal, not yet diagnosed
+     - the netlist passes the bench and equals the synthesized netlist
+
+A timing ECO on the routed database (run eco-1) reached -0.079 ns of setup at ss and +0.003 ns of hold at ff on
+the flow's own figures, and sign-off has not run on its result.
+
+DRC and LVS in run release-3 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not check
+density. The chip's own density check and fill must therefore cover the block.
