@@ -13,8 +13,16 @@ foreach lib [glob $kit/sky130_sram_*.lib] {
 }
 
 # design, one module per instance so that cells can be counted by unit
-read_slang -j 4 --keep-hierarchy --no-implicit-memories --top $top {*}$::env(RTL)
+read_slang -j 4 --keep-hierarchy --top $top {*}$::env(RTL)
 hierarchy -check -top $top
+
+# Arrays become flops here, one per element and bit, so that every flop keeps the name of the RTL's register.
+# Read as flat vectors (--no-implicit-memories), element 0 of an array landed on the vector's top bit, so the flop
+# named x[0] held element N-1, and synth's own memory passes merge words and drop constant bits, which renumbers
+# the rest. Either way sign-off's comparison with the RTL found no partner for the flops.
+yosys proc
+memory_collect
+memory_map
 
 # Units are the top's own instances. They stay separate modules until mapping is done, and everything below
 # them is flattened into them.
