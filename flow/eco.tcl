@@ -1,7 +1,8 @@
-# Timing ECO on the routed database: slew, setup and hold repair, then an incremental route
+# Timing ECO on the routed database: slew, setup and hold repair on extracted parasitics, then an incremental route
 source [file dirname [info script]]/setup.tcl
 
-read_db $out/6_route.odb
+set input $::env(ECO_IN)
+read_db $input
 exclude_cells
 set ::clock_tree_built 1
 read_sdc_strict $out/1_synth.sdc
@@ -10,38 +11,56 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics of the routed input
-# The extraction rewrites the wires that it reads and drops the router's patches, so it runs in a session of its own
-# (ECO_STEP=extract) that writes only the SPEF. The repair session reads that SPEF and keeps the database intact.
-set spef $out/6_route.spef
+# Each corner is extracted in a session of its own (ECO_STEP=extract), because the extraction rewrites the wires
+# that it reads and drops the router's patches. The repair session reads the SPEFs and keeps the database intact.
+# The kit's OpenRCX rules give the slow, typical and fast interconnect. The technology LEF has no cut resistance,
+# so the kit's figures per cut are set first.
+set stem [file rootname $input]
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    set corner $::env(ECO_CORNER)
+    set rules [dict get {ss max tt nom ff min} $corner]
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef.partial
-    file rename -force $spef.partial $spef
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef ${stem}_$corner.spef.partial
+    file rename -force ${stem}_$corner.spef.partial ${stem}_$corner.spef
     exit
 }
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+foreach corner $corners {
+    read_spef -corner $corner ${stem}_$corner.spef
+}
 
 # figures
-# Setup is timed in the functional mode, hold with the test inputs free so that the shift paths count.
+# Setup is timed in the functional mode, hold with the test inputs free so that the shift paths count, at every
+# corner loaded.
 proc report_figures {label} {
-    set setup [sta::worst_slack -max -corner ss]
-    set total [sta::total_negative_slack -max -corner ss]
+    set setup [sta::worst_slack -max]
+    set total [sta::total_negative_slack -max]
     unset_case_analysis [get_ports {scan_en test_mode}]
-    set hold_fast [sta::worst_slack -min -corner ff]
-    set hold_slow [sta::worst_slack -min -corner ss]
+    set hold [sta::worst_slack -min]
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
     set slew_slack [sta::max_slew_check_slack]
     set slew_limit [sta::max_slew_check_limit]
-    puts [format "%s: setup WNS at ss %.3f ns, TNS %.3f ns, hold WNS at ff %.3f ns, at ss %.3f ns,\
-        %d slew violations, worst slew %.3f ns against %.3f ns" $label $setup $total $hold_fast $hold_slow $slews \
+    puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance violations,\
+        worst slew %.3f ns against %.3f ns" $label $setup $total $hold $slews $caps \
         [expr {$slew_limit - $slew_slack}] $slew_limit]
+    return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
 }
-report_figures "before the ECO"
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/6_eco_setup_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_eco_slew_before.rpt
+set output $::env(ECO_OUT)
+set missed [report_figures "[file tail $input]"]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > ${stem}_setup.rpt
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_checks -path_delay min -group_path_count 5 -digits 3 > ${stem}_hold.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${stem}_electrical.rpt
+if {!$missed || ([info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "figures")} {
+    puts "[expr {$missed ? {misses} : {no miss}}] on [file tail $input], nothing repaired"
+    exit
+}
 
 # layers
 set_routing_layers -signal met1-met4
@@ -115,12 +134,15 @@ puts "held: [llength $held] nets and drivers"
 # left them out of step with their guides (RSZ-0074). The repair commands under it are therefore called directly.
 est::set_parasitics_src placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 15
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-set setup_margin [sta::time_ui_sta 0.05]
-set hold_margin [sta::time_ui_sta 0.03]
-rsz::repair_setup $setup_margin 1.0 10000 -1 1 0 0 "" "" 1 0 0 0 0 0 0 0
+# Eco-1 lost 0.13 ns of setup between repair and its extraction, in the reroute of the repaired nets.
+set setup_margin [sta::time_ui_sta 0.2]
+set hold_margin [sta::time_ui_sta 0.05]
+# Buffer removal is left out, because removing a routed buffer stopped the repair with GRT-0703 (no segment at
+# the pin) in the first trial with this margin.
+rsz::repair_setup $setup_margin 1.0 10000 -1 1 0 0 "" "" 1 0 0 0 1 0 0 0
 unset_case_analysis [get_ports {scan_en test_mode}]
 rsz::repair_hold $setup_margin $hold_margin 0 0.2 10000 -1 0 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -229,7 +251,7 @@ global_route -end_incremental
 # detailed route
 # The router runs on eight threads beside the other jobs on the machine, every other step on four.
 set_thread_count 8
-set drc_report $out/6_eco_drc.rpt
+set drc_report [file rootname $output]_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 
 # antennas left by the new routes
@@ -258,24 +280,9 @@ source [file dirname [info script]]/route_checks.tcl
 global_connect
 check_supplies
 report_design_area
-if {[check_routing $drc_report $out/6_eco_antennas.rpt]} {
-    write_db $out/6_eco.failed.odb
+if {[check_routing $drc_report [file rootname $output]_antennas.rpt]} {
+    write_db [file rootname $output].failed.odb
     error "the ECO route left violations, antennas or unrouted nets"
 }
-write_db $out/6_eco.partial.odb
-
-# timing on the routed result
-# The database is written before this extraction, which drops the router's patches from it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_eco.spef
-read_spef -corner ss $out/6_eco.spef
-read_spef -corner ff $out/6_eco.spef
-report_figures "after the ECO"
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/6_eco_setup.rpt
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 3 > $out/6_eco_hold.rpt
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_eco_slew.rpt
-
-file rename -force $out/6_eco.partial.odb $out/6_eco.odb
+write_db $output.partial.odb
+file rename -force $output.partial.odb $output

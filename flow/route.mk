@@ -3,11 +3,14 @@
 .PHONY: groute route final gds gds-bad route-check-bad
 
 # global route, antennas and timing repair
+# Stages after the tree repair hold at tt too, since sign-off checks it there.
+LATE_CORNERS := ss tt ff
+
 $(OUT)/groute.hash: FORCE
-	$(call stamp,flow/groute.tcl flow/setup.tcl,)
+	$(call stamp,flow/groute.tcl flow/setup.tcl,$(LATE_CORNERS))
 
 $(OUT)/6_groute.odb: $(OUT)/5_cts.odb $(OUT)/groute.hash
-	$(call run,6_groute,$(OPENROAD) flow/groute.tcl)
+	$(call run,6_groute,env FLOW_CORNERS="$(LATE_CORNERS)" $(OPENROAD) flow/groute.tcl)
 
 groute: $(OUT)/6_groute.odb
 
@@ -20,11 +23,11 @@ $(OUT)/6_route.odb: $(OUT)/6_groute.odb $(OUT)/route.hash
 
 route: $(OUT)/6_route.odb
 
-# filler, supplies and the DEF for streaming
+# filler, supplies and the DEF for streaming, on the database after the ECO rounds
 $(OUT)/final.hash: FORCE
 	$(call stamp,flow/final.tcl flow/setup.tcl,)
 
-$(OUT)/7_final.odb: $(OUT)/6_route.odb $(OUT)/final.hash
+$(OUT)/7_final.odb: $(OUT)/6_eco.odb $(OUT)/final.hash
 	$(call run,7_final,$(OPENROAD) flow/final.tcl)
 
 final: $(OUT)/7_final.odb

@@ -13,13 +13,19 @@ foreach lef [lsort [glob $kit/sky130_sram_*.lef]] {
 }
 
 # corners
-# The SRAMs have a typical view only, so it serves both corners and the SDC derates it.
-define_corners ss ff
-read_liberty -corner ss $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner ff $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach lib [lsort [glob $kit/sky130_sram_*.lib]] {
-    read_liberty -corner ss $lib
-    read_liberty -corner ff $lib
+# Placement and the tree repair at ss and ff. The stages after the tree add tt (FLOW_CORNERS), because sign-off
+# checks hold there too. The SRAMs have a typical view only, so it serves every corner and the SDC derates it.
+set corners {ss ff}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+set corner_libs {ss sky130_fd_sc_hd__ss_100C_1v60 tt sky130_fd_sc_hd__tt_025C_1v80 ff sky130_fd_sc_hd__ff_n40C_1v95}
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $kit/[dict get $corner_libs $corner].lib
+    foreach lib [lsort [glob $kit/sky130_sram_*.lib]] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # The probe cells carry met5 shapes and the lpflow cells need other supplies, so repair never picks them. Called

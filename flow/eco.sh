@@ -1,0 +1,47 @@
+#!/bin/bash
+# ECO rounds on the routed database: extract each corner, repair what misses, route again, until a round's own
+# extraction shows no miss or the rounds run out. The last database becomes 6_eco.odb in either case, and sign-off
+# judges it.
+set -euo pipefail
+
+rounds=${ECO_ROUNDS:-3}
+openroad="openroad -no_init -exit"
+script=$(dirname "$0")/eco.tcl
+input=$OUT/6_route.odb
+log=$OUT/logs
+
+extract() {
+    local pids=() corner
+    for corner in $FLOW_CORNERS; do
+        ECO_STEP=extract ECO_CORNER=$corner ECO_IN=$1 $openroad $script \
+            > $log/$(basename ${1%.odb})_extract_$corner.log 2>&1 &
+        pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+        wait $pid || { echo "extraction of $1 failed, see $log"; exit 1; }
+    done
+}
+
+for round in $(seq 1 $rounds); do
+    output=$OUT/6_eco_$round.odb
+    rm -f $output
+    extract $input
+    ECO_IN=$input ECO_OUT=$output $openroad $script > $log/6_eco_$round.log 2>&1 || {
+        tail -40 $log/6_eco_$round.log; echo "ECO round $round failed, see $log/6_eco_$round.log"; exit 1; }
+    grep -E "^6_(route|eco_[0-9]+)\.odb: setup" $log/6_eco_$round.log
+    if [ ! -f $output ]; then
+        echo "round $round: no miss, $(basename $input) is final"
+        break
+    fi
+    input=$output
+done
+
+if [ -f $OUT/6_eco_$rounds.odb ] && [ "$input" = "$OUT/6_eco_$rounds.odb" ]; then
+    extract $input
+    ECO_STEP=figures ECO_IN=$input ECO_OUT=none $openroad $script > $log/6_eco_check.log 2>&1 || {
+        tail -40 $log/6_eco_check.log; echo "the figures of $(basename $input) failed"; exit 1; }
+    grep -E "setup WNS" $log/6_eco_check.log
+    echo "the ECO rounds ran out; $(basename $input) goes on as it is"
+fi
+cp $input $OUT/6_eco.odb.partial
+mv $OUT/6_eco.odb.partial $OUT/6_eco.odb
