@@ -518,7 +518,9 @@ puts [format "after the tree: setup at ss WNS %.3f ns, hold at ff WNS %.3f ns" [
     [sta::worst_slack -min -corner ff]]
 
 # timing repair at the slow corner in the functional mode, then hold with the test inputs free
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Run release-3 lost 1.8 ns of setup from here to global routing, on long nets that the placement estimate reads
+# short, so setup gets a wider margin here than in placement.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.02

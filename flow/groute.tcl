@@ -35,36 +35,45 @@ set congestion $out/6_groute_congestion.rpt
 file delete -force $congestion
 global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
 
-# timing on global-route parasitics
-estimate_parasitics -global_routing
-set setup_before [sta::worst_slack -max -corner ss]
-unset_case_analysis [get_ports {scan_en test_mode}]
-set hold_before [sta::worst_slack -min -corner ff]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts [format "before repair: setup WNS at ss %.3f ns, hold WNS at ff %.3f ns" $setup_before $hold_before]
-
-# repair, only where slack is negative
+# repair on global-route parasitics
 # Setup is repaired in the functional mode with the test inputs held low, hold with them free so that the shift
-# paths count, as in placement. Flops keep their size, because resizing one retimes every clock sink.
-if {$setup_before < 0 || $hold_before < 0} {
-    global_route -start_incremental
-    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df*}]
-    repair_design -slew_margin 10 -cap_margin 10
-    unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df*}]
-    if {$setup_before < 0} {
-        repair_timing -setup -setup_margin 0.02 -repair_tns 100
-    }
+# paths count, as in placement. Flops keep their size, because resizing one retimes every clock sink. The margins
+# leave room for what detailed routing and the antenna diodes cost. The repair ends with a full route of every net,
+# since an incremental route left five cells over capacity at the south row's port-0 edge where the full route had
+# none.
+set flops [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df*}]
+proc report_figures {label} {
+    set setup [sta::worst_slack -max -corner ss]
+    set total [sta::total_negative_slack -max -corner ss]
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin 0.02
+    set hold [sta::worst_slack -min]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts [format "%s: setup WNS at ss %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance violations" \
+        $label $setup $total $hold $slews $caps]
+    return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
+}
+
+estimate_parasitics -global_routing
+if {[report_figures "global route"]} {
+    global_route -start_incremental
+    set_dont_use $flops
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 20 -cap_margin 20
+    unset_dont_use $flops
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin 0.05
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
-
-    # The incremental route keeps the old routes around the moved cells and left five cells over capacity at the
-    # south row's port-0 edge, where the full route had none. Every net is routed again from scratch instead.
     file delete -force $congestion
     global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
+    estimate_parasitics -global_routing
+    report_figures "after repair"
 }
 
 # antennas
@@ -87,8 +96,19 @@ foreach {net rule} $ruled {
     $net setNonDefaultRule $rule
 }
 check_placement -verbose
-check_antennas -report_file $out/6_groute_antennas.rpt
 estimate_parasitics -global_routing
+
+# The diodes and jumpers cost run release-3 1.1 ns of setup after the last repair, and this run about 0.4 ns.
+# A second repair here stopped with EST-0104 (inconsistent parasitics), both through an incremental route and with
+# the placement estimate for the nets it touched, so the ECO rounds after detailed routing take up what is left.
+check_antennas -report_file $out/6_groute_antennas.rpt
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        incr diodes
+    }
+}
+puts "antenna diodes: $diodes"
 
 # supplies of new cells
 global_connect
@@ -97,11 +117,9 @@ check_supplies
 # reports
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/6_groute_setup.rpt
 unset_case_analysis [get_ports {scan_en test_mode}]
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 3 > $out/6_groute_hold.rpt
-set hold_after [sta::worst_slack -min -corner ff]
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/6_groute_hold.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts [format "global route: setup WNS at ss %.3f ns, TNS %.3f ns, hold WNS at ff %.3f ns" \
-    [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] $hold_after]
+report_figures "after antenna repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

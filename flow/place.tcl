@@ -46,6 +46,40 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# SRAM input buffers
+# Every SRAM input but the clocks gets a buffer of its own at the pin. The flow's copies of the SRAM LEFs give each
+# input an antenna gate area of 0.06 um2, so a long net ending on the pin itself broke the antenna ratio on every
+# layer and took up to 77 diodes (run release-3). Behind the buffer the long wire ends on a cell input, which
+# takes a few diodes at most, and the net into the SRAM stays a few microns long.
+set sram_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match *__conb_* [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -location [list $x $y] -buffer_name sram_input -net_name sram_input
+        incr sram_buffers
+    }
+}
+puts "SRAM input buffers: $sram_buffers"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
