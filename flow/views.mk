@@ -76,13 +76,13 @@ check-views-timing: $(VIEWS_OUT)/magpie_l2.v $(VIEWS_OUT)/magpie_l2.lef $(VIEWS_
 	  --work $(VIEW_CHECKS)/timing | tee $(VIEW_CHECKS)/timing.txt; \
 	  exit $${PIPESTATUS[0]}
 
-# The bad views in tests/cases miss a pin, put one on the wrong edge and one on the wrong layer, lack VGND, and
-# leave out a pin, a hold arc and a clock-to-output arc in the Liberty view. This target exits 0 only when the
-# check fails each of them, and fails to run on a Liberty view cut short.
+# The bad views in tests/cases miss a pin, put one on the wrong edge and one on the wrong layer, and lack VGND in
+# the LEF. Their Liberty view leaves out a pin, a hold arc and a clock-to-output arc, and has VPWR as a plain pin.
+# This target exits 0 only when the check fails each of them, and fails to run on a Liberty view cut short.
 VIEWS_BAD := tests/cases/views_bad.v tests/cases/views_bad.lef
 VIEWS_BAD_ITEMS := 'lef:pins: .*scan_out\[1\]' 'lef:edges: .*fab_rsp_valid' 'lef:layers: .*core_req_ready' \
   'lef:supply/VGND' 'liberty:ss_100C_1v60:pins: .*err_corrected' 'liberty:ss_100C_1v60:hold_arcs: .*core_req_valid' \
-  'liberty:ss_100C_1v60:output_arcs: .*fab_req_valid'
+  'liberty:ss_100C_1v60:output_arcs: .*fab_req_valid' 'liberty:ss_100C_1v60:supplies: 1 supplies as plain pins VPWR'
 
 check-views-bad:
 	@mkdir -p $(VIEW_CHECKS)

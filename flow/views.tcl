@@ -164,3 +164,26 @@ report_checks -path_delay max -digits 3 -format end > $views/logs/magpie_l2_$cor
 report_checks -path_delay min -digits 3 -format end > $views/logs/magpie_l2_$corner.hold.rpt
 write_timing_model -library_name magpie_l2_$corner -cell_name magpie_l2 $views/magpie_l2_$corner.lib
 file delete -force $derated
+
+# supply pins
+# write_timing_model writes VPWR and VGND as plain inputs, which a chip's timing run would see as two unconstrained
+# ports, so they become the power and ground pins of the library's voltage map.
+set file [open $views/magpie_l2_$corner.lib]
+set text [read $file]
+close $file
+regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage
+set supplies {VPWR primary_power VGND primary_ground}
+foreach {name type} $supplies {
+    set pin "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set group "pg_pin(\"$name\") {\n      voltage_name : \"$name\";\n      pg_type : $type;\n    }"
+    if {[regsub $pin $text $group text] != 1} {
+        error "no plain pin $name in $views/magpie_l2_$corner.lib"
+    }
+}
+set map "  voltage_map (VPWR, $voltage);\n  voltage_map (VGND, 0.0);\n"
+if {[regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1$map" text] != 1} {
+    error "no nominal voltage in $views/magpie_l2_$corner.lib"
+}
+set file [open $views/magpie_l2_$corner.lib w]
+puts -nonewline $file $text
+close $file

@@ -7,12 +7,13 @@ the routed ``7_final.odb`` of release-3 before the ECO, copied to a folder of it
 
 .. code-block:: text
 
-   make views check-views check-views-bad VIEWS_DB=<copy>/7_final.odb VIEWS_OUT=<folder> KIT=<copy of build/kit>
+   make views check-views check-views-bad check-views-timing-bad VIEWS_DB=<copy>/7_final.odb VIEWS_OUT=<folder> \
+     KIT=<copy of build/kit>
 
-   views_abstract: 18 s
-   views_ss_100C_1v60: 138 s
-   views_tt_025C_1v80: 117 s
-   views_ff_n40C_1v95: 124 s
+   views_abstract: 13 s
+   views_ss_100C_1v60: 119 s
+   views_tt_025C_1v80: 127 s
+   views_ff_n40C_1v95: 141 s
 
 All three Liberty views come from the graded cell libraries in ``build/kit``, since ``flow/grade.py`` grades the
 typical corner as well, so no library was read from the PDK. Each corner is extracted with the kit's own rules
@@ -31,18 +32,19 @@ What the check holds
        reset and test inputs west, fabric and scan outputs east), and ``VPWR`` and ``VGND`` are power and ground
        pins on met5
    * - Liberty, each corner
-     - the corner's name and operating point, every port as a pin, ``clk`` a clock, a setup and a hold arc to
-       ``clk`` on every input, and a clock-to-output arc on every output
+     - the corner's name and operating point, every port as a pin, ``VPWR`` and ``VGND`` as power and ground
+       pins (pg_pin), ``clk`` a clock, a setup and a hold arc to ``clk`` on every input, and a clock-to-output arc
+       on every output
    * - Liberty, across corners
      - every output's clock-to-output is shorter at ff than at tt, and at tt than at ss
    * - Liberty at ss, timed
      - in a one-instance wrapper read with the LEF and the functional SDC, each port's setup and latest
        clock-to-output against the flat block (routed database, ss SPEF, same SDC)
 
-``rst_n`` and ``clk`` need no data arc. The netlist shows 91 inputs that no cell reads (``core_req_addr[3:0]``
-and ``fab_snp_data[127:41]``) and 5 outputs driven from tie cells (``fab_req_addr[3:0]`` and ``fab_req_id[3]``),
-which the check lets go without arcs. The bad views in ``tests/cases/views_bad.*`` fail
-seven items, and a Liberty view cut short stops the check as unreadable (``make check-views-bad``):
+``rst_n`` and ``clk`` need no data arc. The netlist shows 91 inputs that no cell reads (``core_req_addr[3:0]`` and
+``fab_snp_data[127:41]``) and 5 outputs driven from tie cells (``fab_req_addr[3:0]`` and ``fab_req_id[3]``), which
+the check lets go without arcs. The bad views in ``tests/cases/views_bad.*`` fail eight items, and a Liberty view
+cut short stops the check as unreadable (``make check-views-bad``):
 
 .. code-block:: text
 
@@ -50,6 +52,7 @@ seven items, and a Liberty view cut short stops the check as unreadable (``make 
    FAIL lef:edges: 1 pins off their planned edge fab_rsp_valid (planned east)
    FAIL lef:layers: 1 pins not on met3 core_req_ready on met2
    FAIL lef:supply/VGND: no such pin
+   FAIL liberty:ss_100C_1v60:supplies: 1 supplies as plain pins VPWR, 1 without their pg_pin VPWR
    FAIL liberty:ss_100C_1v60:hold_arcs: 1 data inputs with no hold arc to clk core_req_valid
    FAIL check_views could not run: tests/cases/views_truncated_ss_100C_1v60.lib:32: expected 'word', found 'end'
 
@@ -64,7 +67,7 @@ comparison fails it:
 The first views failed the check
 --------------------------------
 
-Three faults of the first views came out of the check and the timing comparison, each on this database.
+Four faults of the first views came out of the check and the timing comparison, each on this database.
 
 The case analysis in the functional SDC holds ``scan_en`` and ``test_mode`` at 0, so the model gave them no arc
 at all, and every corner failed ``setup_arcs`` and ``hold_arcs`` on them. The model's constraints now leave the
@@ -87,20 +90,24 @@ delay, so a 20 fF load at the top counted twice. The same load had also been add
 the view (``clk`` 0.0302 pF, now 0.0102 pF). The model's constraints now leave out ``set_load`` with
 ``set_driving_cell``.
 
+``write_timing_model`` also writes ``VPWR`` and ``VGND`` as plain input pins, since they are ports of the block, so
+a chip's timing run would see two unconstrained inputs. views.tcl turns them into the power and ground pins of a
+voltage map at the corner's nominal voltage.
+
 Timing against the flat block
 -----------------------------
 
 The comparison runs four OpenROAD sessions (about two and a half minutes), so it is part of ``make check-views``
 (``make check-views-timing`` alone). Setup is the time before the clock edge at ``clk`` by which data must arrive,
-with the 0.375 ns setup uncertainty, and clock-to-output is counted from the same edge. A positive difference
-means the view is pessimistic. The view is built with ideal port drivers, so it is judged with the SDC's
+with the 0.375 ns setup uncertainty, hold is the time after that edge for which it must stay, with the 0.05 ns
+hold uncertainty, and clock-to-output is counted from the same edge. A positive difference means the view is
+pessimistic. The view is built with ideal port drivers, so it is judged with the SDC's
 ``set_driving_cell`` lines taken out in both sessions.
 
 We judge by 20 ps on the optimistic side, where the view would hide a miss from the chip, and 50 ps on the
 pessimistic side. Scaled delay tables lengthen the block's paths by about 0.4% against a derate, because the
-timer's effective-capacitance calculation sees a slightly weaker driver and the slews grow (for
-``fab_req_data[16]``, 9.367 ns in the derated session against 9.326 ns with the derate). On the 9.4 ns paths to the
-fabric that comes to 40 ps.
+timer's effective-capacitance calculation sees a slightly weaker driver and the slews grow. On the 9.4 ns paths to
+the fabric that comes to 40 ps (``fab_req_data[16]``: 9.326 ns flat, 9.367 ns in the view).
 
 Range of view minus flat at ss over every timed port (402 inputs and 445 outputs, ideal drivers, ns):
 
@@ -175,8 +182,6 @@ What is open
   0.163 ns (``fab_snp_addr[5]``) and for clock-to-output by up to 0.058 ns. Its constraints are scalar and were
   taken at ideal slew on every input and on ``clk``, and the driver at the top sees each pin's wire as a lumped
   load. Those figures are shown and not judged.
-- ``VPWR`` and ``VGND`` are written into each Liberty view as plain input pins, since ``write_timing_model``
-  writes every port of the block.
 - Only the ss view is timed against the flat block. The tt and ff views are held by the structure items and the
   corner order. The ff session's own report keeps the block's hold miss at ff (``u_snoop.address[6]/D``, -0.099
   ns with ideal drivers), so the ff view carries it to the chip.

@@ -447,6 +447,12 @@ def check_liberty(ports, idle, path, library):
     item(f"{label}:pins", not missing, f"{len(ports)} ports, missing: {listed(missing) or 'none'}")
     direction = [port for port in ports if port in pins and pins[port].attributes.get("direction") != ports[port]]
     item(f"{label}:directions", not direction, f"{len(direction)} pins with another direction {listed(direction)}")
+    plain = [name for name in SUPPLIES if name in pins]
+    supplies = {group.args[0]: group for group in cells[0].find("pg_pin")}
+    wrong = [name for name, use in SUPPLIES.items() if name not in supplies or
+             supplies[name].attributes.get("pg_type") != f"primary_{use.lower()}"]
+    item(f"{label}:supplies", not plain and not wrong,
+         f"{len(plain)} supplies as plain pins {listed(plain)}, {len(wrong)} without their pg_pin {listed(wrong)}")
     clock = pins.get(CLOCK)
     item(f"{label}:clock", clock is not None and clock.attributes.get("clock") == "true",
          f"{CLOCK} {'is' if clock is not None and clock.attributes.get('clock') == 'true' else 'is not'} a clock pin")

@@ -112,6 +112,14 @@ library (magpie_l2_ss_100C_1v60) {
         }
       }
     }
+    pin("VPWR") {
+      direction : input;
+      capacitance : 0.0000;
+    }
+    pg_pin("VGND") {
+      voltage_name : "VGND";
+      pg_type : primary_ground;
+    }
     bus("scan_out") {
       bus_type : scan_out;
       direction : output;
