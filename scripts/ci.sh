@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 targets=(signoff-function ci-model-ref ci-grade-bad ci-flow ci-early check-floorplan ci-floorplan-bad four-state utilization
-    ci-checks-bad)
+    ci-checks-bad check-views-bad)
 passed=0
 failed=0
 for target in "${targets[@]}"; do
