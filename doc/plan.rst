@@ -228,8 +228,11 @@ fabric pins spread over the whole east edge on met3. The core pins enter the cha
 The outline is a rectangle about 1.6:1, wide east-west, fixed at RTL freeze. Its size follows from the starting
 utilization, defined as the synthesized standard-cell area plus the macro area over the core area, which is what
 ``initialize_floorplan -utilization`` computes, set to 45%. The standard-cell density outside the macros and their
-halos is reported beside it. The flow's scripts, the measured area and the outline that they give are recorded in
-the runs.
+halos is reported beside it. At freeze (RTL 0292d71) the rule gave 386,178 um2 of synthesized cells and
+1,804,117 um2 of macros over a core of 2790.4 by 1740.8 um, which is 45.09% at an aspect of 1.603. The die is the
+core plus about 10 um on each side, 2810.65 by 1764.155 um (4,958,420 um2). From then on the floorplan sets the die
+and core as these numbers, so that a netlist with other names or a few more cells keeps the outline, and the
+utilization is only reported against the 45% target.
 
 Power
 -----
