@@ -4,7 +4,7 @@
 # judges it.
 set -euo pipefail
 
-rounds=${ECO_ROUNDS:-3}
+rounds=${ECO_ROUNDS:-2}
 openroad="openroad -no_init -exit"
 script=$(dirname "$0")/eco.tcl
 input=$OUT/6_route.odb
@@ -22,26 +22,40 @@ extract() {
     done
 }
 
+checked=1
 for round in $(seq 1 $rounds); do
     output=$OUT/6_eco_$round.odb
     rm -f $output
     extract $input
-    ECO_IN=$input ECO_OUT=$output $openroad $script > $log/6_eco_$round.log 2>&1 || {
-        tail -40 $log/6_eco_$round.log; echo "ECO round $round failed, see $log/6_eco_$round.log"; exit 1; }
+    # A later round that fails leaves the last good database in place. In a trial, the second round's detailed
+    # route stopped with DRT-0206 on clock nets whose pins its guides did not reach.
+    if ! ECO_IN=$input ECO_OUT=$output $openroad $script > $log/6_eco_$round.log 2>&1; then
+        tail -20 $log/6_eco_$round.log
+        if [ $round -eq 1 ]; then
+            echo "ECO round 1 failed, see $log/6_eco_1.log"
+            exit 1
+        fi
+        grep -E "^6_(route|eco_[0-9]+)\.odb: setup" $log/6_eco_$round.log || true
+        echo "ECO round $round failed, see $log/6_eco_$round.log; $(basename $input) goes on"
+        rm -f $output
+        checked=1
+        break
+    fi
     grep -E "^6_(route|eco_[0-9]+)\.odb: setup" $log/6_eco_$round.log
     if [ ! -f $output ]; then
         echo "round $round: no miss, $(basename $input) is final"
         break
     fi
     input=$output
+    checked=0
 done
 
-if [ -f $OUT/6_eco_$rounds.odb ] && [ "$input" = "$OUT/6_eco_$rounds.odb" ]; then
+if [ $checked -eq 0 ]; then
     extract $input
     ECO_STEP=figures ECO_IN=$input ECO_OUT=none $openroad $script > $log/6_eco_check.log 2>&1 || {
         tail -40 $log/6_eco_check.log; echo "the figures of $(basename $input) failed"; exit 1; }
     grep -E "setup WNS" $log/6_eco_check.log
-    echo "the ECO rounds ran out; $(basename $input) goes on as it is"
+    echo "no more ECO rounds; $(basename $input) goes on as it is"
 fi
 cp $input $OUT/6_eco.odb.partial
 mv $OUT/6_eco.odb.partial $OUT/6_eco.odb

@@ -124,6 +124,18 @@ foreach net [$block getNets] {
         }
     }
 }
+# The clock tree stays as built: its nets and their drivers are held too. In a trial, the second round's detailed
+# route stopped with DRT-0206 on tap and trunk nets.
+foreach net [$block getNets] {
+    if {[string match clock_* [$net getName]] || [$net getName] eq "clk"} {
+        lappend held $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend held [$iterm getInst]
+            }
+        }
+    }
+}
 foreach object $held {
     $object setDoNotTouch 1
 }
@@ -137,8 +149,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 15
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# Eco-1 lost 0.13 ns of setup between repair and its extraction, in the reroute of the repaired nets.
-set setup_margin [sta::time_ui_sta 0.2]
+# A first round on run release-3 lost 0.42 ns of setup between its repair and its extraction, in the reroute of the
+# repaired nets.
+set setup_margin [sta::time_ui_sta 0.3]
 set hold_margin [sta::time_ui_sta 0.05]
 # Buffer removal is left out, because removing a routed buffer stopped the repair with GRT-0703 (no segment at
 # the pin) in the first trial with this margin.
