@@ -15,6 +15,19 @@ global_connect
 check_supplies
 check_macros
 
+# net names
+# A net that has the name of a cell stops Yosys when sign-off reads the netlist. The SRAM input buffers of
+# placement are such cells (insert_buffer numbers the buffer and its net alike), so their nets are renamed here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from cells: $renamed"
+
 # checkpoints
 # Both are written before extraction, which drops the router's patches from the database. The database takes its
 # own name only at the end, so that a failed timing report leaves no result behind for make.
@@ -23,7 +36,6 @@ write_def $out/7_final.def
 
 # area
 report_design_area
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set cell_area 0
