@@ -2,7 +2,7 @@
 # ECO rounds on the routed database: extract each corner, repair what misses, route again, until a round's own
 # extraction shows no miss or the rounds run out. The last database becomes 6_eco.odb in either case, and sign-off
 # judges it. One round is the default, because a second round's detailed route stopped with DRT-0206 in both
-# trials on release-3's database, also with the clock tree held (ECO_ROUNDS sets more).
+# trials on release-3's database (ECO_ROUNDS sets more).
 set -euo pipefail
 
 rounds=${ECO_ROUNDS:-1}

@@ -124,18 +124,6 @@ foreach net [$block getNets] {
         }
     }
 }
-# The clock tree stays as built: its nets and their drivers are held too. In a trial, the second round's detailed
-# route stopped with DRT-0206 on tap and trunk nets.
-foreach net [$block getNets] {
-    if {[string match clock_* [$net getName]] || [$net getName] eq "clk"} {
-        lappend held $net
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend held [$iterm getInst]
-            }
-        }
-    }
-}
 foreach object $held {
     $object setDoNotTouch 1
 }
