@@ -96,10 +96,11 @@ global_route -start_incremental
 set flops [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df*}]
 set_dont_use $flops
 
-# Nets into a pin of several shapes (RESET_B of the reset flops) are held, with their drivers, and routed again
-# from their guides below. With their old wires in place, the detailed router stopped on flops that the ECO had not
-# touched (DRT-1231, no access point on RESET_B), where a routing window held a wire into the pin but none of its
-# access points.
+# Nets into a pin of several shapes (RESET_B of the reset flops) are held and routed again from their guides
+# below. With their old wires in place, the detailed router stopped on flops that the ECO had not touched (DRT-1231,
+# no access point on RESET_B), where a routing window held a wire into the pin but none of its access points. Their
+# drivers stay free: a held driver that is also the load of another net stopped electrical repair with RSZ-3006 in
+# run release-4, since no buffer may go in front of it.
 set held {}
 set split_nets {}
 foreach net [$block getNets] {
@@ -118,16 +119,11 @@ foreach net [$block getNets] {
     }
     lappend held $net
     lappend split_nets [$net getName]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend held [$iterm getInst]
-        }
-    }
 }
 foreach object $held {
     $object setDoNotTouch 1
 }
-puts "held: [llength $held] nets and drivers"
+puts "held: [llength $held] nets"
 
 # Every net that repair touches is estimated from its placement, every other net keeps its SPEF. On a routed
 # database repair_timing would estimate from the detailed wires instead, which stops on nets whose antenna repair
