@@ -96,12 +96,11 @@ global_route -start_incremental
 set flops [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df*}]
 set_dont_use $flops
 
-# Nets into a pin of several shapes (RESET_B of the reset flops) are held and routed again from their guides
-# below. With their old wires in place, the detailed router stopped on flops that the ECO had not touched (DRT-1231,
-# no access point on RESET_B), where a routing window held a wire into the pin but none of its access points. Their
-# drivers stay free: a held driver that is also the load of another net stopped electrical repair with RSZ-3006 in
-# run release-4, since no buffer may go in front of it.
-set held {}
+# Nets into a pin of several shapes (RESET_B of the reset flops) are routed again from their guides below. With
+# their old wires in place, the detailed router stopped on flops that the ECO had not touched (DRT-1231, no access
+# point on RESET_B), where a routing window held a wire into the pin but none of its access points. Repair may change
+# them like any other net. Holding them with dont_touch stopped repair in run release-4, with RSZ-3006 on a held
+# driver that loads another net and ODB-0373 on a held net that setup repair wanted to connect.
 set split_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET}} {
@@ -117,13 +116,9 @@ foreach net [$block getNets] {
     if {!$split} {
         continue
     }
-    lappend held $net
     lappend split_nets [$net getName]
 }
-foreach object $held {
-    $object setDoNotTouch 1
-}
-puts "held: [llength $held] nets"
+puts "nets into pins of several shapes: [llength $split_nets]"
 
 # Every net that repair touches is estimated from its placement, every other net keeps its SPEF. On a routed
 # database repair_timing would estimate from the detailed wires instead, which stops on nets whose antenna repair
@@ -143,9 +138,6 @@ rsz::repair_setup $setup_margin 1.0 10000 -1 1 0 0 "" "" 1 0 0 0 1 0 0 0
 unset_case_analysis [get_ports {scan_en test_mode}]
 rsz::repair_hold $setup_margin $hold_margin 0 0.2 10000 -1 0 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-foreach object $held {
-    $object setDoNotTouch 0
-}
 
 # changed cells
 # A cell that is new or has a new master may move in legalization. A cell that only gained or lost a net keeps its
