@@ -1,11 +1,13 @@
 #!/bin/bash
 # ECO rounds on the routed database: extract each corner, repair what misses, route again, until a round's own
 # extraction shows no miss or the rounds run out. The last database becomes 6_eco.odb in either case, and sign-off
-# judges it. One round is the default, because a second round's detailed route stopped with DRT-0206 in both
-# trials on release-3's database (ECO_ROUNDS sets more).
+# judges it. No round runs by default (ECO_ROUNDS sets the count): in run release-4 a round's incremental detailed
+# route rerouted 47 double-width clock nets that the repair had not touched and left them open, with no violation
+# reported, which sign-off's routing and LVS checks found. A second round's detailed route stopped with DRT-0206 on
+# the same kind of nets in both trials on release-3's database.
 set -euo pipefail
 
-rounds=${ECO_ROUNDS:-1}
+rounds=${ECO_ROUNDS:-0}
 openroad="openroad -no_init -exit"
 script=$(dirname "$0")/eco.tcl
 input=$OUT/6_route.odb
