@@ -151,3 +151,43 @@ reports (cells and macros) with the utilization of the core.
      - 0
      - 2,429,640 um2, 50%
      - eco_trial.rst
+   * - gr-trial
+     - 0292d71, 1878c45 groute stage (on release-3's tree database)
+     - global route with repair before antennas
+     - -0.344 (-0.141 before antennas)
+     - -2.030
+     - +0.021 (ss, tt, ff)
+     - 0
+     -
+     - 7,824 diodes
+     - closure_timing.rst
+   * - eco-2
+     - 0292d71, 3f33732 and 7295953 (on release-3's routed database)
+     - ECO rounds on extraction at ss, tt and ff
+     - -0.251 after one round; the second stopped with DRT-0206
+     - -0.494
+     - +0.019
+     -
+     - 0 after round 1
+     -
+     - closure_timing.rst
+   * - release-4 ECO
+     - ff21dc8, 4f3764b (ECO round on release-4's routed database, not kept)
+     - ECO round, then the full sign-off run
+     - -0.399 (sign-off -0.399)
+     - -2.307
+     - -0.012
+     -
+     - 0 (sign-off: 47 clock nets open)
+     -
+     - closure_timing.rst
+   * - release-4
+     - 0292d71, 50314bd (release 1.0)
+     - GDS and the full sign-off run
+     - -0.023 final stage, -0.376 ECO extraction (sign-off -0.376)
+     - -0.023 final stage, -3.605 ECO extraction (sign-off -3.578)
+     - -0.008 final stage, +0.009 ECO extraction (sign-off +0.009)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 2,419,448 um2, 49.8% after fill
+     - release_1_0.rst, closure_timing.rst, closure_rtl.rst, closure_trunk.rst

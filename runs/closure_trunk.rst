@@ -33,6 +33,7 @@ repair (needed against GRT-0183) is not the cause: the rule is back in place bef
 Status
 ------
 
-No fix has been made yet. The check stays in signoff/pending with release-3's figure. The candidates are to
+No fix has been made yet. In run release-4 the check found 31 of the 68 nets with such pieces, 116 pieces up to
+57.3 um long, against 38 nets, 122 pieces and 42.3 um in run release-3. It stays in signoff/pending. The candidates are to
 give the branch nets their own access layers through ``set_routing_layers`` for pin access only, or to place the
 delay cells and gates of a group on the branch's met4 column so that the access runs are short.

@@ -40,7 +40,8 @@ def check_section(report, name):
     if name in report.get("not_run", []) or name not in report.get("checks", {}):
         raise CannotRead(f"the report has no '{name}' check")
     section = report["checks"][name]
-    if section.get("status") not in ("pass", "fail"):
+    # A check whose every failing item stands in signoff/pending ends in "open", and its figures are read as well.
+    if section.get("status") not in ("pass", "fail", "open"):
         texts = "; ".join(item.get("text", "") for item in section.get("items", []))
         raise CannotRead(f"the '{name}' check ended in {section.get('status')!r}: {texts}")
     return section
@@ -104,11 +105,11 @@ def main():
             for kind in SLACK_KINDS:
                 value, status = slack(report, section, kind, mode, corner)
                 row.append(f"{value:9.3f}")
-                if value < 0 or status == "fail":
+                if value < 0 or status in ("fail", "open"):
                     missed.append(f"{kind}/{mode}/{corner} slack {value:.3f} ns ({status})")
             print(f"  {mode:6} {corner:14} {' '.join(row)}")
     for item in section.get("items", []):
-        if item.get("status") == "fail" and not item["name"].split("/")[0] in SLACK_KINDS:
+        if item.get("status") in ("fail", "open") and not item["name"].split("/")[0] in SLACK_KINDS:
             missed.append(f"slack item {item['name']}: {item.get('text', '')}")
 
     # Transition

@@ -1,0 +1,182 @@
+Setup, hold and transition closure
+==================================
+
+Run release-3 missed setup at ss in ``func`` by 1.247 ns on 112 endpoints, hold by 0.035 ns at ff and 0.004 ns at
+tt on scan input pins, and the 1.0 ns data transition limit on 1,117 pins at ss. This record covers the three
+classes together, because they share their causes and their fixes.
+
+Causes
+------
+
+The worst path ran from a port-1 tag read register through SEC-DED into ``u_scrub.scrub_uncorrected``. Two stages
+of it were a buffer driving a long read net that had gained diodes after the last repair:
+
+.. code-block:: text
+
+     2   22.5257    0.3116    0.8816    6.0417 ^ u_tag_ram1.p1_rdata[4]$_DFFE_PN0P_/Q (sky130_fd_sc_hd__sdfrtp_1)
+     2  283.6371    2.1460    1.8273    7.8690 ^ place23859/X (sky130_fd_sc_hd__buf_2)
+     5  254.7911    1.0995    1.5460    9.4150 ^ place23858/X (sky130_fd_sc_hd__buf_4)
+
+The flow's own figures show where the slack went. Global route repaired setup to -0.043 ns, and antenna repair
+then inserted 7,883 diodes and about 630 jumpers with no repair after it:
+
+.. code-block:: text
+
+   before repair: setup WNS at ss -1.819 ns, hold WNS at ff -0.009 ns
+       final |      13 |     160 |       15 |      0 |    26 |    +0.0% |   -0.043 | ...
+   [INFO GRT-0015] Inserted 5295 diodes.
+   global route: setup WNS at ss -1.168 ns, TNS -10.417 ns, hold WNS at ff -0.002 ns
+
+Detailed routing and its own antenna rounds added 616 more diodes, and nothing repaired timing after them. Of the
+8,499 diodes in the routed database, 1,533 sat on 409 nets into SRAM inputs, up to 77 on one net. The flow's copies
+of the SRAM LEFs give every input an antenna gate area of 0.06 um2, so any long wire that ends on an SRAM pin breaks
+the ratio on every layer. Another 185 sat on 41 clock nets, 32 on each of four strip branches, added after the tree
+had been balanced.
+
+The capture clock of the worst path was not early by a fault of the tree. Below the quarter buffer that both
+registers share, the launch side takes 2.105 ns with the late derate and the capture side 1.838 ns with the early
+one, which is 1.909 and 1.935 ns without the derates. The 0.27 ns between them is the end-of-life and OCV derate on about 1.9 ns
+of unshared tree. The rest of the 0.78 ns in the report is the shared part, which reconvergence pessimism removal
+gives back (0.413 ns).
+
+Hold missed only because no stage repaired hold after detailed routing, and the flow repaired hold at ff alone.
+
+Fixes
+-----
+
+- Placement puts a buf_4 at every SRAM input (371 after ties are left out), so that the long net ends on a cell
+  input and the net into the SRAM is a few microns long.
+- The tree stage repairs setup with a margin of 0.2 ns, against 0.05 ns before.
+- Global route always repairs, with margins of 0.15 ns for setup and 0.05 ns for hold, at ss, tt and ff, before
+  antenna repair. A second repair after the antennas was tried and stopped with EST-0104 (inconsistent parasitics),
+  both through an incremental route and with the placement estimate, so it is not in the flow.
+- A new ECO stage between detailed routing and the final stage (flow/eco.sh, flow/eco.tcl) extracts ss, tt and ff
+  with the kit's OpenRCX rules and repairs slew, setup (margin 0.3 ns) and hold (0.05 ns at all three corners) on
+  those parasitics, then routes the touched nets again. It is in the flow but runs no round by default, for the
+  reason given under run release-4 below.
+
+Trials on run release-3's databases
+-----------------------------------
+
+The global-route stage, run on release-3's tree database, and one ECO round, run on its routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at ss (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Slew pins
+   * - release-3, global route before repair
+     - -1.819
+     - -156.4
+     - -0.009
+     - 130
+   * - trial, after repair (full route again)
+     - -0.141
+     - -0.713
+     - +0.022
+     - 60
+   * - trial, after antenna repair (7,824 diodes)
+     - -0.344
+     - -2.030
+     - +0.021
+     - 203
+   * - release-3, routed, ECO's own extraction
+     - -1.247
+     - -36.22
+     - -0.035
+     - 1,117
+   * - after one ECO round (setup margin 0.2 ns)
+     - -0.251
+     - -0.494
+     - +0.019
+     - 34
+
+The ECO's extraction gave sign-off's own figures for release-3 exactly (-1.247 ns, 1,117 slew pins, 2 capacitance
+violators), so its figures can be read as sign-off's. One round lost 0.42 ns between the repair's estimate (+0.171
+ns) and its extraction, in the reroute of the repaired nets, and the margin was raised to 0.3 ns. A second round
+stopped twice in detailed routing with DRT-0206 (checkConnectivity) on tap and trunk clock nets whose guides did not
+reach their pins, the second time with the clock tree held through repair. The stage therefore runs one round by
+default, and a later round that fails leaves the database of the one before.
+
+Run release-4
+-------------
+
+The full build from an empty build folder gave, on the flow's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at ss (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Slew pins
+     - Diodes
+   * - placement
+     - +0.073
+     - 0
+     - +0.141 (ff)
+     -
+     -
+   * - clock tree, after repair
+     - +0.049
+     - 0
+     - +0.020 (ff)
+     -
+     -
+   * - global route before repair
+     - -2.293
+     - -91.77
+     - +0.022
+     - 189
+     -
+   * - after repair
+     - -0.283
+     - -1.528
+     - +0.038
+     - 21
+     -
+   * - after antenna repair
+     - -0.326
+     - -2.833
+     - +0.038
+     - 52
+     - 5,068
+   * - detailed route, ECO's extraction at ss, tt and ff
+     - -0.376
+     - -3.605
+     - +0.009
+     - 267
+     - 5,337
+   * - after one ECO round (not kept)
+     - -0.399
+     - -2.307
+     - -0.012
+     - 23
+     -
+
+The SRAM input buffers cut the diodes on SRAM input nets from 1,533 to 17, and the total from 8,499 to 5,337. The
+clock nets still carry 179, 31 or 32 on each of the four strip branches.
+
+The ECO round needed three attempts in this run. The first stopped in electrical repair with RSZ-3006, because the
+reset nets into multi-shape pins were held with their drivers and one held driver was the load of a net that repair
+wanted to buffer. The second stopped in setup repair with ODB-0373 on a held net. The third, with those nets only
+routed again and not held, repaired to +0.126 ns on its estimate, and its extraction then read -0.399 ns, a new
+hold miss of 0.012 ns and 23 slew pins, the worst on nets of cells that the round had cloned or buffered. Sign-off
+on that database failed its routing and LVS checks:
+
+.. code-block:: text
+
+   fail opens: 47 of 61037 signal nets open: clock_tap_2_3_clock (clock_mid_channel_2_3_5/A on li1 at 1008.562
+   1225.045 um does not reach clock_mid_channel_2_3_0/A), clock_quarter_3_clock ...
+   fail opens: 47 opens: clock_tap_5_1_clock is in 2 pieces ...
+
+None of these clock nets had been touched by the repair, yet the round's incremental detailed route rerouted them
+(``clock_half_west_clock`` went from 76 shapes and 773.6 um to 124 shapes and 714.5 um) and left them in pieces
+while it reported no violation and the flow's own routing check, which counts only nets without any wire, passed.
+These are the same kind of double-width clock nets on which the second rounds of the trials stopped with DRT-0206.
+The ECO stage therefore runs no round by default, and the release database is the routed database as detailed
+routing left it. The flow's routing check does not find opens of this kind, which is listed as a weakness.
