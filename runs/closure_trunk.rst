@@ -33,6 +33,21 @@ repair (needed against GRT-0183) is not the cause: the rule is back in place bef
 Status
 ------
 
+Run release-4 (``make trunk-layers`` on its final database):
+
+.. code-block:: text
+
+   net                                 trunk um access um narrow um  other um  rule   layers
+   clock_root_clock                         0.0       9.4       0.0       5.9  clock_trunk met1:13.1 met2:2.2
+   clock_trunk_west_clock                 665.6       5.3       0.0      85.6  clock_trunk met1:71.4 met2:19.5 met3:665.6
+   clock_branch_gate_1_clock              189.0      26.8       0.0     108.2  clock_trunk met1:45.7 met2:89.3 met3:129.2 met4:59.8
+   FAIL clock_trunk_west_clock: 55.34 um of met1 away from its pins, at (1235.26, 872.54)
+   FAIL clock_branch_gate_1_clock: 57.26 um of met2 away from its pins, at (1737.12, 955.50)
+   FAIL clock_root_clock: no wire on met3 or met4 at the trunk width
+   68 trunk and branch nets, 116 failures
+
+The root net joins two buffers that stand a few microns apart, so the router took met1 and met2 for it alone.
+
 No fix has been made yet. In run release-4 the check found 31 of the 68 nets with such pieces, 116 pieces up to
 57.3 um long, against 38 nets, 122 pieces and 42.3 um in run release-3. It stays in signoff/pending. The candidates are to
 give the branch nets their own access layers through ``set_routing_layers`` for pin access only, or to place the
