@@ -11,11 +11,9 @@ Bench tests are named by their plusargs (``test=NAME``) and are run by ``signoff
 bench``. One run can hold several tests, separated by commas, each from its own reset. The model findings (M-1 to
 M-3, P-1 and P-2) and the runs of both models are described in Protocol models.
 
-Run release-3 used the bench as it stood before DR-19 to DR-23, with eleven runs. They passed on the RTL and, in
-sign-off's gate simulation, on the synthesized and the final netlist from three random starts and an all-ones start.
-The tests for DR-19 to DR-23 and ``test=port1_repeat`` joined the bench after that run. Sign-off's bench check
-(``--only bench``) passed all twelve runs at commit b506018, whose RTL is still the frozen 0292d71, but these tests
-have not yet run on a netlist.
+Run release-4 used the whole bench, twelve runs that include the tests for DR-19 to DR-23 and
+``test=port1_repeat``. All of them passed on the RTL in sign-off's bench check and, in sign-off's gate simulation, on
+the synthesized and the final netlist from three random starts and an all-ones start.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +31,8 @@ have not yet run on a netlist.
      - A clear walk writes state I, lock 0 and a valid code into all 256 sets of both tag macros after every
        release. ``core_req_ready`` stays low until it ends, and snoops are answered as not present meanwhile.
      - ``test=reset`` (from reset, in mid-traffic, a request and a snoop offered from each release on); sign-off's
-       gate simulation of run release-3 from random and all-ones starts; the four-state Icarus run (``make
-       four-state``, in CI and in run release-3)
+       gate simulation of run release-4 from random and all-ones starts; the four-state Icarus run (``make
+       four-state``, in CI and in run release-4)
    * - DR-2
      - A preload that installed lines without reading the set overwrote a dirty unlocked way without a write-back,
        could lock both ways, or made a second copy of a present line.
@@ -66,8 +64,8 @@ have not yet run on a netlist.
      - The arbiter announces every granted write, and the port-1 reader repeats its read in the next cycle (the
        snoop's tag read takes the record word instead).
      - ``test=snoop_race`` (snoops right after a refill handshake) and ``test=scrub_race`` on the RTL, and on both
-       netlists in sign-off's gate simulation of run release-3; ``test=port1_repeat`` (a whole-line store at a range
-       of offsets around a scrub step's data read), on the RTL only
+       netlists in sign-off's gate simulation of run release-4; ``test=port1_repeat`` (a whole-line store at a range
+       of offsets around a scrub step's data read), likewise
    * - DR-6
      - With ``core_rsp_ready`` held low, data reads already issued overwrote each other in capture flops.
      - serious
@@ -94,26 +92,26 @@ have not yet run on a netlist.
      - minor
      - The specification states which traffic sustains one hit per cycle.
      - ``test=workload`` prints ``FIGURE store_mix_per_cycle`` and ``FIGURE first_and_partial_store_per_cycle``
-       beside ``FIGURE hits_per_cycle`` (1.000 and 0.446 in run release-3)
+       beside ``FIGURE hits_per_cycle`` (1.000 and 0.446 in run release-4)
    * - DR-10
      - Macro rows flush with the core edge left dout1 pins 141 to 340 um from any register, against the pin's
        27.6 fF limit.
      - serious
      - Each row stands back from its edge by a strip of cell rows that holds the dout1 capture flops, and macros
        in a row stand 60 um apart.
-     - ``make check-floorplan`` in CI; sign-off's electrical check of run release-3, in which no SRAM output pin
-       was over its capacitance limit at any corner (the two pins over at ss are buffer outputs)
+     - ``make check-floorplan`` in CI; sign-off's electrical check of run release-4, in which no SRAM output pin
+       was over its capacitance limit at any corner (the one pin over at ss is an xor2_4 output)
    * - DR-11
      - A trunk fed from the west pin reached the fabric-port registers about 1.4 ns after the core-port registers.
      - serious
      - An untapped feed to the middle of the channel, then a balanced trunk both ways.
-     - the clock tree stage and its record in the runs; sign-off's clocks check of run release-3, port-register
-       skew 0.463 ns at ss against 0.5 ns; ``make clock-report``
+     - the clock tree stage and its record in the runs; sign-off's clocks check of run release-4, port-register
+       skew 0.293 ns at ss against 0.5 ns; ``make clock-report``
    * - DR-12
      - Leaves built to 0.4 ns at ss would fail sign-off's 150 ps clock-pin slew at typical.
      - minor
      - Leaf nets are built to about 0.23 ns at ss, and trunks keep 0.4 ns.
-     - sign-off's clocks check of run release-3, worst clock-pin slew 139 ps at typical against 150 ps
+     - sign-off's clocks check of run release-4, worst clock-pin slew 137 ps at typical against 150 ps
    * - DR-13
      - The MEB estimate was smaller than an entry's own bits, and no buffer depth reaches 35,000 cells.
      - minor

@@ -4,11 +4,10 @@ Integration notes
 Each of the four cores has its own Magpie-L2. The block is a hard macro with the core on its west edge and the
 coherent fabric on its east edge. This page is for the chip team that places it, wires it and times it.
 
-Every figure here comes from run release-3, the latest full sign-off run (``make signoff`` with RTL 0292d71 and flow
-45e4554), or from the views written from its database, and each table says so. A later release run will replace the
-tables one for one. Sign-off's verdict on run
-release-3 is SIGNOFF FAIL, so the block is not signed off and the views carry its open misses (section Open misses
-below).
+Every figure here comes from run release-4, the latest full sign-off run (``make signoff`` at commit 50314bd from an
+empty build folder), or from the views written from its database, and each table says which run made it. Sign-off's
+verdict on run release-4 is still SIGNOFF FAIL, so the block is not signed off and the views carry its open misses
+(section Open misses below).
 
 Outline and pins
 ----------------
@@ -16,7 +15,7 @@ Outline and pins
 The outline is a rectangle about 1.6:1, wide east-west, fixed at RTL freeze. All coordinates here are for the block
 in R0, with the origin at the lower left corner of the die, which the LEF, DEF and GDS share.
 
-.. list-table:: Outline (run release-3)
+.. list-table:: Outline (run release-4)
    :header-rows: 1
 
    * - Item
@@ -32,7 +31,7 @@ Every signal pin is a met3 rectangle, 0.8 um deep and 0.3 um wide, on the west o
 deep). No pin sits on the north or south edge. Pins are at least two met3 tracks apart, and the exact places are in
 the LEF.
 
-.. list-table:: Pin edges (run release-3)
+.. list-table:: Pin edges (run release-4)
    :header-rows: 1
 
    * - Edge
@@ -56,7 +55,7 @@ Obstructions
 ~~~~~~~~~~~~
 
 ``make views`` writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. Every layer on which the block
-holds any shape is therefore obstructed by one rectangle over the whole block. Written from the release-3 database,
+holds any shape is therefore obstructed by one rectangle over the whole block. Written from the release-4 database,
 the abstract obstructs nwell, pwell, li1 and met1 to met5, each from (0, 10.64) to (2810.65, 1752.48) um.
 
 Note that met5 is obstructed too, including the space between the supply straps. The chip can route no signal
@@ -78,7 +77,7 @@ The block's own grid is met1 rails on every cell row and vertical met4 straps, 1
 side below it through via4, so the block's only connection to the chip grid is at these straps (flow/pdn.tcl). The
 SRAMs' ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
-.. list-table:: Supply pins on met5 (run release-3)
+.. list-table:: Supply pins on met5 (run release-4)
    :header-rows: 1
 
    * - Net
@@ -103,13 +102,13 @@ Sign-off measured the block's static drop with every one of the 64 met5 pin shap
 The resistance of the met5 straps themselves is therefore not in the block's figure. It belongs to the chip grid,
 and the chip must count it in its own share together with the drop from its pads to the block's edges.
 
-.. list-table:: Power and static drop on the workload (run release-3, ``test=workload``, func, tt_025C_1v80)
+.. list-table:: Power and static drop on the workload (run release-4, ``test=workload``, func, tt_025C_1v80)
    :header-rows: 1
 
    * - Item
      - Value
    * - Total power
-     - 141.0 mW (SRAMs 84.4, registers 22.2, clock network 18.8, combinational logic 15.6), 0.11 mW of it leakage
+     - 140.8 mW (SRAMs 84.4, registers 22.2, clock network 18.7, combinational logic 15.4), 0.11 mW of it leakage
    * - Static drop, ``VPWR``
      - 0.061% (1.09 mV, worst at ``u_data_ram2``)
    * - Static drop, ``VGND``
@@ -125,14 +124,14 @@ Clock
 
 ``clk`` is the only clock, 12.5 ns (80 MHz) in functional mode and 50 ns (20 MHz) in scan shift. It enters on met3
 at the west edge at y = 879.58 um, where two clkbuf_16 take it to the middle of the channel. From there a balanced
-double-width trunk on met3, with met4 branches into the gaps between macros, feeds 1,444 buffers and delay cells and
-57 clock gates, down to the 7,271 registers and the fourteen SRAM clock pins.
+double-width trunk on met3, with met4 branches into the gaps between macros, feeds 1,400 buffers and delay cells and
+49 clock gates, down to the 7,271 registers and the fourteen SRAM clock pins.
 
 The chip's tree should take ``clk`` as one sink with the insertion delay below and balance it against the core's and
 the fabric's registers. The Liberty views are written with the clock propagated, so they give this delay as minimum and
 maximum clock tree path arcs on ``clk``.
 
-.. list-table:: Insertion delay and skew by corner (run release-3)
+.. list-table:: Insertion delay and skew by corner (run release-4)
    :header-rows: 1
 
    * - Corner
@@ -143,31 +142,32 @@ maximum clock tree path arcs on ``clk``.
      - Port-register skew, sign-off (ns)
      - Worst clock-pin slew (ns)
    * - ss_100C_1v60
-     - 4.615 / 4.936 / 5.174
-     - 0.559
-     - 4.928, 0.344
-     - 4.641
-     - 0.463
-     - 0.213
+     - 4.672 / 4.912 / 5.166
+     - 0.494
+     - 4.913, 0.388
+     - 4.551
+     - 0.293
+     - 0.208
    * - tt_025C_1v80
-     - 2.673 / 2.849 / 2.988
-     - 0.315
-     - 2.845, 0.172
-     - 2.600
-     - 0.260
-     - 0.139
+     - 2.663 / 2.833 / 2.983
+     - 0.320
+     - 2.833, 0.197
+     - 2.554
+     - 0.163
+     - 0.136
    * - ff_n40C_1v95
-     - 1.841 / 1.969 / 2.068
-     - 0.227
-     - 1.967, 0.119
-     - 1.727
-     - 0.166
+     - 1.831 / 1.960 / 2.065
+     - 0.234
+     - 1.959, 0.125
+     - 1.700
      - 0.107
+     - 0.105
 
 The insertion delay, skew and slew columns come from ``make clock-report`` on the final database, which times the
 tree on the placement estimate of the parasitics with the late derates of the functional SDC. The two sign-off
 columns are on extracted parasitics and take the mean of early and late arrival. Sign-off holds the port registers
-within 0.5 ns of that mean and every clock pin to 150 ps at typical, and both held in run release-3.
+within 0.5 ns of that mean and every clock pin to 150 ps at typical, and both held in run release-4 (137 ps at
+typical on sign-off's extraction).
 
 Port budgets
 ------------
@@ -210,18 +210,18 @@ Each port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 20 fF in the blo
 0.375 ns of setup and 0.05 ns of hold uncertainty, and functional mode holds ``scan_en`` and ``test_mode`` at 0 by
 case analysis.
 
-.. list-table:: Port paths (run release-3, func)
+.. list-table:: Port paths (run release-4, func)
    :header-rows: 1
 
    * - Check
      - Worst slack (ns)
      - Path
    * - output setup at ss_100C_1v60
-     - +1.305
-     - ``u_meb.request_out`` to ``fab_req_data[34]``
+     - +1.417
+     - ``u_meb.request_out`` to ``fab_req_data[90]``
    * - output hold at ff_n40C_1v95
-     - +0.297
-     - ``u_response_queue.core_rsp_data[96]`` to ``core_rsp_data[96]``
+     - +0.364
+     - ``u_meb.request_data[0][46]`` to ``fab_req_data[46]``
 
 Reset, test_mode and scan_en
 ----------------------------
@@ -238,7 +238,7 @@ returns to its reset value, so the lock ranges and the scrub interval must be wr
 Magpie-L2 interface, section Reset, gives the whole behaviour.
 
 ``test_mode`` and ``scan_en`` must be 0 in functional use. In scan shift both are 1: every scan flop takes its scan
-input, the 57 clock gates stay open, and ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches every
+input, the 49 clock gates stay open, and ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches every
 flop's reset directly and must be held high while the tester shifts. Capture with ``test_mode`` at 1 and ``scan_en``
 at 0 is not a mode of either SDC and has not been timed.
 
@@ -250,7 +250,7 @@ from the ``scan_in`` pins on the west edge to the ``scan_out`` pins on the east 
 50 ns. Every scan flop takes the rising edge of ``clk``, so no chain has a lockup latch. After stitching, each
 ``scan_out`` is a buffer on the last flop of its chain and toggles in functional use, so the chip must ignore it there.
 
-.. list-table:: Scan chains (run release-3)
+.. list-table:: Scan chains (run release-4)
    :header-rows: 1
 
    * - Chain
@@ -260,51 +260,53 @@ from the ``scan_in`` pins on the west edge to the ``scan_out`` pins on the east 
      - ``scan_out`` at y (um)
    * - 0
      - 909
-     - ``u_config.inject_bit[1]``
+     - ``u_config.inject_bit[5]``
      - ``u_tag_ram1.p1_read_issued``
      - 1120.98
    * - 1
      - 909
-     - ``u_lookup.u_window.entry_wdata[84]``
-     - ``u_meb.response_data[126]``
+     - ``u_lookup.u_window.entry_wdata[4][71]``
+     - ``u_meb.response_data[62]``
      - 1212.10
    * - 2
      - 908
-     - ``u_lookup.u_window.entry_wdata[62]``
-     - ``u_meb.response_data[50]``
+     - ``u_lookup.u_window.entry_wdata[5][52]``
+     - ``u_meb.request_data[0][51]``
      - 1244.74
    * - 3
      - 909
-     - ``u_lookup.u_window.entry_wdata[345]``
-     - ``u_meb.response_data[55]``
+     - ``u_lookup.u_window.entry_wdata[4][76]``
+     - ``u_meb.response_data[59]``
      - 1191.70
    * - 4
      - 909
-     - ``u_lookup.u_window.entry_wdata[324]``
-     - ``u_meb.response_data[102]``
+     - ``u_lookup.u_window.entry_wdata[6][58]``
+     - ``u_meb.request_data[1][126]``
      - 1217.54
    * - 5
      - 908
-     - ``u_response_queue.core_rsp_data[93]``
-     - ``u_meb.response_data[51]``
+     - ``u_response_queue.core_rsp_data[44]``
+     - ``u_meb.request_data[0][74]``
      - 1246.10
    * - 6
      - 909
-     - ``u_lookup.u_window.entry_line[173]``
-     - ``u_meb.response_data[19]``
+     - ``u_lookup.u_window.entry_line[0][26]``
+     - ``u_meb.response_data[72]``
      - 1133.22
    * - 7
      - 908
-     - ``u_response_queue.core_rsp_data[92]``
-     - ``u_data_ram2.p1_read_issued``
+     - ``u_response_queue.core_rsp_data[51]``
+     - ``u_data_ram2.p1_rdata[31]``
      - 1280.10
 
 The ``scan_in`` pins lie at y = 1252.90 um (``scan_in[7]``) to 1262.42 um (``scan_in[0]``) in steps of 1.36 um.
 The full list of each chain, in shift order, is build/magpie_l2/scan_chains.json, written by the placement stage.
-The table gives each flop by its register; the instance in the netlist carries the synthesis suffix (for example
-``u_config.inject_bit[1]$_DFFE_PN0P_``). In run release-3, ``make scan-shift`` shifted alternating bits, a walking
-one and pseudo-random bits through every chain of the final database's netlist, and all eight chains matched with
-no unknown output. That simulation has no delays, and shift hold at ff is one of the open misses.
+The table gives each flop by its register. Array registers are named by element and then bit, so
+``u_meb.request_data[1][126]`` is bit 126 of entry 1. The instance in the netlist carries the synthesis suffix (for
+example ``u_config.inject_bit[5]$_DFFE_PN0P_``). In run release-4, ``make scan-shift`` shifted alternating bits, a
+walking one and pseudo-random bits through every chain of the final database's netlist, and all eight chains matched
+with no unknown output. That simulation has no delays. Sign-off's hold check in shift mode passed at every corner in
+the same run, with +0.009 ns at ff.
 
 What the fabric must do
 -----------------------
@@ -385,50 +387,52 @@ direction. Every arc through a macro, at ss and ff alike, is therefore an estima
 the ports only, and the block's internal misses do not show in it, so the chip's timing with the views cannot stand
 in for the block's own sign-off.
 
-The check of the views on run release-3's database found the ss view within 38 ps of the flat block for setup and
-within 41 ps for clock-to-output, always on the pessimistic side, with ideal port drivers. Three limits of the views
-matter to the chip:
+In each Liberty view ``VPWR`` and ``VGND`` are the power and ground pins of a voltage map at the corner's nominal
+voltage.
 
-- Each output has one clock-to-output table, the latest. The flat block's earliest clock-to-output at ss is 0.84 to
-  3.50 ns shorter, down to 5.164 ns, so hold checks that the chip makes on paths from the block's outputs are
-  optimistic by that much. Such paths should be timed flat or held to the flat figure.
-- With a sky130_fd_sc_hd__buf_4 driving each input at the top, the view is optimistic for setup by up to 0.163 ns
-  (``fab_snp_addr[5]``) and for clock-to-output by up to 0.058 ns, because its constraints were taken at ideal slew.
-- ``VPWR`` and ``VGND`` appear in each Liberty view as plain input pins, since ``write_timing_model`` writes every
-  port of the block.
+The check of the views written from run release-4's database passed every item. With ideal port drivers it found
+the ss view within 29 ps of the flat block for setup and within 39 ps for clock-to-output, always on the pessimistic
+side. Two limits of the views matter to the chip:
+
+- Each output has one clock-to-output table, the latest. The flat block's earliest clock-to-output at ss is 0.87 to
+  3.41 ns shorter, down to 5.311 ns (``fab_req_data[100]``), so hold checks that the chip makes on paths from the
+  block's outputs are optimistic by that much. Such paths should be timed flat or held to the flat figure.
+- With a sky130_fd_sc_hd__buf_4 driving each input at the top, the view is optimistic for setup by up to 0.156 ns
+  (``core_req_write``) and for clock-to-output by up to 0.058 ns, because its constraints were taken at ideal slew.
 
 Open misses
 -----------
 
-Run release-3 left these misses, each with a row in signoff/pending. The views written from its database carry them.
+Run release-4 left the misses below, each with a row in signoff/pending, and the views written from its database
+carry them. The figures are sign-off's own, except for the clock trunk layers, which come from ``make
+trunk-layers``. Sign-off also failed its record check, because runs/signoff.csv lacks one of the run's figures
+(``timed_endpoints``). That failure concerns the run record, not the design.
 
-.. list-table:: Open misses (run release-3)
+.. list-table:: Open misses (run release-4)
    :header-rows: 1
 
    * - Check
      - Result
      - Effect on integration
    * - setup, func, ss_100C_1v60
-     - -1.247 ns on 112 endpoints (port-1 tag read to the scrubber's error register)
+     - -0.376 ns on 41 of 14,954 endpoints, 3.578 ns in all (worst from ``u_scrub.way`` to
+       ``u_data_ram0.u_macro/din0[6]``). 28 of the endpoints are SRAM write-data inputs and 11 are MEB registers.
      - internal only, but the block misses 80 MHz at ss until it is closed
-   * - hold, func and shift, ff_n40C_1v95 and tt_025C_1v80
-     - -0.035 ns at ff on 9 endpoints, -0.004 ns at tt on 1
-     - the paths end on scan inputs of flops, so shift is not yet safe at tt and ff
    * - data slew, ss_100C_1v60 and tt_025C_1v80
-     - 1,117 pins over 1.0 ns at ss (worst 2.179 ns), 6 at tt
+     - 267 pins over 1.0 ns at ss (worst 1.718 ns), 2 at tt (worst 1.066 ns)
      - internal only
    * - capacitance, ss_100C_1v60
-     - 2 buffer outputs over their limit
+     - 1 cell output over its limit (159.1 fF against 140.1 fF)
      - internal only
    * - clock trunk layers (``make trunk-layers``)
-     - 38 feed, trunk and branch nets have met1 or met2 pieces away from their pins, up to 42.3 um long
+     - 31 of the 68 feed, trunk and branch nets have met1 or met2 pieces away from their pins, 116 pieces up to
+       57.3 um long
      - internal only
-   * - comparison of the netlist with the RTL
-     - not proved equal, not yet diagnosed
-     - the netlist passes the bench and equals the synthesized netlist
 
-A timing ECO on the routed database (run eco-1) reached -0.079 ns of setup at ss and +0.003 ns of hold at ff on
-the flow's own figures, and sign-off has not run on its result.
+Two misses of run release-3 are closed in release-4. Hold passes at every corner in both modes (+0.009 ns at ff),
+and the comparison of the final netlist with the RTL proves all 442 outputs, 7,279 registers and 409 macro inputs
+equal. An ECO round on release-4's routed database was tried and not kept, because its incremental detailed route
+left 47 clock nets in pieces, so the release database is the routed database as detailed routing left it.
 
-DRC and LVS in run release-3 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not check
+DRC and LVS in run release-4 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not check
 density. The chip's own density check and fill must therefore cover the block.

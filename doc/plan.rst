@@ -264,6 +264,99 @@ Every flop but the reset synchronizer's becomes a scan flop before placement. Ei
 one flop, are stitched by location after placement, from ``scan_in`` to ``scan_out``. No chain ends on the first stage
 of a synchronizer. Shift runs at 20 MHz.
 
+Final implementation (run release-4)
+------------------------------------
+
+Run release-4 built the block from an empty build folder with ``make signoff`` at commit 50314bd. The ECO stage ran
+no round, so the final database is the routed database as detailed routing left it. Every figure in this section is
+that run's. The outline, rows and macros come from the floorplan log, the cell counts from the final DEF, the tree
+from ``make clock-report`` on the final database, the supply figures from sign-off's power and ir checks, and the
+routing from the global and detailed route logs. Sign-off's verdict on the run is SIGNOFF FAIL, with setup at ss
+(-0.376 ns), data slew at ss and tt and one capacitance limit at ss still open.
+
+.. list-table:: Outline and area (run release-4)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2810.65 x 1764.155 um (4,958,422 um2)
+   * - Core
+     - (10.12, 10.88) to (2800.48, 1751.68) um, 4,857,459 um2, 1,739 rows after the macro cuts
+   * - Utilization after fill
+     - 49.8% (cells and taps 615,331 um2, macros 1,804,117 um2), with the rest of the rows filled by 322,656 fill
+       cells
+   * - Starting utilization
+     - 45.1% (385,974 um2 of synthesized cells)
+
+The macros stand where the floorplan section above puts them, with port 0 toward the channel. The north row is in
+R0, the south row is mirrored (MX), and the coordinates are the lower left corners in um.
+
+.. list-table:: Macro placement (run release-4)
+   :header-rows: 1
+
+   * - Row
+     - Instances and x (um)
+     - y (um)
+   * - north, R0
+     - ``u_data_ram0`` 40.02, ``u_data_ram1`` 782.92, ``u_data_ram2`` 1525.82
+     - 1288.56
+   * - south, MX
+     - ``u_data_ram3`` 40.02, ``u_check_ram`` 782.92
+     - 53.46
+   * - south, MX
+     - ``u_tag_ram0`` 1525.82, ``u_tag_ram1`` 2065.40
+     - 51.80
+
+The tree runs along the channel at y = 879.58 um, with branches into the gaps at x = 753.02, 1495.92 and 2035.5 um. The
+tree stage laid 68 trunk and branch nets with the double-width rule and 1,280 leaf nets. In the final database the tree
+has 1,400 buffers and delay cells and 49 clock gates (``sky130_fd_sc_hd__sdlclkp_4``) over 1,450 nets, down to 7,271
+registers and 14 SRAM clock pins. The insertion delay, skew and slew below come from the clock report on the placement
+estimate of the parasitics, and the port-register skew from sign-off's clocks check on extracted parasitics.
+
+.. list-table:: Clock tree by corner (run release-4)
+   :header-rows: 1
+
+   * - Corner
+     - Register insertion delay, min / mean / max (ns)
+     - Register skew (ns)
+     - Port-register skew, sign-off (ns)
+     - Worst clock-pin slew (ns)
+   * - ss_100C_1v60
+     - 4.672 / 4.912 / 5.166
+     - 0.494
+     - 0.293
+     - 0.208
+   * - tt_025C_1v80
+     - 2.663 / 2.833 / 2.983
+     - 0.320
+     - 0.163
+     - 0.136
+   * - ff_n40C_1v95
+     - 1.831 / 1.960 / 2.065
+     - 0.234
+     - 0.107
+     - 0.105
+
+The grid is met1 rails on every row, 1.6 um met4 straps with ``VGND`` and ``VPWR`` alternating every 27.2 um, and
+64 met5 straps of each net, 27.2 um apart, which are also the block's supply pins. On the workload at tt the block
+draws 140.8 mW, of which the SRAMs take 84.4 mW and the clock network 18.7 mW. Sign-off's static drop, with the met5
+pin shapes held at the ideal supply, is 0.061% (1.09 mV) on ``VPWR`` and 0.058% (1.04 mV) on ``VGND``, against
+the 3% per rail.
+
+Signals route on met1 to met4 and the clock trunks on met3 and met4. Detailed routing laid 4,399,755 um of wire
+with 513,126 vias and finished with no router violation, no antenna violation and no unrouted net on its own check.
+
+.. list-table:: Routing (run release-4)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Wire length by layer
+     - met1 1,530,317 um, met2 1,178,372 um, met3 1,383,401 um, met4 307,664 um, none on li1 and met5
+   * - Antenna diodes
+     - 5,068 inserted at global route, 269 more in the route stage's antenna repair, 5,337 in the final database
+
 Size
 ----
 
