@@ -68,7 +68,7 @@ and mutant checks on the RTL, the reference model's tests, the grade's refusal o
 global placement with the scan chains stitched (which stops on an unconstrained endpoint, an SDC object that matches
 nothing, an illegal macro or an open supply pin), `signoff run --early` on the placed database, the floorplan check
 on the design and on settings that must fail, the four-state Icarus run, the utilization check, and the own checks'
-bad inputs that need no routed database, the view check's among them. It took about 12 minutes on a clean clone on
+bad inputs that need no routed database, the view check's among them. It took about 11 minutes on a clean clone on
 15 cores.
 
 Other targets:
