@@ -73,8 +73,14 @@ Verdict
 Every miss but the record is in signoff/pending. The record check compared the run's figures with a
 runs/signoff.csv written during the run by ``signoff run --only bench,size,placement,routing,power,slack,exceptions
 --record`` on the same database. That left out ``timed_endpoints``, which another check gives. A second full run
-on the same database with ``--record`` (its own out folder, release_record) then wrote every figure to
-runs/signoff.csv.
+on the same database with ``--record`` (its own out folder, release_record) then wrote all 19 figures to
+runs/signoff.csv, and its verdict leaves only the pending rows:
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN magpie_l2 (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
+   rebuilt, levels, faults, record
 
 .. list-table:: Worst slack by mode and corner (ns)
    :header-rows: 1

@@ -16,4 +16,5 @@ magpie_l2,period_ns,12.5
 magpie_l2,power_mw,140.754
 magpie_l2,setup_slack_ns,-0.376406
 magpie_l2,synth_cells,51998
+magpie_l2,timed_endpoints,34616
 magpie_l2,wire_length_um,4.39976e+06

@@ -14,7 +14,8 @@ routing, equivalence and the comparison with the RTL among them. What is left op
 (-0.376 ns on 41 endpoints), data transition at ss (267 pins over 1.0 ns, worst 1.718 ns) and at tt (2 pins), one
 driver over its capacitance limit at ss, and the record check, which failed only because one figure was missing
 from runs/signoff.csv. A second sign-off run on the same database with `--record` wrote the full figure list, and
-its verdict is in runs/release_1_0.rst. Each miss stands in signoff/pending, and hand-off goes on from this
+its verdict is SIGNOFF OPEN: 26 checks passed, and slack and electrical are open with every miss in
+signoff/pending. Each miss stands in signoff/pending, and hand-off goes on from this
 database.
 
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
