@@ -186,3 +186,13 @@ What is open
   corner order. The ff session's own report keeps the block's hold miss at ff (``u_snoop.address[6]/D``, -0.099
   ns with ideal drivers), so the ff view carries it to the chip.
 - The GDS and the SPEF are checked only for being written, and the SDCs are copies of the committed ones.
+
+Run release-4
+-------------
+
+``make views check-views VIEWS_DB=<release-4 7_final.odb>`` wrote the views of release 1.0 and passed every item: 41
+structure items of the LEF, netlist and three Liberty views, and the timing items of the ss view against the flat
+block. The ss view is pessimistic by at most 29 ps for setup (``core_req_valid``: 2.267 ns flat, 2.296 ns in the
+view) and 39 ps for clock-to-output (``err_corrected``: 9.234 ns flat, 9.273 ns in the view). The open points above
+hold for it as well, with the earliest clock-to-output now up to 3.33 ns later in the view than flat
+(``fab_req_data[59]``: 5.602 ns flat, 8.927 ns in the view).
