@@ -137,8 +137,15 @@ Own checks
      - ``make views check-views`` on this database: every item passed, including the ss view against flat timing
        (runs/views_check.rst)
 
-Not run
--------
+Release bars
+------------
 
-``signoff run --release`` was not run on this database. Its bars allow nothing open, so the run could only repeat
-the misses above.
+``signoff run signoff/magpie_l2.toml --release`` on the same database (its own out folder, release_bars), after the
+figures were recorded, gives 27 checks passed, the record check among them (21 of 21 items), and fails slack and
+electrical, since the release bars allow no pending row:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL magpie_l2 (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen,
+   rebuilt, levels, faults
