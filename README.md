@@ -15,7 +15,7 @@ routing, equivalence and the comparison with the RTL among them. What is left op
 driver over its capacitance limit at ss, and the record check, which failed only because one figure was missing
 from runs/signoff.csv. A second sign-off run on the same database with `--record` wrote the full figure list, and
 its verdict is SIGNOFF OPEN: 26 checks passed, and slack and electrical are open with every miss in
-signoff/pending. Each miss stands in signoff/pending, and hand-off goes on from this
+signoff/pending. The release bars (`signoff run --release`) fail the same two checks, since they allow nothing open. Each miss stands in signoff/pending, and hand-off goes on from this
 database.
 
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
