@@ -1,12 +1,14 @@
 #!/bin/bash
-# Touch-up round on the ECO stage's database: extract each corner, and where a miss is left, repair it and route
-# only the touched nets again. A round that fails, leaves a net in pieces or reads worse setup than its input leaves
-# the input in place, so 6_touch.odb is never worse than 6_eco.odb.
+# Touch-up rounds on the ECO stage's database: extract each corner, and where a miss is left, repair it and route
+# only the touched nets again. Each round starts from the best database so far. A round that fails, leaves a net in
+# pieces or reads worse setup than its input ends the rounds and leaves its input in place, so 6_touch.odb is never
+# worse than 6_eco.odb. The rounds end as well once a round's extraction shows no miss, or after TOUCH_ROUNDS
+# (three by default): each reroute lengthens some of the repaired nets, so a round keeps only part of its estimate.
 set -euo pipefail
 
 openroad="openroad -no_init -exit"
+rounds=${TOUCH_ROUNDS:-3}
 input=$OUT/6_eco.odb
-output=$OUT/6_touch_1.odb
 log=$OUT/logs
 
 extract() {
@@ -25,36 +27,46 @@ setup_of() {
     sed -n 's/^.*\.odb: setup WNS \([-0-9.]*\) ns.*/\1/p' $1 | head -1
 }
 
-rm -f $output
+rm -f $OUT/6_touch_*.odb
 extract $input
 final=$input
-if ! ECO_IN=$input ECO_OUT=$output $openroad flow/touch.tcl > $log/6_touch_1.log 2>&1; then
-    tail -20 $log/6_touch_1.log
-    echo "touch-up round failed, see $log/6_touch_1.log; $(basename $input) goes on"
-elif [ ! -f $output ]; then
-    grep -E "\.odb: setup" $log/6_touch_1.log
-    echo "no miss on $(basename $input), nothing repaired"
-elif ! OPENS_DB=$output OPENS_REPORT=$log/6_touch_1_opens.txt \
-        openroad -no_init -exit -python scripts/route_opens.py > $log/6_touch_1_opens.log 2>&1; then
-    tail -5 $log/6_touch_1_opens.log
-    echo "the touch-up round left open nets or could not be checked; $(basename $input) goes on"
-else
+for round in $(seq 1 $rounds); do
+    output=$OUT/6_touch_$round.odb
+    name=6_touch_$round
+    if ! ECO_IN=$final ECO_OUT=$output $openroad flow/touch.tcl > $log/$name.log 2>&1; then
+        tail -20 $log/$name.log
+        echo "touch-up round $round failed, see $log/$name.log; $(basename $final) goes on"
+        break
+    elif [ ! -f $output ]; then
+        grep -E "\.odb: setup" $log/$name.log
+        echo "no miss on $(basename $final), nothing repaired in round $round"
+        break
+    elif ! OPENS_DB=$output OPENS_REPORT=$log/${name}_opens.txt \
+            openroad -no_init -exit -python scripts/route_opens.py > $log/${name}_opens.log 2>&1; then
+        tail -5 $log/${name}_opens.log
+        echo "touch-up round $round left open nets or could not be checked; $(basename $final) goes on"
+        break
+    fi
     extract $output
-    ECO_STEP=figures ECO_IN=$output ECO_OUT=none $openroad flow/eco.tcl > $log/6_touch_check.log 2>&1 || {
-        tail -40 $log/6_touch_check.log; echo "the figures of $(basename $output) failed"; exit 1; }
-    before=$(setup_of $log/6_touch_1.log)
-    after=$(setup_of $log/6_touch_check.log)
-    grep -E "\.odb: setup" $log/6_touch_1.log $log/6_touch_check.log
+    ECO_STEP=figures ECO_IN=$output ECO_OUT=none $openroad flow/eco.tcl > $log/${name}_check.log 2>&1 || {
+        tail -40 $log/${name}_check.log; echo "the figures of $(basename $output) failed"; exit 1; }
+    before=$(setup_of $log/$name.log)
+    after=$(setup_of $log/${name}_check.log)
+    grep -E "\.odb: setup" $log/$name.log $log/${name}_check.log
     if [ -z "$before" ] || [ -z "$after" ]; then
-        echo "no setup figure read from the touch-up logs"
+        echo "no setup figure read from the touch-up logs of round $round"
         exit 1
     fi
-    if awk -v before=$before -v after=$after 'BEGIN { exit !(after >= before) }'; then
-        final=$output
-    else
-        echo "setup went from $before to $after ns; $(basename $input) goes on"
+    if ! awk -v before=$before -v after=$after 'BEGIN { exit !(after >= before) }'; then
+        echo "setup went from $before to $after ns in round $round; $(basename $final) goes on"
+        break
     fi
-fi
+    final=$output
+    if grep -q "no miss on" $log/${name}_check.log; then
+        echo "no miss on $(basename $output) after round $round"
+        break
+    fi
+done
 echo "$(basename $final) becomes 6_touch.odb"
 cp $final $OUT/6_touch.odb.partial
 mv $OUT/6_touch.odb.partial $OUT/6_touch.odb
