@@ -287,3 +287,29 @@ route (-0.110 ns), and the touch-up round with an incremental route (-0.032 ns).
 MEB install-check path, whose buffer tree is rebuilt by every repair and lengthened by every reroute. A further
 touch-up round, or a repair that estimates the touched nets from global routes instead of placement, are the next
 candidates. Neither was run.
+
+Second touch-up round (trial touch-2)
+-------------------------------------
+
+The touch-up stage now runs up to three rounds (flow/touch.sh, ``TOUCH_ROUNDS``), each from the best database so
+far, and ends at the first round whose extraction shows no miss. A round that fails, leaves a net in pieces or reads
+worse setup than its input ends the rounds and leaves its input in place.
+
+Its second round was first run as a trial on run release-5's touch-up database (copied in as the stage's input,
+build folder ``trial_touch2``). Repair found 8 endpoints within the 0.2 ns margin and 2 slew pins, resized 5 cells
+upward and added 1 hold buffer, and the incremental route took 724 nets again (the trunk nets and the nets into
+pins of several shapes among them) with no router violation and no net in pieces:
+
+.. code-block:: text
+
+   6_eco.odb: setup WNS -0.032 ns, TNS -0.032 ns, hold WNS 0.050 ns, 0 slew and 0 capacitance violations, worst slew 0.968 ns against 1.000 ns
+   6_touch_1.odb: setup WNS 0.145 ns, TNS 0.000 ns, hold WNS 0.051 ns, 0 slew and 0 capacitance violations, worst slew 0.968 ns against 1.000 ns
+   route_opens: 0 of 61416 signal nets open, 0 undecided, 111 with fewer than two terminals left out, 29 s on .../6_touch_1.odb
+
+(The trial's input is named 6_eco.odb and its round 6_touch_1.odb, since it ran the stage on a copy.) Unlike the
+first two rounds, this one added no buffer on the miss: the five cells were resized in place, so their nets kept
+their lengths, and the round kept most of its estimate. The round took 17 minutes with its extraction.
+
+The trial's database was signed off as run touch-2 (runs/release_6.rst): ``make signoff`` in a copy of run
+release-5's build folder with this database as 6_touch.odb remade only the final database and the GDS, and gave
+SIGNOFF PASS with 29 checks passed, setup +0.145 ns at ss and the record within 2% of release-5's figures.

@@ -65,3 +65,66 @@ touch-up round routed the trunk nets again):
 The check found 36 of the 68 nets with such pieces, 134 pieces up to 56.3 um long. Routing the trunk nets again
 as a whole in the touch-up round did not change the picture, which points again at the detailed router's pin
 access for double-width nets. No fix has been made, and the item stays in signoff/pending.
+
+Causes on the signed-off database, and three attempts
+------------------------------------------------------
+
+On the database that run touch-2 signed off (release-5 with a second touch-up round; the same database as run
+release-6, runs/release_6.rst), ``make trunk-layers`` finds 131 pieces on 35 of the 68 nets, up to 56.3 um. Each
+piece was sorted by where it lies (a scratch script over the check's output and the power grid's met4 straps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Pieces
+     - Longest (um)
+     - What the router did
+   * - on a net whose guides hold met1 or met2 runs
+     - 37
+     - 56.3
+     - followed its guides: ``clock_trunk_east_clock`` has 26 met1 and 19 met2 guides, with runs of 200 um in all,
+       and detours 230 um south of the trunk; ``clock_branch_gate_5_clock`` (62 um) and
+       ``clock_trunk_west_clock`` (21 um) are the other two
+   * - within 2.5 um of a met4 power strap
+     - 39
+     - 36.9
+     - stepped down to met1 or met2 under the strap's rail vias. Each strap stacks met2 and met3 pads of 1.58 by
+       0.33 um on every rail of its net, every 5.44 um up the row, and a trunk wire at the height of the buffer
+       pins meets one of them. ``clock_quarter_1_clock`` steps down for 7 um at the straps at x = 934 and 989 um
+   * - elsewhere
+     - 54
+     - 29.2
+     - left its guides on met2 to reach a pin: ``clock_tap_5_3_clock`` runs 29 um of met2 north of the guide
+       column, whose met4 is shared with a VPWR strap 3 um from the buffer's input
+
+The guides of the three nets already hold these runs in the global-route database of run release-5, and no later
+stage changes them. That stage routes nets again in its repair passes and in antenna repair, which lifts the
+double-width rule (GRT-0183); which of these laid the runs was not traced. The guides of every other trunk net keep
+to met3 and met4 apart from the pins' own cells. The clock layer range (met3 to met4) is in the database and the
+router found 1,464 clock nets in each routing stage.
+
+Three attempts were made, each routing the 68 trunk nets again on a routed database with every other wire kept
+(``flow/trunk_trial.tcl``, four threads):
+
+1. Single spacing (``TRIAL_MODE=spacing1``, on run touch-2's 6_touch.odb). The trunk rule keeps twice the width on
+   met3 and met4 and takes the layers' own spacing, since the specification asks for double width only. Result:
+   98 pieces on 29 nets, against 131 on 35; 33 on the three nets with guide runs, 25 at straps, 39 elsewhere; the
+   longest still 56.3 um on ``clock_trunk_east_clock``. No router violation and no antenna violation. The same
+   change on run release-5's touch-up database gave 93 pieces on 29 nets.
+2. New guides for the trunk nets (``TRIAL_MODE=spacing1_fresh``). Each net's driver was disconnected and connected
+   again inside the incremental global route, so that it would be routed again under the clock layer range. The
+   router kept every old guide: ``clock_trunk_east_clock`` still had its 26 met1 and 19 met2 guides, so the trial
+   was stopped before detailed routing. A first trial of the same kind, without the SDC read, gave the same guides
+   and 102 pieces.
+3. A full global route of every net after the incremental one (``TRIAL_MODE=spacing1_fullgr``). With the SDC read
+   (1,464 clock nets found), the router did not converge: each pass ran 30 overflow iterations, and it lifted the
+   trunk rule from seven nets one at a time (GRT-0273), so the trial was stopped after 40 minutes. A first trial
+   without the SDC found no clock net, so the layer range did not apply; it routed and left 348 pieces.
+
+None of the three closes the check, and the item stays in signoff/pending with the figure of run release-6. Single
+spacing is the only change that removed pieces; it is not in the flow yet, because every stage from the tree on
+would have to run again. The next run should take three changes, one for each kind above: the trunk rule at single
+spacing in the clock stage; the trunk nets left out of the rule-lifting antenna repair at global route, or routed
+again with their rule once the repair is done; and the trunk and tap buffers placed with their pins at least 3 um
+from a met4 strap, so that the drop to a pin does not meet the rail vias.
