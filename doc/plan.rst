@@ -271,18 +271,19 @@ Every flop but the reset synchronizer's becomes a scan flop before placement. Ei
 one flop, are stitched by location after placement, from ``scan_in`` to ``scan_out``. No chain ends on the first stage
 of a synchronizer. Shift runs at 20 MHz.
 
-Final implementation (run release-5)
+Final implementation (run release-6)
 ------------------------------------
 
-Run release-5 kept release-4's outline, rows, macro placement and grid. Its tree adds one delay cell ahead of each
-of the 14 SRAM clock buffers. By the clock report on the tree database, registers see 4.647 / 4.880 / 5.066 ns of
-insertion delay at ss (skew 0.419 ns), 2.645 / 2.814 / 2.929 ns at tt (0.284 ns) and 1.819 / 1.947 / 2.030 ns at
-ff (0.211 ns), and the SRAM clock pins sit 0.50, 0.27 and 0.17 ns after the registers' mean. After the ECO and
-touch-up rounds the final database holds 5,223 antenna diodes and 4,408,943 um of wire (met1 1,583,710, met2
-1,200,673, met3 1,335,246 and met4 289,313 um), and the design area is 2,438,978 um2 (50%) before fill. Sign-off
-misses setup at ss by 0.032 ns on one endpoint, and its record check failed on figures that had moved since run release-4; every other check passed on this database. The stage
-times and sign-off's figures are in the run records. The section below gives run release-4's figures, which the
-outline, macros, grid and power follow.
+Run release-6 built the block from an empty build folder with ``make signoff`` and kept release-4's outline, rows,
+macro placement and grid. It repeats run release-5 up to the touch-up stage, whose second round closes setup. Its
+tree adds one delay cell ahead of each of the 14 SRAM clock buffers. By the clock report on the tree database,
+registers see 4.647 / 4.880 / 5.066 ns of insertion delay at ss (skew 0.419 ns), 2.645 / 2.814 / 2.929 ns at tt
+(0.284 ns) and 1.819 / 1.947 / 2.030 ns at ff (0.211 ns), and the SRAM clock pins sit 0.50, 0.27 and 0.17 ns after
+the registers' mean. After the ECO round and two touch-up rounds the final database holds 5,223 antenna diodes and
+4,409,089 um of wire (met1 1,583,752, met2 1,200,757, met3 1,335,263 and met4 289,316 um), and the design area is
+2,439,003 um2 (50%) before fill. Sign-off passes on this database, with setup +0.145 ns at ss and hold +0.052 ns at ff.
+The stage times and sign-off's figures are in the run records. The section below gives run release-4's figures,
+which the outline, macros, grid and power follow.
 
 Final implementation (run release-4)
 ------------------------------------

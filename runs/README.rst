@@ -231,3 +231,33 @@ reports (cells and macros) with the utilization of the core.
      - 0 (sign-off DRC clean, no net in pieces)
      - 2,438,978 um2, 50% before fill
      - release_5.rst, closure_timing.rst, closure_trunk.rst, route_opens.rst
+   * - touch-2
+     - 0292d71, bf5f0a3 touch-up rounds (a second round on release-5's touch-up database, in a copy of its build folder)
+     - second touch-up round, final, GDS and the full sign-off run
+     - +0.145 (sign-off +0.145)
+     - 0
+     - +0.051 (sign-off +0.052 at ff)
+     - 0
+     - 0 (sign-off DRC clean, no net in pieces)
+     - 2,439,003 um2, 50% before fill
+     - release_6.rst, closure_timing.rst
+   * - trunk-1 to trunk-3
+     - 0292d71, flow/trunk_trial.tcl (on touch-2's and release-5's touch-up databases, not kept)
+     - the 68 trunk nets routed again: single spacing; new guides; a full global route
+     - 98 and 93 trunk pieces with single spacing (131 and 134 before); new guides not taken; full global route stopped
+     -
+     -
+     -
+     - 0 router violations (single spacing)
+     -
+     - closure_trunk.rst
+   * - release-6
+     - 0292d71, bf5f0a3 (empty build folder)
+     - GDS and the full sign-off run
+     - -0.300 route, -0.110 ECO, -0.032 and +0.145 touch-up (sign-off +0.145)
+     - -3.041 route, -0.216 ECO, 0 touch-up
+     - -0.020 route, -0.001 ECO, +0.051 touch-up (sign-off +0.052 at ff)
+     - 0
+     - 0 (sign-off DRC clean, no net in pieces)
+     - 2,439,003 um2, 50% before fill
+     - release_6.rst, closure_timing.rst, closure_trunk.rst

@@ -313,3 +313,50 @@ their lengths, and the round kept most of its estimate. The round took 17 minute
 The trial's database was signed off as run touch-2 (runs/release_6.rst): ``make signoff`` in a copy of run
 release-5's build folder with this database as 6_touch.odb remade only the final database and the GDS, and gave
 SIGNOFF PASS with 29 checks passed, setup +0.145 ns at ss and the record within 2% of release-5's figures.
+
+Before and after, by class
+--------------------------
+
+Sign-off's figures on each full run's final database (run records release_signoff.rst, release_1_0.rst,
+release_5.rst and release_6.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - release-3
+     - release-4
+     - release-5
+     - release-6
+   * - setup, func, ss (ns)
+     - -1.247 on 112 endpoints
+     - -0.376 on 41
+     - -0.032 on 1
+     - +0.145
+   * - setup, func, tt and ff (ns)
+     - +2.929, +4.009
+     - +3.147, +4.148
+     - +3.046, +4.050
+     - +3.045, +4.049
+   * - hold, tt and ff, both modes (ns)
+     - -0.004, -0.035 (9 scan pins)
+     - +0.034, +0.009
+     - +0.096, +0.052
+     - +0.096, +0.052
+   * - data pins over 1.0 ns at ss / tt
+     - 1,117 (worst 2.179 ns) / 6
+     - 267 (worst 1.718 ns) / 2
+     - 0 / 0
+     - 0 / 0 (worst 0.968 ns at ss)
+   * - drivers over their capacitance limit
+     - 2
+     - 1
+     - 0
+     - 0
+   * - antenna diodes in the final database
+     - 8,499 (routed database)
+     - 5,337
+     - 5,223
+     - 5,223
+
+Release-6's setup, hold and transition figures close the three classes. Setup in ``shift`` was met in every run.

@@ -99,9 +99,15 @@ piece was sorted by where it lies (a scratch script over the check's output and 
        column, whose met4 is shared with a VPWR strap 3 um from the buffer's input
 
 The guides of the three nets already hold these runs in the global-route database of run release-5, and no later
-stage changes them. That stage routes nets again in its repair passes and in antenna repair, which lifts the
-double-width rule (GRT-0183); which of these laid the runs was not traced. The guides of every other trunk net keep
-to met3 and met4 apart from the pins' own cells. The clock layer range (met3 to met4) is in the database and the
+stage changes them. A trace ran the global-route stage again on release-5's tree database with the database also
+written just before antenna repair (a scratch copy of flow/groute.tcl with one added write_db); its final database
+is byte for byte release-5's. Before antenna repair no trunk net had a met1 or met2 guide run and none had a diode;
+after it, the same three nets had them (172.5 um on met1, 110.4 um on met2) and the trunk nets had 158 diodes.
+Antenna repair, which lifts the double-width rule for its incremental routes (GRT-0183), laid the runs. The same
+repair in a session of its own, on the database written before it, laid none, with jumpers (156 diodes on trunk
+nets) or without them (``-diode_only``, 155): the runs depend on the routes that the stage's own session holds, and
+were not reproduced outside it. The guides of every other trunk net keep to met3 and met4 apart from the pins' own
+cells. The clock layer range (met3 to met4) is in the database and the
 router found 1,464 clock nets in each routing stage.
 
 Three attempts were made, each routing the 68 trunk nets again on a routed database with every other wire kept
@@ -125,6 +131,6 @@ Three attempts were made, each routing the 68 trunk nets again on a routed datab
 None of the three closes the check, and the item stays in signoff/pending with the figure of run release-6. Single
 spacing is the only change that removed pieces; it is not in the flow yet, because every stage from the tree on
 would have to run again. The next run should take three changes, one for each kind above: the trunk rule at single
-spacing in the clock stage; the trunk nets left out of the rule-lifting antenna repair at global route, or routed
-again with their rule once the repair is done; and the trunk and tap buffers placed with their pins at least 3 um
-from a met4 strap, so that the drop to a pin does not meet the rail vias.
+spacing in the clock stage; antenna repair at global route in a session of its own on the stage's written
+database, which laid no guide run in the trace above; and the trunk and tap buffers placed with their pins at least
+3 um from a met4 strap, so that the drop to a pin does not meet the rail vias.

@@ -8,13 +8,12 @@ the fabric on the east edge.
 
 ![Magpie-L2 after routing](runs/magpie_l2_final.png)
 
-**Status: not signed off.** Release 1.0 is commit 50314bd (run release-4, runs/release_1_0.rst). The newest
-full run is release-5, whose build folder matches commit 642e1de (runs/release_5.rst). Sign-off's verdict on it is
-SIGNOFF FAIL with 27 checks passed, DRC, LVS, routing, electrical, hold, equivalence and the comparison with the RTL
-among them. Setup at ss in `func` misses by 0.032 ns on one endpoint (release-4: 0.376 ns on 41), and the record
-check failed only because runs/signoff.csv still held release-4's figures. A second sign-off run on the same
-database with `--record` wrote the new figures, and its verdict is SIGNOFF OPEN with 27 passed and the setup miss
-in signoff/pending.
+**Status: signed off, one own check open.** Run release-6 (`make signoff` from an empty build folder at commit
+bf5f0a3, whose build folder matches every later commit too, since no flow input has changed; runs/release_6.rst) gives SIGNOFF PASS for magpie_l2 with 29 checks passed.
+Release 1.0 is commit 50314bd (run release-4, runs/release_1_0.rst). Of the own checks on that database, scan shift,
+clock report, route opens, four-state, utilization and the timing statement pass, and the clock trunk layer check
+fails: the detailed router lays met1 and met2 pieces on 35 of the 68 trunk and branch nets. That item stands in
+signoff/pending after three attempts (runs/closure_trunk.rst), so `make signoff` ends with 7 own checks passed and 1 failed.
 
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
 review or a failing test. The outline follows from the specification's rule at that commit: 386,178 um2 of
@@ -24,28 +23,28 @@ now sets die and core as these numbers.
 
 ## Targets and results
 
-Figures come from run release-5 (`make signoff` whose build folder matches commit 642e1de, with the RTL of 0292d71)
-unless the row says otherwise.
+Figures come from run release-6 (`make signoff` from an empty build folder at commit bf5f0a3, with the RTL of
+0292d71) unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Read hits sustained | at least 1 per cycle (1.28 GB/s) | 1.000 | bench `test=workload`, run release-5 |
+| Read hits sustained | at least 1 per cycle (1.28 GB/s) | 1.000 | bench `test=workload`, run release-6 |
 | Read hit latency | at most 7 cycles | 7 | the same run |
 | Snoop latency | at most 5 cycles | 4 | the same run |
 | Whole-word store hits to M mixed with read hits | 1 per cycle | 1.000 | the same run |
 | First stores to E and partial stores | about 1 in 2 cycles | 0.446 per cycle | the same run |
-| Cells | 35,000 planned | 51,998 synthesized (sign-off's count), 47,993 without buffers and ties | run release-4; release-5 gives the same count |
+| Cells | 35,000 planned | 51,998 synthesized (sign-off's count), 47,993 without buffers and ties | run release-6 |
 | Starting utilization | 45% | 45.09%, core 2790.4 x 1740.8 um | `make utilization` at 0292d71 |
-| Setup, routed | no negative slack at ss, tt and ff in func and shift | func: -0.032 ns at ss (1 endpoint), +3.046 at tt, +4.050 at ff; shift: +20.517, +22.303, +22.986 | run release-5 |
-| Hold, routed | no negative slack | func and shift: +0.262 ns at ss, +0.096 at tt, +0.052 at ff | run release-5 |
-| Transition | 1.0 ns data, 0.4 ns clock, 150 ps at clock pins at tt | no data pin over at any corner, no driver over its capacitance; clock pins 137 ps at tt | run release-5 |
-| Port skew | at most 0.5 ns | 0.373 ns | run release-5 |
-| Static IR drop | at most 3% per rail | 0.061% at 141.3 mW | run release-5 |
-| DRC, LVS, antennas | clean | clean; no routed net in pieces (`make route-opens`) | run release-5 |
-| Netlist against the RTL | every register and output proved | passed, 6 of 6 items (release-4: 7,279 registers, 442 outputs and 409 SRAM inputs proved) | run release-5 |
-| Clock trunks on met3 and met4 at double width | every trunk | all carry the rule; 36 of 68 nets have met1 and met2 pieces away from their pins, up to 56.3 um | `make trunk-layers`, run release-5 |
-| Line and branch coverage | at least 90% | 99.52% lines, 99.23% branches | run release-5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | passed; the control survivor is the preload skip's `!l4_hit` | run release-5 |
+| Setup, routed | no negative slack at ss, tt and ff in func and shift | func: +0.145 ns at ss, +3.045 at tt, +4.049 at ff; shift: +20.515, +22.302, +22.985 | run release-6 |
+| Hold, routed | no negative slack | func and shift: +0.262 ns at ss, +0.096 at tt, +0.052 at ff | run release-6 |
+| Transition | 1.0 ns data, 0.4 ns clock, 150 ps at clock pins at tt | no data pin over at any corner (worst 0.968 ns at ss, 0.583 ns at tt), no driver over its capacitance; clock pins 137 ps at tt | run release-6 |
+| Port skew | at most 0.5 ns | 0.373 ns | run release-6 |
+| Static IR drop | at most 3% per rail | 0.061% at 141.3 mW | run release-6 |
+| DRC, LVS, antennas | clean | clean; no routed net in pieces (`make route-opens`) | run release-6 |
+| Netlist against the RTL | every register and output proved | passed, 6 of 6 items (release-4: 7,279 registers, 442 outputs and 409 SRAM inputs proved) | run release-6 |
+| Clock trunks on met3 and met4 at double width | every trunk | all carry the rule; 35 of 68 nets have met1 and met2 pieces away from their pins, 131 pieces up to 56.3 um | `make trunk-layers`, run release-6 |
+| Line and branch coverage | at least 90% | 99.52% lines, 99.23% branches | run release-6 |
+| Mutants caught | 85% of 30, 70% of 20 in control | passed; the control survivor is the preload skip's `!l4_hit` | run release-6 |
 
 The SRAM arcs rest on the kit's typical-only SRAM Liberty, derated 10% at ss, so every timing figure through a
 macro is an estimate.
@@ -74,7 +73,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the flow from the RTL to GDS, then the whole sign-off run and every own check on the final database (scripts/signoff.sh), about 4 hours with one ECO and one touch-up round |
+| `make signoff` | the flow from the RTL to GDS, then the whole sign-off run and every own check on the final database (scripts/signoff.sh), about 4 hours (run release-6: one ECO round and two touch-up rounds) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `touch`, `final`, `gds` | the flow stage by stage, each saving a checkpoint in `build/magpie_l2/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, a Liberty view and a SPEF per corner (one session each), the scan-inserted netlist and both SDCs; `VIEWS_DB` names another database |
 | `make check-views`, `check-views-bad`, `check-views-timing-bad` | the views' own check (ports, edges, layers, supplies, arcs, and the ss view against flat timing) and its bad inputs |
@@ -93,24 +92,25 @@ Other targets:
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | the end-of-life grade, the Yosys and OpenROAD scripts, and the make rules |
 | `signoff/` | the sign-off configuration, with the locked limits |
-| `scripts/` | the CI driver and the floorplan check |
+| `scripts/` | the CI driver, the sign-off driver, the own checks and their reports |
 | `doc/` | the specification (`plan.rst`), the interface, the design review, the protocol models and the integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
 | `tests/cases/` | inputs that the project's own checks must fail on |
 
 ## Open items
 
-Every sign-off miss of run release-5 stands in signoff/pending with its figure and cause. In short:
+Sign-off passes on run release-6, and signoff/pending holds only the trunk layer check. In short:
 
-- Setup misses at ss in `func` by 0.032 ns on one endpoint, `u_meb.install_check[4]`, at the end of a buffer tree
-  of about 100 loads from `u_meb.entry_state[12]`. Run release-4 missed by 0.376 ns on 41 endpoints. The SRAM clock
-  pins are now one delay cell later than the registers, global route repairs in up to three passes, the ECO stage
-  routes every net again from its guides after its repair, and a touch-up round repairs what that leaves and routes
-  only the touched nets and the trunk nets again (runs/closure_timing.rst). Each reroute still lengthens the repaired
-  nets beyond the repair's estimate: 0.4 ns in the ECO round and 0.23 ns in the touch-up round.
-- The clock trunks leave met3 and met4 on part of the 68 trunk and branch nets (`make trunk-layers`,
-  runs/closure_trunk.rst). Global route keeps these nets on met3 and met4, and the pieces come from the detailed
-  router.
+- The clock trunks leave met3 and met4 on 35 of the 68 trunk and branch nets (`make trunk-layers`,
+  runs/closure_trunk.rst): 37 pieces follow met1 and met2 guides that antenna repair at global route gave three
+  nets, 39 step under the rail vias of met4 power straps, and 54 leave their guides to reach a pin. A trunk rule at
+  single spacing cut the pieces from 131 to 98 in a trial; new guides through the incremental global route and a
+  full global route of the routed database did not take. The next run should take the single spacing, repair antennas
+  at global route in a session of its own (which laid no guide run in a trace), and keep trunk buffer pins 3 um
+  from the met4 straps.
+- Setup at ss closes only after two touch-up rounds (+0.145 ns): each reroute after a repair lengthens the repaired
+  nets beyond the repair's estimate, 0.4 ns in the ECO round and 0.23 ns in the first touch-up round, because the
+  repair estimates the nets it touches from placement (runs/closure_timing.rst).
 - An incremental detailed route that keeps the wires of double-width nets while nets around them are routed again
   has twice left them in pieces without a violation. `make route-opens` now checks every ECO and touch-up round,
   and the touch-up round routes the trunk nets again as a whole.
