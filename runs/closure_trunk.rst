@@ -128,6 +128,14 @@ Three attempts were made, each routing the 68 trunk nets again on a routed datab
    trunk rule from seven nets one at a time (GRT-0273), so the trial was stopped after 40 minutes. A first trial
    without the SDC found no clock net, so the layer range did not apply; it routed and left 348 pieces.
 
+A fourth trial combined two of those changes from the global-route stage on: run release-5's database written
+before antenna repair (from the trace above), antenna repair in a session of its own, the trunk rule at single
+spacing, then the flow's detailed-route stage (flow/route.tcl, twelve threads, its three antenna rounds) in a
+scratch build folder. It ended with no router or antenna violation and left 114 pieces on 30 nets, the longest
+33.0 um: no trunk net had a met1 or met2 guide run, 40 pieces lay at straps and 73 elsewhere. This is the routed
+database, before any ECO, so it compares with release-6's 131 pieces only roughly; it removes the longest pieces
+and the guide runs, and leaves the pin drops and the strap crossings.
+
 None of the three closes the check, and the item stays in signoff/pending with the figure of run release-6. Single
 spacing is the only change that removed pieces; it is not in the flow yet, because every stage from the tree on
 would have to run again. The next run should take three changes, one for each kind above: the trunk rule at single

@@ -104,7 +104,8 @@ Sign-off passes on run release-6, and signoff/pending holds only the trunk layer
 - The clock trunks leave met3 and met4 on 35 of the 68 trunk and branch nets (`make trunk-layers`,
   runs/closure_trunk.rst): 37 pieces follow met1 and met2 guides that antenna repair at global route gave three
   nets, 39 step under the rail vias of met4 power straps, and 54 leave their guides to reach a pin. A trunk rule at
-  single spacing cut the pieces from 131 to 98 in a trial; new guides through the incremental global route and a
+  single spacing cut the pieces from 131 to 98 in a trial, and with antenna repair in a session of its own a full
+  detailed route left 114 pieces up to 33.0 um with no guide run; new guides through the incremental global route and a
   full global route of the routed database did not take. The next run should take the single spacing, repair antennas
   at global route in a session of its own (which laid no guide run in a trace), and keep trunk buffer pins 3 um
   from the met4 straps.
