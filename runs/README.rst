@@ -251,6 +251,16 @@ reports (cells and macros) with the utilization of the core.
      - 0 router violations (single spacing)
      -
      - closure_trunk.rst
+   * - trunk-4
+     - 0292d71, flow/route.tcl after antenna repair in a session of its own and single spacing (scratch, not kept)
+     - detailed route with its antenna rounds
+     - not timed
+     -
+     -
+     -
+     - 0 router violations, 0 antennas; 114 trunk pieces up to 33.0 um, no guide run
+     -
+     - closure_trunk.rst
    * - release-6
      - 0292d71, bf5f0a3 (empty build folder)
      - GDS and the full sign-off run
