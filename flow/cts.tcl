@@ -614,7 +614,113 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.02
 
 # legalization
+# Legalization and the balancing's delay cells leave some cells with a pin on a trunk net close to a strap again. Each
+# such cell is moved clear along its row, held in place while the rest is legalized around it, and released.
+proc trunk_net {net} {
+    return [regexp {^clock_(feed_[0-9]+|root|trunk_[a-z]+|half_[a-z]+|quarter_[0-9]+|branch_[0-9a-z_]+|tap_[0-9a-z_]+)_clock$} \
+        [$net getName]]
+}
+proc strap_distance {inst} {
+    set box [$inst getBBox]
+    set distance {}
+    foreach span [strap_spans] {
+        lassign $span left right
+        set gap [expr {max($left - [$box xMax], [$box xMin] - $right, 0)}]
+        if {$distance eq "" || $gap < $distance} {
+            set distance $gap
+        }
+    }
+    return $distance
+}
+proc trunk_cells_near_straps {} {
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![trunk_net $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[strap_distance $inst] < 3000 && [lsearch -exact $cells $inst] < 0} {
+                lappend cells $inst
+            }
+        }
+    }
+    return $cells
+}
 detailed_placement
+set core [$block getCoreArea]
+set near [trunk_cells_near_straps]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_x [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+# The nearest site within 30 um along the cell's own row that is 3.5 um clear of every strap and overlaps no
+# fixed cell (well taps) or macro, or "" when there is none.
+proc clear_site {inst} {
+    global fixed site_width row_x core
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set width [$box getDX]
+    set top [expr {$y + [$box getDY]}]
+    set blocking {}
+    foreach other $fixed {
+        lassign $other x0 y0 x1 y1
+        if {$y0 < $top && $y1 > $y && $x1 > $x - 40000 && $x0 < $x + $width + 40000} {
+            lappend blocking $other
+        }
+    }
+    for {set step 0} {$step * $site_width <= 30000} {incr step} {
+        foreach sign {1 -1} {
+            set candidate [expr {$x + $sign * $step * $site_width}]
+            set right [expr {$candidate + $width}]
+            if {$candidate < [$core xMin] || $right > [$core xMax]} {
+                continue
+            }
+            set fits 1
+            foreach span [strap_spans] {
+                lassign $span left far
+                if {$right > $left - 3500 && $candidate < $far + 3500} {
+                    set fits 0
+                    break
+                }
+            }
+            foreach other $blocking {
+                lassign $other x0 y0 x1 y1
+                if {!$fits || ($right > $x0 && $candidate < $x1)} {
+                    set fits 0
+                    break
+                }
+            }
+            if {$fits} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+set held {}
+foreach inst $near {
+    set x [clear_site $inst]
+    if {$x ne ""} {
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "cells with a trunk-net pin within 3 um of a met4 strap: [llength $near] after legalization, [llength $held]\
+    moved clear, [llength [trunk_cells_near_straps]] left"
 optimize_mirroring
 check_placement -verbose
 check_macros
