@@ -271,3 +271,14 @@ reports (cells and macros) with the utilization of the core.
      - 0 (sign-off DRC clean, no net in pieces)
      - 2,439,003 um2, 50% before fill
      - release_6.rst, closure_timing.rst, closure_trunk.rst
+   * - release-7
+     - 0292d71, 5a63e41 (empty build folder): single-spacing trunk rule, trunk-net cells clear of straps, antenna
+       repair in its own session
+     - GDS and the full sign-off run; the touch-up round failed on one antenna violation
+     - -0.217 route, -0.093 ECO (final)
+     - -0.827 route, -0.150 ECO
+     - +0.037 route, +0.049 ECO
+     - 0
+     - 0; 48 trunk pieces up to 20.7 um on the final database (release-6: 131 up to 56.3 um)
+     - 2,439,113 um2, 50% before fill
+     - release_7.rst, closure_trunk.rst

@@ -142,3 +142,55 @@ would have to run again. The next run should take three changes, one for each ki
 spacing in the clock stage; antenna repair at global route in a session of its own on the stage's written
 database, which laid no guide run in the trace above; and the trunk and tap buffers placed with their pins at least
 3 um from a met4 strap, so that the drop to a pin does not meet the rail vias.
+
+Fifth attempt: the three changes in the flow (run release-7)
+-------------------------------------------------------------
+
+Run release-7 (runs/release_7.rst) takes the three changes named above into the flow, each against one kind of
+piece:
+
+- The trunk rule keeps twice the minimum width on met3 and met4 at the layers' own spacing (flow/cts.tcl).
+- Antenna repair after global route runs in a session of its own on the database that the global-route stage
+  writes (flow/antennas.tcl, 6_groute_repair.odb to 6_groute.odb). The stage now counts the met1 and met2 guides of
+  trunk nets that lie more than 3 um from every cell of the net: 52 on run release-6's global-route database, and 0
+  on run release-7's.
+- Every buffer with a pin on a trunk net is placed 3.5 um clear of the vertical met4 power wires when the tree is
+  built, and after legalization any cell with a pin on a trunk net within 3 um of such a wire (delay cells of the
+  balancing among them) moves along its row to the nearest site that is clear of the straps, the well taps and the
+  macros, and is held there while the rest is legalized. On the tree database, 107 of the 317 trunk-net pins lay
+  within 3 um of a strap in run release-6 and 3 in run release-7 (a scratch script over both databases); the stage
+  log reports 39 cells near a strap after the first legalization, 36 moved and 3 left, which had no clear site
+  within 30 um along their row at the west edge.
+
+On the detailed-route database, before the ECO round, ``make trunk-layers`` (scripts/trunk_layers.py on
+6_route.odb) finds 46 pieces on 21 of the 68 nets, the longest 23.4 um, and the root net without a met3 or met4
+wire: 14 pieces within 2.5 um of a strap (5.2 um at most) and 32 elsewhere, with no guide run. Trial 4 left 114
+pieces up to 33.0 um at the same stage, 40 of them at straps.
+
+After the ECO round, whose database is also run release-7's final database (the touch-up round failed, see below),
+the check finds 48 pieces on 22 nets, the longest 20.7 um, and the root net again without a met3 or met4 wire: 13
+pieces within 2.5 um of a strap (16.3 um at most) and 35 elsewhere, no guide run. For comparison, the same check on
+run release-6's databases finds 124 pieces on 32 nets after detailed routing and 148 on 32 nets after its ECO round
+(longest 31.4 and 56.3 um), each with the root net's failure as well. The three changes remove about two thirds of the pieces
+and every guide run, and halve the longest.
+
+What is left, traced on run release-7's routed database:
+
+- The root net joins the root buffer's output to the inputs of the two trunk buffers, which the tree builder places
+  5 um on either side of it, so all of its wire is pin access on met1 and met2 and the check finds no met3 or met4
+  wire at the trunk width. Placing the two trunk buffers at least two global-route cells (about 14 um) away would
+  give the net a met3 run.
+- Pieces elsewhere are drops to a pin that leave the guide column on met2. ``clock_branch_5_clock`` (23.4 um)
+  drives four delay cells up its column at x = 1928 um; its guide column is met4 from the trunk up to the last delay
+  cell at y = 1190 um, and the router lays met2 for the last 23 um beside the column. On trial 4's database the same
+  kind of piece on ``clock_branch_gate_7_clock`` (33.0 um of met2 at x = 2209.5 um) runs beside a met4 guide column
+  (x = 2201.1 to 2208.0 um) that has no strap in it and holds only two other met4 wires over that span, room enough
+  for a double-width wire. Why the router prefers met2 there was not traced further.
+- The pieces at straps are down from 39 to 13; they belong to the 3 cells left near a strap at the west edge and
+  to cells that the later stages' legalizations moved.
+
+Run release-7 did not sign off: its touch-up round left one antenna violation on a reset net, so the ECO database,
+at -0.093 ns of setup at ss, went to sign-off. The item therefore stays in signoff/pending with the figure of run
+release-6, the signed-off database, and main keeps release-6's flow. The three changes are in commit 5a63e41 and its
+parent; the next run takes them again with a touch-up round that clears its last antenna violation, and the trunk
+buffers spread around the root.

@@ -13,7 +13,7 @@ bf5f0a3, whose build folder matches every later commit too, since no flow input 
 Release 1.0 is commit 50314bd (run release-4, runs/release_1_0.rst). Of the own checks on that database, scan shift,
 clock report, route opens, four-state, utilization and the timing statement pass, and the clock trunk layer check
 fails: the detailed router lays met1 and met2 pieces on 35 of the 68 trunk and branch nets. That item stands in
-signoff/pending after three attempts (runs/closure_trunk.rst), so `make signoff` ends with 7 own checks passed and 1 failed.
+signoff/pending after five attempts, the last of them run release-7, which did not sign off (runs/closure_trunk.rst), so `make signoff` ends with 7 own checks passed and 1 failed.
 
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
 review or a failing test. The outline follows from the specification's rule at that commit: 386,178 um2 of
@@ -101,14 +101,15 @@ Other targets:
 
 Sign-off passes on run release-6, and signoff/pending holds only the trunk layer check. In short:
 
-- The clock trunks leave met3 and met4 on 35 of the 68 trunk and branch nets (`make trunk-layers`,
+- The clock trunks leave met3 and met4 on 35 of the 68 trunk and branch nets of run release-6 (`make trunk-layers`,
   runs/closure_trunk.rst): 37 pieces follow met1 and met2 guides that antenna repair at global route gave three
-  nets, 39 step under the rail vias of met4 power straps, and 54 leave their guides to reach a pin. A trunk rule at
-  single spacing cut the pieces from 131 to 98 in a trial, and with antenna repair in a session of its own a full
-  detailed route left 114 pieces up to 33.0 um with no guide run; new guides through the incremental global route and a
-  full global route of the routed database did not take. The next run should take the single spacing, repair antennas
-  at global route in a session of its own (which laid no guide run in a trace), and keep trunk buffer pins 3 um
-  from the met4 straps.
+  nets, 39 step under the rail vias of met4 power straps, and 54 leave their guides to reach a pin. Run release-7
+  (runs/release_7.rst, commit 5a63e41) took one change against each kind: the trunk rule at single spacing, antenna
+  repair in a session of its own, and trunk-net cells kept 3.5 um clear of the straps. Its final database has 48
+  pieces on 22 nets, up to 20.7 um, no guide run and 13 pieces at straps, but it did not sign off: its touch-up
+  round left one antenna violation on a reset net, so the ECO database went on with -0.093 ns of setup at ss. Main
+  keeps release-6's flow until a run with the changes signs off. What is left after them: the root net, whose three
+  pins stand within 10 um so that it has no met3 or met4 wire, and pin drops beside met4 guide columns.
 - Setup at ss closes only after two touch-up rounds (+0.145 ns): each reroute after a repair lengthens the repaired
   nets beyond the repair's estimate, 0.4 ns in the ECO round and 0.23 ns in the first touch-up round, because the
   repair estimates the nets it touches from placement (runs/closure_timing.rst).
