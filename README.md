@@ -9,7 +9,7 @@ the fabric on the east edge.
 ![Magpie-L2 after routing](runs/magpie_l2_final.png)
 
 **Status: signed off, one own check open.** Run release-6 (`make signoff` from an empty build folder at commit
-bf5f0a3, whose build folder matches every later commit too, since no flow input has changed; runs/release_6.rst) gives SIGNOFF PASS for magpie_l2 with 29 checks passed.
+bf5f0a3, whose build folder matches this commit too, since its flow inputs are the same: commits 6eed1f7 and 5a63e41 changed them for run release-7, and 1ba3306 put them back; runs/release_6.rst) gives SIGNOFF PASS for magpie_l2 with 29 checks passed.
 Release 1.0 is commit 50314bd (run release-4, runs/release_1_0.rst). Of the own checks on that database, scan shift,
 clock report, route opens, four-state, utilization and the timing statement pass, and the clock trunk layer check
 fails: the detailed router lays met1 and met2 pieces on 35 of the 68 trunk and branch nets. That item stands in
