@@ -124,3 +124,26 @@ The build folder of this run is kept on the cache disk. Its stages up to the ECO
 so a run that takes the three changes again can start at the touch-up stage once that stage clears its last antenna
 violation. The violation is on a reset net at a flop's RESET_B: each repair round inserted one diode and the global
 router's check then found none, but the detailed route that followed brought the violation back.
+
+The cause, traced on the round's failed database (6_touch_1.failed.odb) with scratch scripts: ``net23087`` (a buf_12
+driving the RESET_B pins of 46 flops of the two tag RAMs' read registers) runs as one row of met1 with short met2
+hops along the south edge. The round's reroute joined a 338 um met1 run, 369 um of met1 in all, straight onto the
+RESET_B met1 strip of ``u_tag_ram0.p1_rdata[27]``, which has nothing else on it to protect the gate: side-area
+ratio 1,026.56 against 400. The site east of that flop is taken, so each repair round placed its diode on the next
+free site to the west, and the detailed router joined the diode to the net's west branch, not to the met1 piece
+that breaks the rule; the three diodes stand side by side there. Repair after detailed routing also ignores
+``-iterations 5`` (GRT-0121).
+
+Three fixes were tried on a copy of that database at four threads, none of them kept:
+
+- a diode placed east of the flop, under the long met1 run, and connected, then a detailed route without a global
+  route update: the router did not connect the diode (1 antenna violation, 6 open nets);
+- the same inside an incremental global route with the clock rule lifted: no antenna violation, but 5 double-width
+  clock nets in pieces, the effect that flow/touch.tcl already guards against;
+- the same inside an incremental global route with the trunk nets' wires removed, so that they are routed again
+  as a whole, as the touch-up round does: no antenna violation, no router violation and no open net. Timing was
+  not checked on it.
+
+The next run's touch-up round should therefore check that each diode of a post-route repair lands on the violating
+pin's piece and place it on the pin's other side when it does not, or repair antennas on the global route before
+the round's detailed route, as the routing stage does.
