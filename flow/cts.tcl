@@ -1,10 +1,71 @@
 # Clock tree: feed, trunk, branches, taps and gates, two-level leaf trees, then balance and repair at both corners
 source [file dirname [info script]]/setup.tcl
 
-# Creates a clock buffer at a point, driven by input_net if one is given, and returns its own output net.
+# The x spans of the vertical met4 power wires (the block's straps and the SRAM rings' sides), found once.
+proc strap_spans {} {
+    global strap_spans_found
+    if {![info exists strap_spans_found]} {
+        set strap_spans_found {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial]} {
+                continue
+            }
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box getDY] > [$box getDX]} {
+                        lappend strap_spans_found [list [$box xMin] [$box xMax]]
+                    }
+                }
+            }
+        }
+        set strap_spans_found [lsort -unique $strap_spans_found]
+        if {![llength $strap_spans_found]} {
+            error "no met4 power strap found"
+        }
+    }
+    return $strap_spans_found
+}
+
+# The nearest lower-left x to the one asked for at which a cell of the master keeps 3.5 um clear of every met4
+# strap on both sides. Run release-6 left 39 met1 and met2 pieces of trunk nets within 2.5 um of a strap, where the
+# strap's rail vias (met2 and met3 pads on every rail) stood between the trunk track and a pin; the extra 0.5 um is
+# for legalization.
+proc clear_of_straps {x master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set clear [expr {round(3.5 * $dbu)}]
+    set width [$master getWidth]
+    set x [expr {round($x)}]
+    set candidates [list $x]
+    foreach span [strap_spans] {
+        lassign $span left right
+        lappend candidates [expr {$left - $clear - $width}] [expr {$right + $clear}]
+    }
+    set best {}
+    foreach candidate $candidates {
+        set fits 1
+        foreach span [strap_spans] {
+            lassign $span left right
+            if {$candidate + $width > $left - $clear && $candidate < $right + $clear} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+# Creates a clock buffer at a point, driven by input_net if one is given, and returns its own output net. A buffer
+# with a pin on a trunk net (every one but the leaf buffers and the SRAM clock buffers) keeps clear of the straps.
 proc add_buffer {name master x y input_net} {
     global block
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+    set cell [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+    set inst [odb::dbInst_create $block $cell $name]
+    if {![regexp {^clock_(leaf|sram)_} $name]} {
+        set x [clear_of_straps $x $cell]
+    }
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     set output_net [odb::dbNet_create $block ${name}_clock]
@@ -343,7 +404,7 @@ if {![info exists ::env(CLOCK_TREE_DB)]} {
                 [$copy findITerm GCLK] connect $net
                 incr gate_copies
             }
-            $copy setLocation [expr {round($x)}] [expr {round($y)}]
+            $copy setLocation [clear_of_straps $x [$copy getMaster]] [expr {round($y)}]
             $copy setPlacementStatus PLACED
             set side [strip_side $x $y]
             if {$side ne ""} {
@@ -553,7 +614,113 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.02
 
 # legalization
+# Legalization and the balancing's delay cells leave some cells with a pin on a trunk net close to a strap again. Each
+# such cell is moved clear along its row, held in place while the rest is legalized around it, and released.
+proc trunk_net {net} {
+    return [regexp {^clock_(feed_[0-9]+|root|trunk_[a-z]+|half_[a-z]+|quarter_[0-9]+|branch_[0-9a-z_]+|tap_[0-9a-z_]+)_clock$} \
+        [$net getName]]
+}
+proc strap_distance {inst} {
+    set box [$inst getBBox]
+    set distance {}
+    foreach span [strap_spans] {
+        lassign $span left right
+        set gap [expr {max($left - [$box xMax], [$box xMin] - $right, 0)}]
+        if {$distance eq "" || $gap < $distance} {
+            set distance $gap
+        }
+    }
+    return $distance
+}
+proc trunk_cells_near_straps {} {
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![trunk_net $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[strap_distance $inst] < 3000 && [lsearch -exact $cells $inst] < 0} {
+                lappend cells $inst
+            }
+        }
+    }
+    return $cells
+}
 detailed_placement
+set core [$block getCoreArea]
+set near [trunk_cells_near_straps]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_x [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+# The nearest site within 30 um along the cell's own row that is 3.5 um clear of every strap and overlaps no
+# fixed cell (well taps) or macro, or "" when there is none.
+proc clear_site {inst} {
+    global fixed site_width row_x core
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set width [$box getDX]
+    set top [expr {$y + [$box getDY]}]
+    set blocking {}
+    foreach other $fixed {
+        lassign $other x0 y0 x1 y1
+        if {$y0 < $top && $y1 > $y && $x1 > $x - 40000 && $x0 < $x + $width + 40000} {
+            lappend blocking $other
+        }
+    }
+    for {set step 0} {$step * $site_width <= 30000} {incr step} {
+        foreach sign {1 -1} {
+            set candidate [expr {$x + $sign * $step * $site_width}]
+            set right [expr {$candidate + $width}]
+            if {$candidate < [$core xMin] || $right > [$core xMax]} {
+                continue
+            }
+            set fits 1
+            foreach span [strap_spans] {
+                lassign $span left far
+                if {$right > $left - 3500 && $candidate < $far + 3500} {
+                    set fits 0
+                    break
+                }
+            }
+            foreach other $blocking {
+                lassign $other x0 y0 x1 y1
+                if {!$fits || ($right > $x0 && $candidate < $x1)} {
+                    set fits 0
+                    break
+                }
+            }
+            if {$fits} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+set held {}
+foreach inst $near {
+    set x [clear_site $inst]
+    if {$x ne ""} {
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "cells with a trunk-net pin within 3 um of a met4 strap: [llength $near] after legalization, [llength $held]\
+    moved clear, [llength [trunk_cells_near_straps]] left"
 optimize_mirroring
 check_placement -verbose
 check_macros
@@ -562,15 +729,18 @@ check_supplies
 
 # trunk rule and layers
 # The feed, root, trunk, half, quarter, branch and tap nets are the trunk nets, and each gets the rule of twice the
-# minimum width and spacing on met3 and met4. The trunk layer check lists the same name patterns. Delay cell nets
-# are a few microns long and keep the default rule. Every net of the tree is marked as a clock net.
+# minimum width on met3 and met4, at the layers' own spacing, since the specification asks for double width only. The
+# trunk layer check lists the same name patterns. Delay cell nets are a few microns long and keep the default rule.
+# Every net of the tree is marked as a clock net. Run release-6 had the rule at twice the spacing too; the same
+# trunk nets routed again at single spacing on its database left 98 met1 and met2 pieces away from their pins
+# against 131 (runs/closure_trunk.rst, the first attempt).
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {met3 met4} {
     set layer [$tech findLayer $name]
     lappend widths $name [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
-    lappend spacings $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
+    lappend spacings $name [ord::dbu_to_microns [$layer getSpacing]]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set_routing_layers -signal met1-met4 -clock met3-met4

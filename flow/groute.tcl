@@ -1,4 +1,5 @@
-# Global routing: layer budget, antenna repair, timing repair on global-route parasitics
+# Global routing: layer budget and timing repair on global-route parasitics. Antenna repair follows in a session of
+# its own (flow/antennas.tcl).
 source [file dirname [info script]]/setup.tcl
 
 read_db $out/5_cts.odb
@@ -87,51 +88,8 @@ while {1} {
     estimate_parasitics -global_routing
 }
 
-# antennas
-# The SRAM input pins carry an antenna gate area in the flow's copies of their LEFs, so nets into them are
-# repaired too. The ratio margin leaves room for the detours of detailed routing. The repair's incremental routes
-# crash with GRT-0183 (heap underflow) on clock nets that carry the double-width rule, so the rule is lifted for
-# the repair and put back after it. The router stops on overflow that its extra passes leave, so the full routes
-# above have none. The congestion report file is no measure of that: it keeps the cells that were over capacity
-# when the extra passes began.
-set ruled {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-foreach {net rule} $ruled {
-    $net setNonDefaultRule $rule
-}
-check_placement -verbose
-estimate_parasitics -global_routing
-
-# The diodes and jumpers cost run release-3 1.1 ns of setup after the last repair, and this run about 0.4 ns.
-# A second repair here stopped with EST-0104 (inconsistent parasitics), both through an incremental route and with
-# the placement estimate for the nets it touched, so the ECO rounds after detailed routing take up what is left.
-check_antennas -report_file $out/6_groute_antennas.rpt
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        incr diodes
-    }
-}
-puts "antenna diodes: $diodes"
-
-# supplies of new cells
-global_connect
-check_supplies
-
-# reports
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/6_groute_setup.rpt
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_checks -path_delay min -group_path_count 5 -digits 3 > $out/6_groute_hold.rpt
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_figures "after antenna repair"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-write_db $out/6_groute.odb
+# The antenna repair runs in a session of its own on this database. In run release-5's global-route stage it ran
+# in this session and its incremental routes, with the trunk rule lifted, laid met1 and met2 guide runs of up to
+# 200 um on three trunk nets, which the detailed router then followed; the same repair in a session of its own on the
+# database written here laid none (runs/closure_trunk.rst).
+write_db $out/6_groute_repair.odb

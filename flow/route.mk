@@ -2,15 +2,22 @@
 
 .PHONY: groute route final gds gds-bad route-check-bad
 
-# global route, antennas and timing repair
+# global route and timing repair
 # Stages after the tree repair hold at tt too, since sign-off checks it there.
 LATE_CORNERS := ss tt ff
 
 $(OUT)/groute.hash: FORCE
 	$(call stamp,flow/groute.tcl flow/setup.tcl,$(LATE_CORNERS))
 
-$(OUT)/6_groute.odb: $(OUT)/5_cts.odb $(OUT)/groute.hash
+$(OUT)/6_groute_repair.odb: $(OUT)/5_cts.odb $(OUT)/groute.hash
 	$(call run,6_groute,env FLOW_CORNERS="$(LATE_CORNERS)" $(OPENROAD) flow/groute.tcl)
+
+# antenna repair, in a session of its own on the global-route database
+$(OUT)/antennas.hash: FORCE
+	$(call stamp,flow/antennas.tcl flow/setup.tcl,$(LATE_CORNERS))
+
+$(OUT)/6_groute.odb: $(OUT)/6_groute_repair.odb $(OUT)/antennas.hash
+	$(call run,6_antennas,env FLOW_CORNERS="$(LATE_CORNERS)" $(OPENROAD) flow/antennas.tcl)
 
 groute: $(OUT)/6_groute.odb
 
