@@ -271,6 +271,14 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     incr rounds
 }
+
+# A pin that still breaks the rule gets a diode on each side of its cell (flow/diode_sides.tcl), at most twice.
+source [file dirname [info script]]/diode_sides.tcl
+set sides 0
+set side_report [file rootname $output]_antennas_left.rpt
+while {$sides < 2 && [check_antennas -report_file $side_report]} {
+    puts "diode sides: [diode_sides::repair $side_report $drc_report] diodes placed in pass [incr sides]"
+}
 set_thread_count 4
 
 # checks
