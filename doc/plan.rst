@@ -271,19 +271,20 @@ Every flop but the reset synchronizer's becomes a scan flop before placement. Ei
 one flop, are stitched by location after placement, from ``scan_in`` to ``scan_out``. No chain ends on the first stage
 of a synchronizer. Shift runs at 20 MHz.
 
-Final implementation (run release-6)
+Final implementation (run release-8)
 ------------------------------------
 
-Run release-6 built the block from an empty build folder with ``make signoff`` and kept release-4's outline, rows,
-macro placement and grid. It repeats run release-5 up to the touch-up stage, whose second round closes setup. Its
-tree adds one delay cell ahead of each of the 14 SRAM clock buffers. By the clock report on the tree database,
-registers see 4.647 / 4.880 / 5.066 ns of insertion delay at ss (skew 0.419 ns), 2.645 / 2.814 / 2.929 ns at tt
-(0.284 ns) and 1.819 / 1.947 / 2.030 ns at ff (0.211 ns), and the SRAM clock pins sit 0.50, 0.27 and 0.17 ns after
-the registers' mean. After the ECO round and two touch-up rounds the final database holds 5,223 antenna diodes and
-4,409,089 um of wire (met1 1,583,752, met2 1,200,757, met3 1,335,263 and met4 289,316 um), and the design area is
-2,439,003 um2 (50%) before fill. Sign-off passes on this database, with setup +0.145 ns at ss and hold +0.052 ns at ff.
-The stage times and sign-off's figures are in the run records. The section below gives run release-4's figures,
-which the outline, macros, grid and power follow.
+Run release-8 signs off the flow of run release-7, which built the block from an empty build folder with
+``make signoff`` and kept release-4's outline, rows, macro placement and grid. Against run release-6 the trunk rule
+keeps twice the minimum width at single spacing, cells with a trunk-net pin stand 3.5 um clear of the met4 straps,
+antenna repair after global route runs in a session of its own, and the touch-up stage places a diode on each side of
+a pin that post-route repair leaves broken. By the clock report on the final database (placement estimate),
+registers see 4.673 / 4.918 / 5.169 ns of insertion delay at ss (skew 0.496 ns), 2.660 / 2.837 / 2.985 ns at tt
+(0.325 ns) and 1.829 / 1.962 / 2.066 ns at ff (0.237 ns). After the ECO round and one touch-up round the final
+database holds 5,413 antenna diodes and 4,375,421 um of wire (met1 1,687,862, met2 1,214,491, met3 1,230,862 and
+met4 242,206 um), and the design area is 2,439,210 um2 (50%) before fill. Sign-off passes on this database, with
+setup +0.136 ns at ss and hold +0.023 ns at ff. The stage times and sign-off's figures are in the run records. The
+section below gives run release-4's figures, which the outline, macros, grid and power follow.
 
 Final implementation (run release-4)
 ------------------------------------

@@ -282,3 +282,14 @@ reports (cells and macros) with the utilization of the core.
      - 0; 48 trunk pieces up to 20.7 um on the final database (release-6: 131 up to 56.3 um)
      - 2,439,113 um2, 50% before fill
      - release_7.rst, closure_trunk.rst
+   * - release-8
+     - 0292d71, 44c2eac (release-7's build folder, touch-up stage onward): a diode on each side of a pin that post-route
+       repair leaves broken
+     - GDS and the full sign-off run
+     - -0.093 ECO, +0.136 touch-up (sign-off +0.136)
+     - -0.150 ECO, 0 touch-up
+     - +0.049 ECO, +0.052 touch-up (sign-off +0.023 at ff)
+     - 0
+     - 0 (sign-off DRC clean, no net in pieces); 59 trunk pieces up to 14.6 um on 20 nets
+     - 2,439,210 um2, 50% before fill
+     - release_8.rst, closure_trunk.rst

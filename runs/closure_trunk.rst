@@ -194,3 +194,33 @@ at -0.093 ns of setup at ss, went to sign-off. The item therefore stays in signo
 release-6, the signed-off database, and main keeps release-6's flow. The three changes are in commit 5a63e41 and its
 parent; the next run takes them again with a touch-up round that clears its last antenna violation, and the trunk
 buffers spread around the root.
+
+The three changes signed off (run release-8)
+--------------------------------------------
+
+Run release-8 (runs/release_8.rst) is run release-7's flow with a touch-up round that clears its last antenna
+violation, and signs off. On its final database ``make trunk-layers`` finds 59 pieces on 20 of the 68 nets, the
+longest 14.6 um, and the root net without a met3 or met4 wire (60 failures). The touch-up round routed the trunk
+nets again twice (its own reroute and the diode pass), so the figure differs from release-7's 48 pieces on 22 nets
+up to 20.7 um, which were never signed off. By position against the met4 straps (a scratch script), 25 pieces lie
+within 2.5 um of a strap and 34 elsewhere, and no trunk net follows a met1 or met2 guide. This is the best figure
+on a signed-off database, and the one that signoff/pending gives.
+
+What is left, traced on release-8's final database:
+
+- The root net, as in release-7: its three pins stand within 10 um, so all of its wire is pin access.
+- The largest group is on the horizontal trunk in the channel: 19 pieces on ``clock_quarter_1_clock`` and 10 on
+  ``clock_trunk_east_clock``, at y = 877.6 to 880.7 um. ``clock_quarter_1_clock`` runs on the met3 track at
+  y = 878.22 um, over the VPWR rail at 878.56 um. Each VPWR strap joins that rail through a via stack whose met3 pad
+  spans y = 878.395 to 878.725 um, and at every VPWR strap on its way (x = 934.1, 988.5, 1097.3 and 1151.7 um) the
+  wire drops to met2 and met1 under the pad and comes back up past it, leaving a met1 piece of 3.4 to 5.2 um between
+  two met2 stubs. The VGND straps between them have their pads on the VGND rail lines and do not meet the wire.
+  Between the pads of the two supplies each row has 2.3 um of met3 free, room for the double-width wire at single
+  spacing, but the router keeps the track that the pins gave the wire.
+- Pin drops beside met4 guide columns in the branch and tap nets, as in release-7.
+
+A trial on a copy of release-8's touch-up database put a met3 routing obstruction over each rail line within 12 um
+of the trunk, across the core, and routed the trunk nets again inside an incremental global route. The obstructions
+met existing met3 wires of other nets: the router's first pass left 3,054 violations and its fifth optimization
+pass still 2,090 (about 25 minutes), so the trial was stopped. Such an obstruction has to be in place before global
+and detailed routing.
