@@ -224,3 +224,61 @@ of the trunk, across the core, and routed the trunk nets again inside an increme
 met existing met3 wires of other nets: the router's first pass left 3,054 violations and its fifth optimization
 pass still 2,090 (about 25 minutes), so the trial was stopped. Such an obstruction has to be in place before global
 and detailed routing.
+
+Sixth attempt: met3 kept off the rail lines along the trunk (trial run, route stage)
+------------------------------------------------------------------------------------
+
+The trial ran the flow from an empty build folder in a separate checkout of commit 44c2eac with two changes, up to
+the detailed route stage, beside run release-9 and at lower priority:
+
+- flow/trunk_tracks.tcl (committed as a trial file that no stage sources) puts a met3 routing obstruction,
+  0.33 um high, over each rail line within 4.5 um of the root buffer's row middle, across the core, before global
+  routing. It found the rail lines at y = 875.84, 878.56, 881.28 and 884.00 um. The final stage would remove them
+  before fill.
+- The two trunk buffers stand 15 um either side of the root instead of 5 um, so that the root net is long enough
+  to get a met3 route of its own.
+
+Synthesis, floorplan, grid and placement gave the same databases as run release-9 (same checksums). The global
+route's three repair passes read -0.583, -0.116 and +0.120 ns of setup at ss (release-9: -0.472, -0.094 and -0.133 ns),
+with no overflow. The detailed route ended with no router violation but one antenna violation that its repair
+rounds left, on the RESET_B pin of ``u_tag_ram0.p1_rdata[27]`` (the pin that run release-7's touch-up round left
+broken, and which the touch-up stage's diode pass now treats), so the stage wrote 6_route.failed.odb and stopped.
+
+``make trunk-layers``'s script on the two detailed-route databases (the same stage in both runs; the columns summed
+over the 68 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Failures
+     - Pieces away from pins
+     - Nets with pieces
+     - Longest piece (um)
+     - Pin access (um)
+     - Away from pins (um)
+     - Root net
+   * - release-9, 6_route.odb
+     - 47
+     - 46
+     - 21
+     - 23.43
+     - 826.7
+     - 257.1
+     - no met3 or met4 wire
+   * - trial, 6_route.failed.odb
+     - 70
+     - 70
+     - 26
+     - 34.05
+     - 925.9
+     - 407.4
+     - 48.2 um of met3
+
+The two changes did what they were for: the root net now runs on met3, and ``clock_quarter_1_clock``, which dove
+under the VPWR pads, has 2 pieces (6.0 um) for 12 (27.8 um). Elsewhere the trunk got worse. New pieces stand on
+nets whose met3 runs are far from the band, such as ``clock_tap_5_2_clock`` (14 pieces, one of 26.5 um of met2 at
+y = 920.48 um, which is not a rail line) and ``clock_branch_gate_4_clock`` (9 pieces), and on
+``clock_feed_0_clock`` and the other quarter nets, whose tracks inside the band are now between obstructions. These
+new pieces were not traced further. With more pieces, more wire away from the pins and a failed detailed route, the
+trial is not taken into the flow, and the item stays in signoff/pending with the signed-off figure.
