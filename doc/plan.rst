@@ -271,20 +271,21 @@ Every flop but the reset synchronizer's becomes a scan flop before placement. Ei
 one flop, are stitched by location after placement, from ``scan_in`` to ``scan_out``. No chain ends on the first stage
 of a synchronizer. Shift runs at 20 MHz.
 
-Final implementation (run release-8)
+Final implementation (run release-9)
 ------------------------------------
 
-Run release-8 signs off the flow of run release-7, which built the block from an empty build folder with
-``make signoff`` and kept release-4's outline, rows, macro placement and grid. Against run release-6 the trunk rule
-keeps twice the minimum width at single spacing, cells with a trunk-net pin stand 3.5 um clear of the met4 straps,
-antenna repair after global route runs in a session of its own, and the touch-up stage places a diode on each side of
-a pin that post-route repair leaves broken. By the clock report on the final database (placement estimate),
-registers see 4.673 / 4.918 / 5.169 ns of insertion delay at ss (skew 0.496 ns), 2.660 / 2.837 / 2.985 ns at tt
-(0.325 ns) and 1.829 / 1.962 / 2.066 ns at ff (0.237 ns). After the ECO round and one touch-up round the final
-database holds 5,413 antenna diodes and 4,375,421 um of wire (met1 1,687,862, met2 1,214,491, met3 1,230,862 and
-met4 242,206 um), and the design area is 2,439,210 um2 (50%) before fill. Sign-off passes on this database, with
-setup +0.136 ns at ss and hold +0.023 ns at ff. The stage times and sign-off's figures are in the run records. The
-section below gives run release-4's figures, which the outline, macros, grid and power follow.
+Run release-9 built the block with ``make signoff`` from an empty build folder at commit 1f1fad3 and signs off. It
+keeps release-4's outline, rows, macro placement and grid. Against run release-6 the trunk rule keeps twice the
+minimum width at single spacing, cells with a trunk-net pin stand 3.5 um clear of the met4 straps, antenna repair
+after global route runs in a session of its own, and the touch-up stage places a diode on each side of a pin that
+post-route repair leaves broken. By the clock report on the final database (placement estimate), registers see
+4.673 / 4.918 / 5.169 ns of insertion delay at ss (skew 0.496 ns), 2.660 / 2.837 / 2.985 ns at tt (0.325 ns) and
+1.829 / 1.962 / 2.066 ns at ff (0.237 ns). After the ECO round and one touch-up round the final database holds
+5,413 antenna diodes and, by the touch-up round's detailed router, 4,375,421 um of wire (met1 1,687,862, met2
+1,214,491, met3 1,230,861 and met4 242,206 um), and the design area is 2,439,210 um2 (50%) before fill. Sign-off
+passes on this database, with setup +0.136 ns at ss and hold +0.023 ns at ff. Runs release-7 (to the ECO round) and release-8 (from the touch-up round) gave the same
+figures. The stage times and sign-off's figures are in the run records. The section below gives run release-4's
+figures, which the outline, macros, grid and power follow.
 
 Final implementation (run release-4)
 ------------------------------------

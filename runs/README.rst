@@ -293,3 +293,25 @@ reports (cells and macros) with the utilization of the core.
      - 0 (sign-off DRC clean, no net in pieces); 59 trunk pieces up to 14.6 um on 20 nets
      - 2,439,210 um2, 50% before fill
      - release_8.rst, closure_trunk.rst
+   * - trunk-6
+     - 0292d71, 44c2eac with met3 kept off the rail lines along the trunk (flow/trunk_tracks.tcl) and the trunk
+       buffers 15 um from the root, a trial beside release-9
+     - detailed route; stopped there on one antenna violation
+     - +0.120 global route (after three repair passes)
+     - 0 global route
+     - +0.042 global route
+     - 0
+     - 0 router violations, 1 antenna violation; 70 trunk pieces up to 34.1 um on 26 nets (release-9 at the same
+       stage: 46 up to 23.4 um on 21)
+     - 2,431,078 um2, 50%
+     - closure_trunk.rst
+   * - release-9
+     - 0292d71, 1f1fad3 (empty build folder): release-8's flow
+     - GDS and the full sign-off run, ``make signoff``
+     - -0.217 route, -0.093 ECO, +0.136 touch-up (sign-off +0.136)
+     - -0.827 route, -0.150 ECO, 0 touch-up
+     - +0.037 route, +0.049 ECO, +0.052 touch-up (sign-off +0.023 at ff)
+     - 0
+     - 0 (sign-off DRC clean, no net in pieces); 59 trunk pieces up to 14.6 um on 20 nets
+     - 2,439,210 um2, 50% before fill
+     - release_9.rst, closure_trunk.rst

@@ -282,3 +282,6 @@ y = 920.48 um, which is not a rail line) and ``clock_branch_gate_4_clock`` (9 pi
 ``clock_feed_0_clock`` and the other quarter nets, whose tracks inside the band are now between obstructions. These
 new pieces were not traced further. With more pieces, more wire away from the pins and a failed detailed route, the
 trial is not taken into the flow, and the item stays in signoff/pending with the signed-off figure.
+
+Run release-9, ``make signoff`` from an empty build folder with release-8's flow, gave release-8's final figure
+again: 59 pieces on 20 nets, the longest 14.63 um, and the root net without a met3 or met4 wire (runs/release_9.rst).
