@@ -14,6 +14,10 @@ sdc = ["constraints/magpie_l2.func.sdc"]
 name = "shift"
 sdc = ["constraints/magpie_l2.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/magpie_l2.capture.sdc"]
+
 # The flow's copies of the kit's LEFs, with an antenna gate area on every input pin (flow/grade.py)
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -40,12 +44,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is the chip's asynchronous reset, released through the two-flop reset synchronizer"
 
-# In scan shift, test_mode bypasses the synchronizer and rst_n reaches every flop's reset directly.
+# In scan shift and capture, test_mode bypasses the synchronizer and rst_n reaches every flop's reset directly.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer so that the tester controls every flop's reset; rst_n is held inactive while the tester shifts"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer so that the tester controls every flop's reset, and rst_n is held inactive while the tester shifts and captures"
 
 # Ports that the interface fixes wider than the design uses
 [[allow]]
