@@ -242,7 +242,7 @@ reports (cells and macros) with the utilization of the core.
      - 2,439,003 um2, 50% before fill
      - release_6.rst, closure_timing.rst
    * - trunk-1 to trunk-3
-     - 0292d71, flow/trunk_trial.tcl (on touch-2's and release-5's touch-up databases, not kept)
+     - 0292d71, trials/trunk_trial.tcl (on touch-2's and release-5's touch-up databases, not kept)
      - the 68 trunk nets routed again: single spacing; new guides; a full global route
      - 98 and 93 trunk pieces with single spacing (131 and 134 before); new guides not taken; full global route stopped
      -
@@ -294,7 +294,7 @@ reports (cells and macros) with the utilization of the core.
      - 2,439,210 um2, 50% before fill
      - release_8.rst, closure_trunk.rst
    * - trunk-6
-     - 0292d71, 44c2eac with met3 kept off the rail lines along the trunk (flow/trunk_tracks.tcl) and the trunk
+     - 0292d71, 44c2eac with met3 kept off the rail lines along the trunk (trials/trunk_tracks.tcl) and the trunk
        buffers 15 um from the root, a trial beside release-9
      - detailed route; stopped there on one antenna violation
      - +0.120 global route (after three repair passes)

@@ -111,7 +111,7 @@ cells. The clock layer range (met3 to met4) is in the database and the
 router found 1,464 clock nets in each routing stage.
 
 Three attempts were made, each routing the 68 trunk nets again on a routed database with every other wire kept
-(``flow/trunk_trial.tcl``, four threads):
+(``trials/trunk_trial.tcl``, four threads):
 
 1. Single spacing (``TRIAL_MODE=spacing1``, on run touch-2's 6_touch.odb). The trunk rule keeps twice the width on
    met3 and met4 and takes the layers' own spacing, since the specification asks for double width only. Result:
@@ -231,7 +231,7 @@ Sixth attempt: met3 kept off the rail lines along the trunk (trial run, route st
 The trial ran the flow from an empty build folder in a separate checkout of commit 44c2eac with two changes, up to
 the detailed route stage, beside run release-9 and at lower priority:
 
-- flow/trunk_tracks.tcl (committed as a trial file that no stage sources) puts a met3 routing obstruction,
+- trials/trunk_tracks.tcl (committed as a trial file that no stage sources) puts a met3 routing obstruction,
   0.33 um high, over each rail line within 4.5 um of the root buffer's row middle, across the core, before global
   routing. It found the rail lines at y = 875.84, 878.56, 881.28 and 884.00 um. The final stage would remove them
   before fill.

@@ -1,7 +1,7 @@
-# Trial, not a flow stage: met3 kept off the power rail lines along the clock trunk (the sixth attempt at the trunk
-# layers, runs/closure_trunk.rst). No stage sources this file. The trial run sourced it in flow/groute.tcl before
-# global routing (trunk_tracks::create) and in flow/final.tcl before fill (trunk_tracks::remove), with the trunk
-# buffers of flow/cts.tcl at 15 um either side of the root instead of 5 um.
+# Trial, not a flow stage: met3 kept off the power rail lines along the clock trunk. Its result is recorded in
+# runs/closure_trunk.rst (sixth attempt). No stage sources this file. The trial run sourced it in flow/groute.tcl
+# before global routing (trunk_tracks::create) and in flow/final.tcl before fill (trunk_tracks::remove), with the
+# trunk buffers of flow/cts.tcl at 15 um either side of the root instead of 5 um.
 #
 # The met4 straps join the met1 rails through via stacks, whose met3 pads (0.33 um high) sit on every rail line at
 # every strap. A horizontal double-width trunk whose met3 track lies on a rail line meets such a pad at every strap

@@ -1,8 +1,9 @@
 # Trial, not a flow stage: route the clock trunk nets again on a routed database, with a changed trunk rule or
-# new global routes, to find why the detailed router lays met1 and met2 pieces on them (runs/closure_trunk.rst).
+# new global routes, to find why the detailed router lays met1 and met2 pieces on them. Its results are recorded in
+# runs/closure_trunk.rst (the first three attempts).
 #
 #   KIT=build/kit OUT=build/magpie_l2 FLOW_CORNERS=ss TRIAL_IN=build/magpie_l2/6_touch.odb \
-#     TRIAL_OUT=/some/folder/trial.odb TRIAL_MODE=spacing1 openroad -no_init -exit flow/trunk_trial.tcl
+#     TRIAL_OUT=/some/folder/trial.odb TRIAL_MODE=spacing1 openroad -no_init -exit trials/trunk_trial.tcl
 #   openroad -no_init -exit -python scripts/trunk_layers.py /some/folder/trial.odb scripts/trunk_layers.json
 #
 # TRIAL_MODE holds any of these words:
@@ -10,7 +11,7 @@
 #   fresh     each trunk net's driver is disconnected and connected again inside the incremental global route
 #   fullgr    a full global route of every net after the incremental one
 # The database is written with the router's DRC report beside it. Nothing here changes the flow's results.
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../flow/setup.tcl
 
 read_db $::env(TRIAL_IN)
 read_sdc $out/1_synth.sdc

@@ -112,7 +112,7 @@ Sign-off passes on run release-9, and signoff/pending holds only the trunk layer
   so that all its wire is pin access; pin drops beside met4 guide columns; and, the largest group, the horizontal
   trunk diving under the met3 pads of the VPWR straps' rail vias where its met3 track lies on a VPWR rail line
   (runs/release_8.rst). A sixth attempt, a trial to the route stage, kept met3 off the rail lines along the trunk
-  (flow/trunk_tracks.tcl, which no stage sources) and moved the trunk buffers 15 um from the root: the root net got
+  (trials/trunk_tracks.tcl, which no stage sources) and moved the trunk buffers 15 um from the root: the root net got
   met3 and the channel dives ended, but the route stage had 70 pieces on 26 nets against release-9's 46 on 21, and
   one antenna violation, so it was not taken into the flow.
 - Setup at ss closes only in the touch-up stage (run release-9: -0.093 ns after the ECO round, +0.136 ns after one
