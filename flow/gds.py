@@ -161,8 +161,10 @@ def main():
 
     # stream
     # Only the top cell's tree is written, so the unused cells of the kit's files stay out. A stream with errors
-    # goes to a file of its own, so that make never takes it for the result.
+    # goes to a file of its own, so that make never takes it for the result. The stream carries no timestamps, so
+    # that a rebuild gives the same bytes.
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     out = args.out if not errors else re.sub(r"\.gds$", "", args.out) + ".failed.gds"
     layout.write(out, save)
