@@ -360,3 +360,129 @@ release_5.rst and release_6.rst):
      - 5,223
 
 Release-6's setup, hold and transition figures close the three classes. Setup in ``shift`` was met in every run.
+
+Hold at ff in the flow and in sign-off (run release-9)
+-------------------------------------------------------
+
+The touch-up round's extraction read hold at ff as +0.052 ns, and sign-off read +0.023 ns on the final database in
+both modes. The two do not disagree on the flow's worst path, the scan path from ``u_scrub.row_check[0]`` into
+``u_scrub.row_check[2]/SCD``, which sign-off reads at +0.0519 ns too. Sign-off's worst path is an east-port input,
+``fab_snp_opcode[2]`` into ``u_snoop.opcode[2]$_DFFE_PP_/D``, which the flow read at +0.058 ns, so it never reached
+the flow's report. Its lines at ff, from sign-off's report and from a session with the flow's setup on 6_touch_1.odb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Flow (ns)
+     - Sign-off (ns)
+   * - reference register of the port delay
+     - ``u_meb.entry_wstrb[0][7]``
+     - ``u_meb.g_data[0].data[126]``
+   * - clock at the reference register (input external delay)
+     - 1.6220
+     - 1.5867
+   * - data arrival time
+     - 1.9175
+     - 1.8822
+   * - clock arrival at ``u_snoop.opcode[2]/CLK``
+     - 1.8478
+     - 1.8478
+   * - clock uncertainty
+     - 0.0500
+     - 0.0500
+   * - library hold time
+     - -0.0387
+     - -0.0387
+   * - slack
+     - +0.0583
+     - +0.0230
+
+Every cell and wire delay on the data path and on both clock paths is the same in the two reports to the last
+digit. Extraction, cut resistance, the graded Liberty, the derates and the uncertainty therefore play no part, and
+only the time the input delay counts from differs.
+
+Cause
+~~~~~
+
+The SDC sets every port delay with ``at_mean_arrival``, which names the register whose clock arrival lies nearest
+the mean of all registers at the moment the SDC is read. Sign-off reads the SPEF before the SDC. The ECO and
+touch-up sessions (flow/eco.tcl, flow/touch.tcl) read the SDC straight after the database and the SPEFs only later,
+so the register is picked from clock arrivals without any wire. Once the wires are in, that register's clock comes
+38 ps after the mean at ff (1.749 against 1.711 ns in sign-off's list of sinks), and every minimum input delay
+moves about 35 ps later with it. Loading three corners in one session adds a small second offset, because the
+register is then the one nearest the mean at ss, tt and ff together.
+
+We swapped one ingredient at a time in a session that otherwise follows the flow's setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reference register
+     - ``fab_snp_opcode[2]`` (ns)
+     - Worst hold at ff (ns)
+   * - flow: 6_touch_1.odb, kit Liberty, ss, tt and ff, SDC before SPEF
+     - ``u_meb.entry_wstrb[0][7]``
+     - +0.0583
+     - +0.0519
+   * - PDK Liberty in place of the graded copies
+     - ``u_meb.entry_wstrb[0][7]``
+     - +0.0583
+     - +0.0519
+   * - 7_final.odb with sign-off's three SPEFs
+     - ``u_meb.entry_wstrb[0][7]``
+     - +0.0583
+     - +0.0519
+   * - ff alone, SDC before SPEF
+     - ``u_config.lock_base_lines[10]``
+     - -0.0023
+     - -0.0023
+   * - SPEF before SDC, three corners
+     - ``u_lookup.l5_wdata[110]``
+     - +0.0246
+     - +0.0246
+   * - SPEF before and after SDC, three corners
+     - ``u_lookup.l5_wdata[110]``
+     - +0.0246
+     - +0.0246
+   * - SPEF before SDC, ff alone
+     - ``u_meb.g_data[0].data[126]``
+     - +0.0230
+     - +0.0230
+   * - sign-off's database, SPEF and Liberty, ff alone, SPEF before SDC
+     - ``u_meb.g_data[0].data[126]``
+     - +0.0230
+     - +0.0230
+
+The row with ff alone and the SDC read first shows how loosely the register is picked without wires. There the
+same port path misses by 2 ps. Setup at ss reads +0.1364 ns in every order, since its worst path starts at a
+register.
+
+A copy of flow/eco.tcl that reads the SDC after the SPEFs, run as the touch-up check on 6_touch_1.odb, reads:
+
+.. code-block:: text
+
+   6_touch_1.odb: setup WNS 0.136 ns, TNS 0.000 ns, hold WNS 0.052 ns, 0 slew and 0 capacitance violations, worst slew 0.921 ns against 1.000 ns
+   6_touch_1.odb: setup WNS 0.136 ns, TNS 0.000 ns, hold WNS 0.025 ns, 0 slew and 0 capacitance violations, worst slew 0.921 ns against 1.000 ns
+
+The first line is the flow as it stands and the second the copy. The 2 ps left against sign-off come from the
+three corners in one session. The flow's scripts are not changed in this record.
+
+Not checked
+~~~~~~~~~~~
+
+The tree, global-route, antenna and final stages also read the SDC before their parasitics are estimated or
+extracted, so their port-path hold figures can carry the same offset. They were not rerun. Hold at ss and tt was
+not compared, and the repair in the touch-up round was not rerun with the new order.
+
+Decision for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix is to read the SDC once the SPEFs are in, in flow/eco.tcl and flow/touch.tcl alike. It is not in the flow
+of release 1.1. With the new order the ECO and touch-up repairs see the east-port input paths at about +0.025 ns,
+under their 0.05 ns hold margin, and add hold buffers on them, so the final database would no longer be run
+release-9's. The hand-off views that release 1.1 commits are written from release-9's database, and the release
+run must rebuild them (sign-off's rebuilt check holds each Liberty figure to 1% or 0.5 ps), so the change has to
+wait for a run of its own that writes the views again. Until then the flow's hold figure at ff reads about 30 ps
+higher than sign-off's on port paths, and the margin left at sign-off is the +0.023 ns that sign-off reads.
