@@ -56,13 +56,11 @@ Obstructions
 
 ``make views`` writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. Every layer on which the block
 holds any shape is therefore obstructed by one rectangle over the whole block. Written from the release-4 database,
-the abstract obstructs nwell, pwell, li1 and met1 to met5, each from (0, 10.64) to (2810.65, 1752.48) um.
+the abstract obstructs nwell, pwell, li1 and met1 to met4, each from (0, 10.64) to (2810.65, 1752.48) um. Met5 is
+obstructed over the same area except along the supply tracks (section Met5 over the block).
 
-Note that met5 is obstructed too, including the space between the supply straps. The chip can route no signal
-across the block on any layer, and on met5 it can only join the ``VPWR`` and ``VGND`` pins. The 10.64 um strip along
-the south edge and the 11.675 um strip along the north edge lie outside the obstruction and hold no shape of the
-block. If the chip needs met5 signal tracks over the block, the abstract has to be written from the real shapes
-instead.
+The chip can route no signal across the block on any layer. The 10.64 um strip along the south edge and the
+11.675 um strip along the north edge lie outside the obstruction and hold no shape of the block.
 
 The block's own keep-outs stay inside it and are not in the abstract. They are the macro halos (rows stop 6.9 um
 short of a macro's north and south edges and 2 um short of its sides) and soft placement blockages in the 60 um
@@ -95,8 +93,8 @@ SRAMs' ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
 The chip's met5 straps must therefore keep the same 27.2 um pitch, and the block must be placed so that the chip's
 ``VGND`` straps fall at the block's y + 24.48 um and its ``VPWR`` straps 13.6 um above them. The straps end 10.12 um
-inside the west edge and 10.17 um inside the east edge, within the met5 obstruction. A chip strap that stops at the
-block's edge leaves that gap open, so the chip's straps must run on over the block onto the pin shapes.
+inside the west edge and 10.17 um inside the east edge. A chip strap that stops at the block's edge leaves that gap
+open, so the chip's straps must run on over the block onto the pin shapes.
 
 Sign-off measured the block's static drop with every one of the 64 met5 pin shapes of a net held at the ideal supply.
 The resistance of the met5 straps themselves is therefore not in the block's figure. It belongs to the chip grid,
@@ -118,6 +116,23 @@ and the chip must count it in its own share together with the drop from its pads
 
 The SRAM power rests on the specification's 8 mW for each active macro and the kit's typical view, so the power and
 the drop are estimates.
+
+Met5 over the block
+~~~~~~~~~~~~~~~~~~~
+
+Over the block, met5 carries the chip's ``VPWR`` and ``VGND`` straps and nothing else. The abstract opens one track
+for each of the 128 met5 supply pins. A track has the pin's width of 1.6 um and runs east-west across the whole die,
+from x = 0 to 2810.65 um, because the chip's straps cross the block from one side to the other. Everything else on
+met5 between y = 10.64 and 1752.48 um is obstructed, in 128 rectangles as wide as the die: the 12.0 um gap between
+each pair of neighbouring straps and the 13.04 um below the lowest ``VGND`` strap. The highest ``VPWR`` strap ends at
+the top of the obstruction.
+
+The chip may therefore run a strap along each track, over the 10.12 um west and 10.17 um east approaches and the full
+length of the pin. Where it crosses the block, a strap must be exactly 1.6 um wide and lie on its pin, so a wider chip
+strap has to narrow at the block's edge. The chip must route no signal on met5 over the block, because the block's
+met4 signal wires were signed off with nothing above them. ``make check-views`` fails the abstract when an obstruction
+lies on a track (``lef:met5/tracks``) or when met5 above the met4 obstruction is open off the tracks
+(``lef:met5/cover``).
 
 Clock
 -----
@@ -389,6 +404,13 @@ in for the block's own sign-off.
 
 In each Liberty view ``VPWR`` and ``VGND`` are the power and ground pins of a voltage map at the corner's nominal
 voltage.
+
+The LEF abstract and the three Liberty views are also kept in the repository, in ``views/`` (``magpie_l2.lef`` and
+``magpie_l2_<corner>.lib``), so that the chip team can take them from a checkout. Each is a byte copy of the file that
+``make views`` writes into ``build/views``, and its header says so. The views hold no date, commit or build path, so a
+second build from the same database gives the same bytes, and sign-off compares every committed view with a fresh
+build (the LEF exactly, the Liberty figures within 1%). ``make views-update`` copies a new build into ``views/``. The
+GDS, the netlist, the SPEF and the SDC copies are never committed and must be built.
 
 The check of the views written from run release-4's database passed every item. With ideal port drivers it found
 the ss view within 29 ps of the flat block for setup and within 39 ps for clock-to-output, always on the pessimistic

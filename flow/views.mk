@@ -1,4 +1,4 @@
-# Hand-off views: make views, check-views, check-views-timing, check-views-bad, check-views-timing-bad
+# Hand-off views: make views, views-update, check-views, check-views-timing, check-views-bad, check-views-timing-bad
 
 # A release run names its own database and folder, for example
 # make views check-views VIEWS_DB=release/7_final.odb VIEWS_OUT=release/views
@@ -11,9 +11,9 @@ export VIEWS_DB VIEWS_OUT VIEWS_SDC
 
 VIEW_FILES := $(VIEWS_OUT)/magpie_l2.gds $(VIEWS_OUT)/magpie_l2.lef $(VIEWS_OUT)/magpie_l2.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/magpie_l2_$(corner).lib $(VIEWS_OUT)/magpie_l2_$(corner).spef) \
-  $(VIEWS_OUT)/magpie_l2.func.sdc $(VIEWS_OUT)/magpie_l2.shift.sdc
+  $(VIEWS_OUT)/magpie_l2.func.sdc $(VIEWS_OUT)/magpie_l2.shift.sdc $(VIEWS_OUT)/magpie_l2.capture.sdc
 
-.PHONY: views check-views check-views-bad check-views-timing check-views-timing-bad
+.PHONY: views views-update check-views check-views-bad check-views-timing check-views-timing-bad
 
 # Runs one OpenROAD session into its log in the views folder and shows the log's end if it fails.
 define view_run
@@ -56,6 +56,14 @@ $(VIEWS_OUT)/magpie_l2.%.sdc: constraints/magpie_l2.%.sdc
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
+# committed copies of the abstract and the timing views, which sign-off compares with a fresh build
+VIEWS_COMMITTED := views/magpie_l2.lef $(foreach corner,$(VIEW_CORNERS),views/magpie_l2_$(corner).lib)
+
+views-update: $(VIEW_FILES)
+	@mkdir -p views
+	cp $(foreach view,$(VIEWS_COMMITTED),$(VIEWS_OUT)/$(notdir $(view))) views/
+	@git status --short $(VIEWS_COMMITTED)
+
 # checks of the views
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/magpie_l2_$(corner).lib)
 VIEW_CHECKS := $(VIEWS_OUT)/check
@@ -78,11 +86,15 @@ check-views-timing: $(VIEWS_OUT)/magpie_l2.v $(VIEWS_OUT)/magpie_l2.lef $(VIEWS_
 
 # The bad views in tests/cases miss a pin, put one on the wrong edge and one on the wrong layer, and lack VGND in
 # the LEF. Their Liberty view leaves out a pin, a hold arc and a clock-to-output arc, and has VPWR as a plain pin.
-# This target exits 0 only when the check fails each of them, and fails to run on a Liberty view cut short.
+# The two met5 cases carry release-9's supply pins. The old one is obstructed over them, as
+# write_abstract_lef -bloat_occupied_layers leaves it, and the other opens the tracks but also one gap between straps
+# and the west end of another. This target exits 0 only when the check fails each of them on the expected item, and
+# fails to run on a Liberty view cut short.
 VIEWS_BAD := tests/cases/views_bad.v tests/cases/views_bad.lef
 VIEWS_BAD_ITEMS := 'lef:pins: .*scan_out\[1\]' 'lef:edges: .*fab_rsp_valid' 'lef:layers: .*core_req_ready' \
   'lef:supply/VGND' 'liberty:ss_100C_1v60:pins: .*err_corrected' 'liberty:ss_100C_1v60:hold_arcs: .*core_req_valid' \
   'liberty:ss_100C_1v60:output_arcs: .*fab_req_valid' 'liberty:ss_100C_1v60:supplies: 1 supplies as plain pins VPWR'
+VIEWS_MET5_BAD := views_met5_old.lef:tracks views_met5_gaps.lef:cover
 
 check-views-bad:
 	@mkdir -p $(VIEW_CHECKS)
@@ -92,6 +104,15 @@ check-views-bad:
 	  for item in $(VIEWS_BAD_ITEMS); do \
 	    grep -q "^FAIL $$item" $(VIEW_CHECKS)/views_bad.txt || { echo "check_views passed $$item"; exit 1; }; \
 	  done
+	@for case in $(VIEWS_MET5_BAD); do \
+	  lef=$${case%:*}; expected=lef:met5/$${case#*:}; report=$(VIEW_CHECKS)/$${lef%.lef}.txt; \
+	  python3 scripts/check_views.py tests/cases/views_bad.v tests/cases/$$lef tests/cases/views_bad_ss_100C_1v60.lib \
+	    > $$report; status=$$?; grep '^[A-Z]* lef:met5/' $$report; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL $$expected:" $$report; then \
+	    echo "check_views did not fail $$lef on $$expected (status $$status)"; exit 1; fi; \
+	  if grep '^FAIL lef:met5/' $$report | grep -qv "^FAIL $$expected:"; then \
+	    echo "check_views failed $$lef on another met5 item"; exit 1; fi; \
+	done
 	@python3 scripts/check_views.py $(VIEWS_BAD) tests/cases/views_truncated_ss_100C_1v60.lib \
 	  > $(VIEW_CHECKS)/views_truncated.txt; status=$$?; tail -1 $(VIEW_CHECKS)/views_truncated.txt; \
 	  if [ $$status -ne 2 ]; then echo "check_views read a Liberty view cut short (status $$status)"; exit 1; fi

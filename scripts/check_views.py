@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the hand-off views to the block's ports: pin edges and layers in the LEF, ports and arcs in each Liberty view.
+"""Holds the hand-off views to the block: pins and met5 supply tracks in the LEF, ports and arcs in each Liberty view.
 
 Run as: check_views.py NETLIST LEF LIBERTY... , or check_views.py timing with the options below.
 Exit 0 when every item passes, 1 when one fails, 2 when the check cannot run.
@@ -17,6 +17,7 @@ CLOCK = "clk"
 RESET = "rst_n"
 PIN_LAYER = "met3"
 SUPPLY_LAYER = "met5"
+SIGNAL_TOP_LAYER = "met4"
 SUPPLIES = {"VPWR": "POWER", "VGND": "GROUND"}
 
 # planned edge of every signal port, the first pattern that matches the whole name binds
@@ -142,10 +143,12 @@ def read_idle_ports(path, ports):
 # LEF
 
 def read_lef(path):
-    """The macro's size and each pin's direction, use and port shapes as (layer, x0, y0, x1, y1)."""
+    """The macro's size, each pin's direction, use and port shapes, and the obstructions, shapes as
+    (layer, x0, y0, x1, y1)."""
     macro = None
     size = None
     pins = {}
+    obstructions = []
     pin = None
     layer = None
     section = []
@@ -218,9 +221,12 @@ def read_lef(path):
                 values = [w for w in words[1:] if w != ";"]
                 if len(values) != 4 or layer is None:
                     raise ParseError(f"{where}: cannot read {' '.join(words)}")
+                x0, y0, x1, y1 = (float(v) for v in values)
+                shape = (layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
                 if context == "PORT":
-                    x0, y0, x1, y1 = (float(v) for v in values)
-                    pin["shapes"].append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                    pin["shapes"].append(shape)
+                else:
+                    obstructions.append(shape)
             elif context == "OBS" and keyword in ("POLYGON", "VIA"):
                 continue
             else:
@@ -229,7 +235,7 @@ def read_lef(path):
         raise ParseError(f"{path}: ends inside {section[-1][0] if section else ' '.join(statement)}")
     if macro is None or size is None:
         raise ParseError(f"{path}: no macro with a size")
-    return macro, size, pins
+    return macro, size, pins, obstructions
 
 
 # Liberty
@@ -387,7 +393,7 @@ def clock_to_output(pin):
 
 # checks of the views
 
-def check_lef(ports, macro, size, pins):
+def check_lef(ports, macro, size, pins, obstructions):
     item("lef:macro", macro == TOP, f"macro {macro}, {size[0]} by {size[1]} um")
     width, height = size
     missing = [name for name in ports if name not in pins]
@@ -425,6 +431,58 @@ def check_lef(ports, macro, size, pins):
         layers = {shape[0] for shape in pin["shapes"]}
         item(f"lef:supply/{name}", pin["use"] == use and layers == {SUPPLY_LAYER},
              f"use {pin['use']}, {len(pin['shapes'])} shapes on {sorted(layers)}")
+    check_supply_tracks(size, pins, obstructions)
+
+
+def overlap(first, second):
+    return (min(first[2], second[2]) - max(first[0], second[0]) > 1e-6 and
+            min(first[3], second[3]) - max(first[1], second[1]) > 1e-6)
+
+
+def inside(x, y, rect):
+    return rect[0] < x < rect[2] and rect[1] < y < rect[3]
+
+
+def check_supply_tracks(size, pins, obstructions):
+    """The chip's straps run over the block onto the supply pins, so met5 must be open along each pin's track from
+    die edge to die edge, and obstructed everywhere else above the block's met4."""
+    width, height = size
+    tracks = {}
+    for name, pin in sorted(pins.items()):
+        if pin["use"] not in SUPPLIES.values():
+            continue
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            if layer != SUPPLY_LAYER:
+                continue
+            if x1 - x0 >= y1 - y0:
+                tracks[f"{name} at y {y0:.3f}"] = (0.0, y0, width, y1)
+            else:
+                tracks[f"{name} at x {x0:.3f}"] = (x0, 0.0, x1, height)
+    top = [shape[1:] for shape in obstructions if shape[0] == SUPPLY_LAYER]
+    below = [shape[1:] for shape in obstructions if shape[0] == SIGNAL_TOP_LAYER]
+
+    blocked = [label for label, track in tracks.items() if any(overlap(track, rect) for rect in top)]
+    item(f"lef:{SUPPLY_LAYER}/tracks", tracks and not blocked,
+         f"{len(tracks)} supply tracks from edge to edge, {len(blocked)} obstructed {listed(blocked)}")
+
+    # Cut the plane at every edge of every rectangle and test the middle of each piece.
+    rects = list(tracks.values()) + top + below
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    ys = sorted({value for rect in rects for value in (rect[1], rect[3])})
+    uncovered = []
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if x1 - x0 < 1e-3 or y1 - y0 < 1e-3:
+                continue
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if not any(inside(x, y, rect) for rect in below):
+                continue
+            if any(inside(x, y, rect) for rect in top + list(tracks.values())):
+                continue
+            uncovered.append(f"({x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f})")
+    item(f"lef:{SUPPLY_LAYER}/cover", below and not uncovered,
+         f"{len(below)} {SIGNAL_TOP_LAYER} obstructions, {len(uncovered)} pieces over them open on {SUPPLY_LAYER} "
+         f"off the supply tracks {listed(uncovered, 3)}")
 
 
 def check_liberty(ports, idle, path, library):
