@@ -9,6 +9,12 @@ if ! make --no-print-directory gds; then
     exit 1
 fi
 
+# hand-off views, which sign-off holds equal to the committed ones
+if ! make --no-print-directory views; then
+    echo "the hand-off views were not written"
+    exit 1
+fi
+
 # sign-off first, since the timing statement reads its report
 checks=(
     "signoff-run"
@@ -19,6 +25,7 @@ checks=(
     "four-state"
     "utilization"
     "timing-statement"
+    "check-views"
 )
 passed=0
 failed=0

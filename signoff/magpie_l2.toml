@@ -18,6 +18,15 @@ sdc = ["constraints/magpie_l2.shift.sdc"]
 name = "capture"
 sdc = ["constraints/magpie_l2.capture.sdc"]
 
+# Hand-off views, written by make views from the final database and committed
+[[rebuilt]]
+committed = "views/magpie_l2.lef"
+built = "build/views/magpie_l2.lef"
+
+[[rebuilt]]
+committed = "views/magpie_l2_*.lib"
+built = "build/views/magpie_l2_*.lib"
+
 # The flow's copies of the kit's LEFs, with an antenna gate area on every input pin (flow/grade.py)
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
