@@ -8,13 +8,13 @@ magpie_l2,bench_store_mix_per_cycle,1
 magpie_l2,cell_area_um2,585544
 magpie_l2,core_area_um2,4.85746e+06
 magpie_l2,die_area_um2,4.95842e+06
-magpie_l2,excepted_endpoints,3836
-magpie_l2,exceptions,8
+magpie_l2,excepted_endpoints,7666
+magpie_l2,exceptions,12
 magpie_l2,hold_slack_ns,0.023009
 magpie_l2,max_delays_ns,62.5
 magpie_l2,period_ns,12.5
 magpie_l2,power_mw,141.22
 magpie_l2,setup_slack_ns,0.136415
 magpie_l2,synth_cells,51998
-magpie_l2,timed_endpoints,34618
+magpie_l2,timed_endpoints,51931
 magpie_l2,wire_length_um,4.37542e+06
