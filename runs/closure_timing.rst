@@ -476,6 +476,45 @@ The tree, global-route, antenna and final stages also read the SDC before their 
 extracted, so their port-path hold figures can carry the same offset. They were not rerun. Hold at ss and tt was
 not compared, and the repair in the touch-up round was not rerun with the new order.
 
+Trial of the order
+~~~~~~~~~~~~~~~~~~
+
+trials/hold_order.tcl runs the touch-up round's repair (its slew, setup and hold repair with the round's margins,
+on placement estimates of the touched nets) on run release-9's ECO database and its three SPEFs, once in each
+order, and writes nothing. The two sessions differ only in where the SDC is read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's estimate)
+     - SDC before SPEF (flow)
+     - SPEF before SDC
+   * - hold at ff before repair
+     - +0.049 ns
+     - +0.025 ns
+   * - ``fab_snp_opcode[2]`` hold before repair
+     - +0.057 ns
+     - +0.025 ns
+   * - setup endpoints repaired
+     - 27
+     - 25
+   * - cells added (buffers, hold delay cells)
+     - 4 (2, 2)
+     - 7 (2, 5)
+   * - cells resized
+     - 14
+     - 13
+   * - ``fab_snp_opcode[2]`` hold after repair
+     - +0.057 ns
+     - +0.390 ns
+   * - worst hold and setup after repair
+     - +0.054 ns, +0.208 ns
+     - +0.052 ns, +0.208 ns
+
+With the new order the round puts three more delay cells on east-port inputs, one of them on ``fab_snp_opcode[2]``,
+whose hold arc in the Liberty view would then move by about 0.33 ns. The rest of the repair is nearly the same. The
+trial stops before legalization and routing, so what the reroute makes of it is not known.
+
 Decision for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
