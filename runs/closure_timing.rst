@@ -512,7 +512,7 @@ order, and writes nothing. The two sessions differ only in where the SDC is read
      - +0.052 ns, +0.208 ns
 
 With the new order the round puts three more delay cells on east-port inputs, one of them on ``fab_snp_opcode[2]``,
-whose hold arc in the Liberty view would then move by about 0.33 ns. The rest of the repair is nearly the same. The
+whose hold arc in the Liberty view would then move by about 0.36 ns. The rest of the repair is nearly the same. The
 trial stops before legalization and routing, so what the reroute makes of it is not known.
 
 Decision for release 1.1
