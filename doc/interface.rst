@@ -25,7 +25,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - the only clock, 12.5 ns in functional mode and 50 ns in scan shift
+     - the only clock, 12.5 ns in functional mode and 50 ns in scan shift and capture
    * - ``rst_n``
      - in
      - 1
