@@ -4,10 +4,12 @@ Integration notes
 Each of the four cores has its own Magpie-L2. The block is a hard macro with the core on its west edge and the
 coherent fabric on its east edge. This page is for the chip team that places it, wires it and times it.
 
-Every figure here comes from run release-4, the latest full sign-off run (``make signoff`` at commit 50314bd from an
-empty build folder), or from the views written from its database, and each table says which run made it. Sign-off's
-verdict on run release-4 is still SIGNOFF FAIL, so the block is not signed off and the views carry its open misses
-(section Open misses below).
+Release 1.1 is commit a04e88e. Its release run, run release-10, is ``make signoff`` in a fresh clone with an
+empty build folder, and it writes the hand-off views from its own final database. Every figure here comes from that
+run unless its table says otherwise. The flow to GDS is the one of run release-9, the previous full run.
+Sign-off's verdict on run release-10 is SIGNOFF PASS. One of the project's own checks, the clock trunk layers,
+fails, so the block is not signed off (section Open items below). That miss is inside the block and changes nothing
+at its boundary.
 
 Outline and pins
 ----------------
@@ -15,7 +17,7 @@ Outline and pins
 The outline is a rectangle about 1.6:1, wide east-west, fixed at RTL freeze. All coordinates here are for the block
 in R0, with the origin at the lower left corner of the die, which the LEF, DEF and GDS share.
 
-.. list-table:: Outline (run release-4)
+.. list-table:: Outline (run release-10)
    :header-rows: 1
 
    * - Item
@@ -31,7 +33,7 @@ Every signal pin is a met3 rectangle, 0.8 um deep and 0.3 um wide, on the west o
 deep). No pin sits on the north or south edge. Pins are at least two met3 tracks apart, and the exact places are in
 the LEF.
 
-.. list-table:: Pin edges (run release-4)
+.. list-table:: Pin edges (run release-10)
    :header-rows: 1
 
    * - Edge
@@ -55,7 +57,7 @@ Obstructions
 ~~~~~~~~~~~~
 
 ``make views`` writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. Every layer on which the block
-holds any shape is therefore obstructed by one rectangle over the whole block. Written from the release-4 database,
+holds any shape is therefore obstructed by one rectangle over the whole block. Written from the release-10 database,
 the abstract obstructs nwell, pwell, li1 and met1 to met4, each from (0, 10.64) to (2810.65, 1752.48) um. Met5 is
 obstructed over the same area except along the supply tracks (section Met5 over the block).
 
@@ -75,7 +77,7 @@ The block's own grid is met1 rails on every cell row and vertical met4 straps, 1
 side below it through via4, so the block's only connection to the chip grid is at these straps (flow/pdn.tcl). The
 SRAMs' ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
-.. list-table:: Supply pins on met5 (run release-4)
+.. list-table:: Supply pins on met5 (run release-10)
    :header-rows: 1
 
    * - Net
@@ -100,13 +102,13 @@ Sign-off measured the block's static drop with every one of the 64 met5 pin shap
 The resistance of the met5 straps themselves is therefore not in the block's figure. It belongs to the chip grid,
 and the chip must count it in its own share together with the drop from its pads to the block's edges.
 
-.. list-table:: Power and static drop on the workload (run release-4, ``test=workload``, func, tt_025C_1v80)
+.. list-table:: Power and static drop on the workload (run release-10, ``test=workload``, func, tt_025C_1v80)
    :header-rows: 1
 
    * - Item
      - Value
    * - Total power
-     - 140.8 mW (SRAMs 84.4, registers 22.2, clock network 18.7, combinational logic 15.4), 0.11 mW of it leakage
+     - 141.2 mW (SRAMs 84.4, registers 22.2, clock network 18.9, combinational logic 15.8), 0.11 mW of it leakage
    * - Static drop, ``VPWR``
      - 0.061% (1.09 mV, worst at ``u_data_ram2``)
    * - Static drop, ``VGND``
@@ -137,16 +139,16 @@ lies on a track (``lef:met5/tracks``) or when met5 above the met4 obstruction is
 Clock
 -----
 
-``clk`` is the only clock, 12.5 ns (80 MHz) in functional mode and 50 ns (20 MHz) in scan shift. It enters on met3
-at the west edge at y = 879.58 um, where two clkbuf_16 take it to the middle of the channel. From there a balanced
-double-width trunk on met3, with met4 branches into the gaps between macros, feeds 1,400 buffers and delay cells and
-49 clock gates, down to the 7,271 registers and the fourteen SRAM clock pins.
+``clk`` is the only clock, 12.5 ns (80 MHz) in functional mode and 50 ns (20 MHz) in scan shift and capture. It enters
+on met3 at the west edge at y = 879.58 um, where two clkbuf_16 take it to the middle of the channel. From there a
+balanced double-width trunk on met3, with met4 branches into the gaps between macros, feeds 1,413 buffers and delay
+cells and 49 clock gates, down to the 7,271 registers and the fourteen SRAM clock pins.
 
 The chip's tree should take ``clk`` as one sink with the insertion delay below and balance it against the core's and
 the fabric's registers. The Liberty views are written with the clock propagated, so they give this delay as minimum and
 maximum clock tree path arcs on ``clk``.
 
-.. list-table:: Insertion delay and skew by corner (run release-4)
+.. list-table:: Insertion delay and skew by corner (run release-10)
    :header-rows: 1
 
    * - Corner
@@ -157,41 +159,42 @@ maximum clock tree path arcs on ``clk``.
      - Port-register skew, sign-off (ns)
      - Worst clock-pin slew (ns)
    * - ss_100C_1v60
-     - 4.672 / 4.912 / 5.166
-     - 0.494
-     - 4.913, 0.388
-     - 4.551
-     - 0.293
+     - 4.673 / 4.918 / 5.169
+     - 0.496
+     - 5.446, 0.400
+     - 4.578
+     - 0.320
      - 0.208
    * - tt_025C_1v80
-     - 2.663 / 2.833 / 2.983
-     - 0.320
-     - 2.833, 0.197
-     - 2.554
-     - 0.163
+     - 2.660 / 2.837 / 2.985
+     - 0.325
+     - 3.114, 0.204
+     - 2.573
+     - 0.179
      - 0.136
    * - ff_n40C_1v95
-     - 1.831 / 1.960 / 2.065
-     - 0.234
-     - 1.959, 0.125
-     - 1.700
-     - 0.107
+     - 1.829 / 1.962 / 2.066
+     - 0.237
+     - 2.143, 0.129
+     - 1.711
+     - 0.117
      - 0.105
 
 The insertion delay, skew and slew columns come from ``make clock-report`` on the final database, which times the
 tree on the placement estimate of the parasitics with the late derates of the functional SDC. The two sign-off
 columns are on extracted parasitics and take the mean of early and late arrival. Sign-off holds the port registers
-within 0.5 ns of that mean and every clock pin to 150 ps at typical, and both held in run release-4 (137 ps at
+within 0.5 ns of that mean and every clock pin to 150 ps at typical, and both held in run release-10 (143 ps at
 typical on sign-off's extraction).
 
 Port budgets
 ------------
 
-The block was closed against the budgets below (constraints/magpie_l2.func.sdc and constraints/magpie_l2.shift.sdc).
-Every output comes from a flop, and every input goes into a flop or skid buffer before any logic that reaches an
-output, so no path runs through the block. Budgets count from the block's mean clock arrival at its registers.
-Both SDCs give as ``-reference_pin`` the register clock pin whose arrival lies nearest that mean, found by the
-sign-off command's ``sdc.tcl``, so they read only where that command is installed.
+The block was closed against the budgets below, one SDC for each mode (constraints/magpie_l2.func.sdc,
+magpie_l2.shift.sdc and magpie_l2.capture.sdc). Every output comes from a flop, and every input goes into a flop or
+skid buffer before any logic that reaches an output, so no path runs through the block. Budgets count from the block's
+mean clock arrival at its registers. Each SDC gives as ``-reference_pin`` the register clock pin whose arrival lies
+nearest that mean, found by the sign-off command's ``sdc.tcl``, so the SDCs read only where that command is
+installed.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -213,30 +216,35 @@ sign-off command's ``sdc.tcl``, so they read only where that command is installe
      - 5.0, 0
      - 5.0, 0
    * - every port but ``clk`` and ``rst_n``
-     - shift
+     - shift, capture
      - 20.0, 0
      - 20.0, 0
    * - ``rst_n``
-     - both
-     - no input delay; ``set_max_delay`` of one period with clock latency ignored, no hold check
+     - every mode
+     - none, but a ``set_max_delay`` of one period (12.5 or 50 ns) with clock latency ignored, and no hold check
      -
 
 Each port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 20 fF in the block's own timing. The clock carries
 0.375 ns of setup and 0.05 ns of hold uncertainty, and functional mode holds ``scan_en`` and ``test_mode`` at 0 by
 case analysis.
 
-.. list-table:: Port paths (run release-4, func)
+.. list-table:: Port paths (run release-10, func)
    :header-rows: 1
 
    * - Check
      - Worst slack (ns)
      - Path
    * - output setup at ss_100C_1v60
-     - +1.417
-     - ``u_meb.request_out`` to ``fab_req_data[90]``
+     - +1.555
+     - ``u_meb.request_out`` to ``fab_req_data[99]``
    * - output hold at ff_n40C_1v95
-     - +0.364
+     - +0.367
      - ``u_meb.request_data[0][46]`` to ``fab_req_data[46]``
+   * - input hold at ff_n40C_1v95
+     - +0.023
+     - ``fab_snp_opcode[2]`` to ``u_snoop.opcode[2]``
+
+The input hold figure is the block's worst hold path in every mode. It is sign-off's figure on its own extraction.
 
 Reset, test_mode and scan_en
 ----------------------------
@@ -254,8 +262,7 @@ Magpie-L2 interface, section Reset, gives the whole behaviour.
 
 ``test_mode`` and ``scan_en`` must be 0 in functional use. In scan shift both are 1: every scan flop takes its scan
 input, the 49 clock gates stay open, and ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches every
-flop's reset directly and must be held high while the tester shifts. Capture with ``test_mode`` at 1 and ``scan_en``
-at 0 is not a mode of either SDC and has not been timed.
+flop's reset directly and must be held high while the tester shifts. Capture is described under Scan capture below.
 
 Scan chains
 -----------
@@ -318,10 +325,45 @@ The ``scan_in`` pins lie at y = 1252.90 um (``scan_in[7]``) to 1262.42 um (``sca
 The full list of each chain, in shift order, is build/magpie_l2/scan_chains.json, written by the placement stage.
 The table gives each flop by its register. Array registers are named by element and then bit, so
 ``u_meb.request_data[1][126]`` is bit 126 of entry 1. The instance in the netlist carries the synthesis suffix (for
-example ``u_config.inject_bit[5]$_DFFE_PN0P_``). In run release-4, ``make scan-shift`` shifted alternating bits, a
+example ``u_config.inject_bit[5]$_DFFE_PN0P_``). In run release-10, ``make scan-shift`` shifted alternating bits, a
 walking one and pseudo-random bits through every chain of the final database's netlist, and all eight chains matched
 with no unknown output. That simulation has no delays. Sign-off's hold check in shift mode passed at every corner in
-the same run, with +0.009 ns at ff.
+the same run, with +0.023 ns at ff.
+
+Scan capture
+~~~~~~~~~~~~
+
+The tester holds ``test_mode`` at 1 through the whole pattern and ``rst_n`` high. It shifts a pattern in with
+``scan_en`` at 1, drops ``scan_en`` to 0 for the capture edges, and raises it again to shift the result out, with
+``clk`` at 50 ns throughout. During capture every flop takes its functional input, the clock gates follow their own
+enables, and every flop's reset still comes straight from ``rst_n``. Every mode holds ``scan_en`` constant by case
+analysis, so the block's own timing never sees it switch between shift and capture. The Liberty views carry setup
+and hold arcs on ``scan_en``, and the chip must time that change with them.
+
+Sign-off times this as mode ``capture`` (constraints/magpie_l2.capture.sdc): ``clk`` at 50 ns with the functional
+uncertainty and end-of-life derates, 20 ns input and output budgets on every port but ``clk`` and ``rst_n``, and
+``rst_n`` bounded by a ``set_max_delay`` of 50 ns with no hold check. Capture at 12.5 ns with ``test_mode`` at 1 is
+not a mode of any SDC and has not been timed, so an at-speed capture pulse is not covered.
+
+.. list-table:: Capture mode, worst slack (run release-10)
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - ss_100C_1v60
+     - +20.779
+     - +0.243
+   * - tt_025C_1v80
+     - +22.444
+     - +0.087
+   * - ff_n40C_1v95
+     - +23.080
+     - +0.023
+
+The worst setup path is an SRAM read into its capture flop (``u_tag_ram1`` ``dout0[16]`` to
+``u_tag_ram1.p0_rdata[16]``), and the worst hold path is the same port input as in functional mode. Both figures
+equal those of mode ``shift``.
 
 What the fabric must do
 -----------------------
@@ -363,7 +405,7 @@ derates go into the session instead, as scaled copies of the cell libraries and 
 because ``write_timing_model`` sets the SDC's derates aside. The Liberty arcs therefore already carry the end-of-life
 derate (cells 1.1025 late and 0.95 early, nets 1.05 and 0.95) and the SRAM derate (1.213 late and 0.855 early). The
 chip must set the cell derate of the block's instance to 1.0, or the derates count twice. With the case analysis left
-out, ``scan_en`` and ``test_mode`` have arcs for the chip's shift timing.
+out, ``scan_en`` and ``test_mode`` have arcs for the chip's shift and capture timing.
 
 .. list-table:: Which view to use
    :header-rows: 1
@@ -394,7 +436,7 @@ out, ``scan_en`` and ``test_mode`` have arcs for the chip's shift timing.
      - ``magpie_l2_ss_100C_1v60.spef``, ``magpie_l2_tt_025C_1v80.spef``, ``magpie_l2_ff_n40C_1v95.spef``
      - flat timing of the netlist at the same corner, not derated
    * - SDC
-     - ``magpie_l2.func.sdc``, ``magpie_l2.shift.sdc``
+     - ``magpie_l2.func.sdc``, ``magpie_l2.shift.sdc``, ``magpie_l2.capture.sdc``
      - the block's own constraints in each mode, for flat timing
 
 The SRAM Liberty of the kit is typical only (TT, 1.8 V, 25 C) and serves all three corners, derated by 10% in each
@@ -412,49 +454,34 @@ second build from the same database gives the same bytes, and sign-off compares 
 build (the LEF exactly, the Liberty figures within 1%). ``make views-update`` copies a new build into ``views/``. The
 GDS, the netlist, the SPEF and the SDC copies are never committed and must be built.
 
-The check of the views written from run release-4's database passed every item. With ideal port drivers it found
-the ss view within 29 ps of the flat block for setup and within 39 ps for clock-to-output, always on the pessimistic
-side. Two limits of the views matter to the chip:
+``make signoff`` writes the views after the GDS and runs the view check among its own checks. In run release-10
+every item passed, the met5 tracks and cover among them, and sign-off found the committed LEF and Liberty views equal
+to the fresh build. With ideal port drivers the check found the ss view within 39 ps of the flat block for setup and
+within 35 ps for clock-to-output, always on the pessimistic side. Two limits of the views matter to the chip:
 
-- Each output has one clock-to-output table, the latest. The flat block's earliest clock-to-output at ss is 0.87 to
-  3.41 ns shorter, down to 5.311 ns (``fab_req_data[100]``), so hold checks that the chip makes on paths from the
+- Each output has one clock-to-output table, the latest. The flat block's earliest clock-to-output at ss is 0.88 to
+  3.51 ns shorter, down to 5.336 ns (``fab_req_data[46]``), so hold checks that the chip makes on paths from the
   block's outputs are optimistic by that much. Such paths should be timed flat or held to the flat figure.
-- With a sky130_fd_sc_hd__buf_4 driving each input at the top, the view is optimistic for setup by up to 0.156 ns
-  (``core_req_write``) and for clock-to-output by up to 0.058 ns, because its constraints were taken at ideal slew.
+- With a sky130_fd_sc_hd__buf_4 driving each input at the top, the view is optimistic for setup by up to 0.123 ns
+  (``core_req_wdata[121]``) and for clock-to-output by up to 0.057 ns, because its constraints were taken at ideal
+  slew.
 
-Open misses
------------
+Open items
+----------
 
-Run release-4 left the misses below, each with a row in signoff/pending, and the views written from its database
-carry them. The figures are sign-off's own, except for the clock trunk layers, which come from ``make
-trunk-layers``. Sign-off also failed its record check, because runs/signoff.csv lacks one of the run's figures
-(``timed_endpoints``). That failure concerns the run record, not the design.
+One of the project's own checks fails in run release-10 and stands in signoff/pending. It concerns wiring inside
+the block and changes nothing at its boundary.
 
-.. list-table:: Open misses (run release-4)
+.. list-table:: Open items (run release-10)
    :header-rows: 1
 
    * - Check
      - Result
      - Effect on integration
-   * - setup, func, ss_100C_1v60
-     - -0.376 ns on 41 of 14,954 endpoints, 3.578 ns in all (worst from ``u_scrub.way`` to
-       ``u_data_ram0.u_macro/din0[6]``). 28 of the endpoints are SRAM write-data inputs and 11 are MEB registers.
-     - internal only, but the block misses 80 MHz at ss until it is closed
-   * - data slew, ss_100C_1v60 and tt_025C_1v80
-     - 267 pins over 1.0 ns at ss (worst 1.718 ns), 2 at tt (worst 1.066 ns)
-     - internal only
-   * - capacitance, ss_100C_1v60
-     - 1 cell output over its limit (159.1 fF against 140.1 fF)
-     - internal only
    * - clock trunk layers (``make trunk-layers``)
-     - 31 of the 68 feed, trunk and branch nets have met1 or met2 pieces away from their pins, 116 pieces up to
-       57.3 um long
-     - internal only
+     - every feed, trunk and branch net carries the double-width rule, but 20 of the 68 have met1 or met2 pieces
+       away from their pins, 59 pieces up to 14.6 um long, and the root net has no met3 or met4 wire
+     - none
 
-Two misses of run release-3 are closed in release-4. Hold passes at every corner in both modes (+0.009 ns at ff),
-and the comparison of the final netlist with the RTL proves all 442 outputs, 7,279 registers and 409 macro inputs
-equal. An ECO round on release-4's routed database was tried and not kept, because its incremental detailed route
-left 47 clock nets in pieces, so the release database is the routed database as detailed routing left it.
-
-DRC and LVS in run release-4 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not check
-density. The chip's own density check and fill must therefore cover the block.
+DRC and LVS in run release-10 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not
+check density. The chip's own density check and fill must therefore cover the block.

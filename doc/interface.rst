@@ -463,7 +463,7 @@ These are the outcomes wherever two requests meet on one line, set, row or resou
    * - Snoop to a line being written back
      - answered hit with the line's data from the eviction buffer; the write-back still goes out
    * - Scrub write-back and any other port-0 write to the same set and way (snoop, store, refill, other way's lock
-     change)
+       change)
      - the scrub write-back is cancelled if the other write was granted in or after the cycle of the scrub's tag read;
        a scrub write-back never restores a state, lock bit or data that a later write changed
    * - Port-1 read and port-0 write of the same row in one cycle

@@ -25,17 +25,18 @@ keeps every path in one timing run.
      - Value
    * - Clock
      - ``clk``
-     - 12.5 ns in mode ``func``, 50 ns in mode ``shift``
+     - 12.5 ns in mode ``func``, 50 ns in modes ``shift`` and ``capture``
    * - Reset
      - ``rst_n``
      - active low, asserted asynchronously, released through a two-flop synchronizer (``magpie_reset_sync``)
    * - Modes
-     - ``func``, ``shift``
-     - ``shift`` holds ``test_mode`` and ``scan_en`` at 1 by case analysis, ``func`` holds both at 0
+     - ``func``, ``shift``, ``capture``
+     - by case analysis, ``func`` holds ``test_mode`` and ``scan_en`` at 0, ``shift`` holds both at 1, and
+       ``capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0
 
 There is one clock domain and one reset, so no reset ever leaves part of the block running. While the synchronized
 reset is asserted every valid and ready output is low. The reset synchronizer is bypassed by ``test_mode``, so that
-scan shift controls every flop's reset from the pin.
+in scan shift and capture every flop's reset comes from the pin.
 
 Memories
 --------
@@ -269,22 +270,27 @@ Scan
 
 Every flop but the reset synchronizer's becomes a scan flop before placement. Eight chains of equal length, within
 one flop, are stitched by location after placement, from ``scan_in`` to ``scan_out``. No chain ends on the first stage
-of a synchronizer. Shift runs at 20 MHz.
+of a synchronizer. Shift runs at 20 MHz. Capture uses the same 50 ns clock with ``scan_en`` low, so every flop
+takes its functional input and the clock gates follow their enables.
 
-Final implementation (run release-9)
-------------------------------------
+Final implementation (run release-10)
+-------------------------------------
 
-Run release-9 built the block with ``make signoff`` from an empty build folder at commit 1f1fad3 and signs off. It
-keeps release-4's outline, rows, macro placement and grid. Against run release-6 the trunk rule keeps twice the
-minimum width at single spacing, cells with a trunk-net pin stand 3.5 um clear of the met4 straps, antenna repair
-after global route runs in a session of its own, and the touch-up stage places a diode on each side of a pin that
-post-route repair leaves broken. By the clock report on the final database (placement estimate), registers see
-4.673 / 4.918 / 5.169 ns of insertion delay at ss (skew 0.496 ns), 2.660 / 2.837 / 2.985 ns at tt (0.325 ns) and
-1.829 / 1.962 / 2.066 ns at ff (0.237 ns). After the ECO round and one touch-up round the final database holds
-5,413 antenna diodes and, by the touch-up round's detailed router, 4,375,421 um of wire (met1 1,687,862, met2
-1,214,491, met3 1,230,861 and met4 242,206 um), and the design area is 2,439,210 um2 (50%) before fill. Sign-off
-passes on this database, with setup +0.136 ns at ss and hold +0.023 ns at ff. Runs release-7 (to the ECO round) and release-8 (from the touch-up round) gave the same
-figures. The stage times and sign-off's figures are in the run records. The section below gives run release-4's
+Run release-10 is the release run of release 1.1, ``make signoff`` at commit a04e88e in a fresh clone with
+an empty build folder. Its flow to GDS is the one of run release-9, and sign-off now also times mode ``capture`` and
+holds the committed views equal to a fresh build. It keeps release-4's outline, rows, macro placement and grid.
+Against run release-6 the trunk rule keeps twice the minimum width at single spacing, cells with a trunk-net pin stand
+3.5 um clear of the met4 straps, antenna repair after global route runs in a session of its own, and the touch-up
+stage places a diode on each side of a pin that post-route repair leaves broken.
+
+By the clock report on the final database (placement estimate), registers see 4.673 / 4.918 / 5.169 ns of insertion
+delay at ss (skew 0.496 ns), 2.660 / 2.837 / 2.985 ns at tt (0.325 ns) and 1.829 / 1.962 / 2.066 ns at ff
+(0.237 ns). After the ECO round and one touch-up round the final database holds 5,413 antenna diodes and, by the
+touch-up round's detailed router, 4,375,421 um of wire (met1 1,687,862, met2 1,214,491, met3 1,230,861 and met4
+242,206 um), and the design area is 2,439,210 um2 (50%) before fill. Sign-off passes on this database, with setup
++0.136 ns at ss in ``func`` and +20.779 ns in ``shift`` and ``capture``, and hold +0.023 ns at ff in every mode. The
+clock trunk layer check fails on it with 59 met1 and met2 pieces on 20 of the 68 trunk and branch nets, as in run
+release-9. The stage times and sign-off's figures are in the run record. The section below gives run release-4's
 figures, which the outline, macros, grid and power follow.
 
 Final implementation (run release-4)

@@ -315,3 +315,13 @@ reports (cells and macros) with the utilization of the core.
      - 0 (sign-off DRC clean, no net in pieces); 59 trunk pieces up to 14.6 um on 20 nets
      - 2,439,210 um2, 50% before fill
      - release_9.rst, closure_trunk.rst
+   * - release-10
+     - 0292d71, a04e88e (release 1.1, fresh clone, empty build folder): release-9's flow
+     - GDS, the views and the full sign-off run in modes func, shift and capture, ``make signoff``
+     - -0.217 route, -0.093 ECO, +0.136 touch-up (sign-off +0.136)
+     - -0.827 route, -0.150 ECO, 0 touch-up
+     - +0.037 route, +0.049 ECO, +0.052 touch-up (sign-off +0.023 at ff)
+     - 0
+     - 0 (sign-off DRC clean, no net in pieces); 59 trunk pieces up to 14.6 um on 20 nets
+     - 2,439,210 um2, 50% before fill
+     - release_1_1.rst, closure_trunk.rst
