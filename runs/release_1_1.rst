@@ -78,7 +78,6 @@ Verdict
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 1 s
    PASS  crossings    6 of 6 items passed, 141 s
    PASS  electrical   28 of 28 items passed, 526 s
@@ -91,8 +90,8 @@ Verdict
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS magpie_l2: 30 passed; not applicable: lock, frozen, levels, faults
 
-Sign-off's lock check read N/A, because the fresh clone sat in a cache folder with no lock folder beside it, so
-it had nothing to compare. The same check passed at the release commit in the project's own checkout (3 of 3 items,
+Sign-off's lock check read N/A (its line is left out of the lines above), because the fresh clone sat in a cache
+folder with no lock folder beside it, so it had nothing to compare. The same check passed at the release commit in the project's own checkout (3 of 3 items,
 in the ``--record`` run below), and CI runs it on every landing.
 
 Against run release-9 two things change in the verdict. Capture mode adds its items to the timing checks: on a copy
@@ -132,7 +131,6 @@ check N/A for the reason above. The bars ran from 00:11 to 00:42, beside the sig
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 1 s
    PASS  slack        66 of 66 items passed, 445 s
    PASS  lvs          11 of 11 items passed, 1079 s
