@@ -1,6 +1,6 @@
 # Magpie-L2 clock tree stage and clock report: make cts, clock-report, clock-report-bad
 
-.PHONY: cts clock-report clock-report-bad
+.PHONY: cts trunk clock-report clock-report-bad
 
 # clock tree
 $(OUT)/cts.hash: FORCE
@@ -10,6 +10,22 @@ $(OUT)/5_cts.odb: $(OUT)/4_place.odb $(OUT)/cts.hash $(KIT)/kit.hash
 	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
 
 cts: $(OUT)/5_cts.odb
+
+# clock trunk, routed alone before every other net (flow/trunk.tcl), with the trunk-layers script on its database
+TRUNK_LAYERS = openroad -no_init -exit -python scripts/trunk_layers.py
+define trunk_report
+	@$(TRUNK_LAYERS) $(1) scripts/trunk_layers.json > $(OUT)/logs/$(2)_trunk_layers.txt 2>&1; status=$$?; \
+	  tail -1 $(OUT)/logs/$(2)_trunk_layers.txt; [ $$status -le 1 ] || { echo "the trunk-layers script could not run on $(1)"; exit 1; }
+endef
+
+$(OUT)/trunk.hash: FORCE
+	$(call stamp,flow/trunk.tcl flow/trunk_nets.tcl flow/setup.tcl scripts/trunk_layers.json,)
+
+$(OUT)/5_trunk.odb: $(OUT)/5_cts.odb $(OUT)/trunk.hash
+	$(call run,5_trunk,$(OPENROAD) flow/trunk.tcl)
+	$(call trunk_report,$@,5_trunk)
+
+trunk: $(OUT)/5_trunk.odb
 
 # Insertion delay, skew and slew of the tree, one session per corner. CLOCK_DB may name a later checkpoint.
 CLOCK_DB ?= $(OUT)/5_cts.odb

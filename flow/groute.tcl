@@ -2,7 +2,7 @@
 # its own (flow/antennas.tcl).
 source [file dirname [info script]]/setup.tcl
 
-read_db $out/5_cts.odb
+read_db $out/5_trunk.odb
 exclude_cells
 set ::clock_tree_built 1
 read_sdc_strict $out/1_synth.sdc

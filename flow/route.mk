@@ -7,14 +7,14 @@
 LATE_CORNERS := ss tt ff
 
 $(OUT)/groute.hash: FORCE
-	$(call stamp,flow/groute.tcl flow/setup.tcl,$(LATE_CORNERS))
+	$(call stamp,flow/groute.tcl flow/trunk_nets.tcl flow/setup.tcl,$(LATE_CORNERS))
 
-$(OUT)/6_groute_repair.odb: $(OUT)/5_cts.odb $(OUT)/groute.hash
+$(OUT)/6_groute_repair.odb: $(OUT)/5_trunk.odb $(OUT)/groute.hash
 	$(call run,6_groute,env FLOW_CORNERS="$(LATE_CORNERS)" $(OPENROAD) flow/groute.tcl)
 
 # antenna repair, in a session of its own on the global-route database
 $(OUT)/antennas.hash: FORCE
-	$(call stamp,flow/antennas.tcl flow/setup.tcl,$(LATE_CORNERS))
+	$(call stamp,flow/antennas.tcl flow/trunk_nets.tcl flow/setup.tcl,$(LATE_CORNERS))
 
 $(OUT)/6_groute.odb: $(OUT)/6_groute_repair.odb $(OUT)/antennas.hash
 	$(call run,6_antennas,env FLOW_CORNERS="$(LATE_CORNERS)" $(OPENROAD) flow/antennas.tcl)
@@ -23,16 +23,17 @@ groute: $(OUT)/6_groute.odb
 
 # detailed route
 $(OUT)/route.hash: FORCE
-	$(call stamp,flow/route.tcl flow/route_checks.tcl flow/setup.tcl,)
+	$(call stamp,flow/route.tcl flow/route_checks.tcl flow/trunk_nets.tcl flow/setup.tcl,)
 
 $(OUT)/6_route.odb: $(OUT)/6_groute.odb $(OUT)/route.hash
 	$(call run,6_route,$(OPENROAD) flow/route.tcl)
+	$(call trunk_report,$@,6_route)
 
 route: $(OUT)/6_route.odb
 
 # filler, supplies and the DEF for streaming, on the database after the ECO and touch-up rounds
 $(OUT)/final.hash: FORCE
-	$(call stamp,flow/final.tcl flow/setup.tcl,)
+	$(call stamp,flow/final.tcl flow/trunk_nets.tcl flow/setup.tcl,)
 
 $(OUT)/7_final.odb: $(OUT)/6_touch.odb $(OUT)/final.hash
 	$(call run,7_final,$(OPENROAD) flow/final.tcl)
