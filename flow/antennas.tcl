@@ -1,5 +1,6 @@
 # Antenna repair on the global-route database, in a session of its own, then the stage's reports
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/trunk_nets.tcl
 
 read_db $out/6_groute_repair.odb
 exclude_cells
@@ -44,10 +45,17 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
+# The trunk nets have their wires and diodes from the trunk stage. They are held as special nets for the repair,
+# which then neither judges nor changes them, and released after it.
+set trunk_nets [trunk::nets]
+set trunk_pins [trunk::pins $trunk_nets]
+trunk::hold $trunk_nets
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 foreach {net rule} $ruled {
     $net setNonDefaultRule $rule
 }
+trunk::release
+trunk::check_pins $trunk_pins $trunk_nets "antenna repair"
 check_placement -verbose
 estimate_parasitics -global_routing
 

@@ -6,7 +6,7 @@
 # repair rounds placed one more diode west of the flop (runs/release_7.rst). This step reads the pins that still
 # violate from the antenna report, places one diode on the nearest free site of the pin's row on each side that has
 # no diode of the net within reach, and routes the net's new pin inside an incremental global route, with the
-# double-width trunk nets routed again as a whole, as the touch-up round does for the nets it changes.
+# trunk nets held as the touch-up round holds them.
 #
 # Procedures only; flow/touch.tcl calls diode_sides::repair.
 
@@ -195,13 +195,7 @@ proc diode_sides::repair {report drc_report} {
     check_placement -verbose
     global_connect
 
-    # The trunk nets are routed again as a whole: with the rule lifted or their wires kept, the scratch trials on
-    # release-7's round left five of them in pieces.
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    # The trunk nets are held as special wiring by the caller (flow/touch.tcl), so the route below leaves them alone.
     global_route -end_incremental
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     return $placed

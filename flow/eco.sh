@@ -23,6 +23,18 @@ extract() {
     done
 }
 
+# The trunk-layers script (scripts/trunk_layers.py): exit 1 lists failures, which the round's log shows; exit 2
+# means that the script could not run.
+trunk_layers() {
+    local status=0
+    openroad -no_init -exit -python scripts/trunk_layers.py $1 scripts/trunk_layers.json > $2 2>&1 || status=$?
+    echo "trunk layers on $(basename $1): $(tail -1 $2)"
+    if [ $status -gt 1 ]; then
+        echo "the trunk-layers script could not run on $1, see $2"
+        exit 1
+    fi
+}
+
 checked=1
 for round in $(seq 1 $rounds); do
     output=$OUT/6_eco_$round.odb
@@ -49,6 +61,10 @@ for round in $(seq 1 $rounds); do
         tail -5 $log/6_eco_${round}_opens.log
         echo "ECO round $round left open nets or could not be checked, see $log/6_eco_${round}_opens.txt"
         exit 1
+    fi
+    # The trunk-layers script on every round's database; a report that cannot be made stops the stage.
+    if [ -f $output ]; then
+        trunk_layers $output $log/6_eco_${round}_trunk_layers.txt
     fi
     if [ ! -f $output ]; then
         echo "round $round: no miss, $(basename $input) is final"

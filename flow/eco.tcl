@@ -1,13 +1,11 @@
 # Timing ECO on the routed database: slew, setup and hold repair on extracted parasitics, then an incremental route
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/trunk_nets.tcl
 
 set input $::env(ECO_IN)
 read_db $input
 exclude_cells
 set ::clock_tree_built 1
-read_sdc_strict $out/1_synth.sdc
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics of the routed input
@@ -31,6 +29,15 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
 foreach corner $corners {
     read_spef -corner $corner ${stem}_$corner.spef
 }
+
+# constraints
+# The SDC is read after the SPEFs, as sign-off reads it. The port delays count from the clock arrival of a
+# reference register (at_mean_arrival), which the SDC computes when it is read; read before the SPEFs, it took the
+# arrival without wires, and the ECO and touch-up rounds read hold at ff about 30 ps above sign-off's on port paths
+# (runs/closure_timing.rst, hold at ff in the flow and in sign-off).
+read_sdc_strict $out/1_synth.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
 
 # figures
 # Setup is timed in the functional mode, hold with the test inputs free so that the shift paths count, at every
@@ -69,6 +76,10 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# trunk nets and their pins as routed
+set trunk_nets [trunk::nets]
+set trunk_pins [trunk::pins $trunk_nets]
 
 # cells as routed
 # Each cell's master, place and nets are kept, so that the cells that repair adds, resizes or reconnects can be
@@ -172,6 +183,9 @@ check_supplies
 # repair's estimate in the global-route stage.
 puts "ECO: [dict size $movable] cells added or resized, [dict size $changed] changed in all, [llength $removed] removed"
 global_route -end_incremental
+# The trunk nets keep the wires of the trunk stage: they are held as special wiring, which the router and the antenna
+# repair leave alone, and get their wires back before the checks (flow/trunk_nets.tcl).
+trunk::hold $trunk_nets
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -208,6 +222,8 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 set_thread_count 4
+trunk::release
+trunk::check_pins $trunk_pins $trunk_nets "ECO round"
 
 # checks
 source [file dirname [info script]]/route_checks.tcl

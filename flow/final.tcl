@@ -1,8 +1,11 @@
 # Final database: filler cells, supplies, checks, DEF for streaming, timing on extracted parasitics
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/trunk_nets.tcl
 
 read_db $out/6_touch.odb
 exclude_cells
+set trunk_nets [trunk::nets]
+set trunk_pins [trunk::pins $trunk_nets]
 
 # filler
 # Plain fill only. Decap cells would not lower the static drop that sign-off judges, and placed after routing
@@ -27,6 +30,8 @@ foreach net [$block getNets] {
     }
 }
 puts "nets renamed apart from cells: $renamed"
+
+trunk::check_pins $trunk_pins $trunk_nets "final"
 
 # checkpoints
 # Both are written before extraction, which drops the router's patches from the database. The database takes its

@@ -1,6 +1,7 @@
 # Global routing: layer budget and timing repair on global-route parasitics. Antenna repair follows in a session of
 # its own (flow/antennas.tcl).
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/trunk_nets.tcl
 
 read_db $out/5_trunk.odb
 exclude_cells
@@ -14,7 +15,9 @@ set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # layers
-# Signals stay on met1 to met4. The clock nets keep the layers and the non-default rule of the clock stage. The
+# The trunk nets already have their wires from the trunk stage. They are routed globally here like every other net,
+# so that their guides take up capacity and the repair estimates their wire, and the detailed route keeps their
+# wires (flow/route.tcl). Signals stay on met1 to met4. The clock nets keep the layers and the non-default rule of the clock stage. The
 # adjustments reserve part of each layer for the detailed router, most on met1 where the cell pins and rails sit.
 set_routing_layers -signal met1-met4
 set_global_routing_layer_adjustment met1 0.45
@@ -24,6 +27,8 @@ set_global_routing_layer_adjustment met4 0.1
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set trunk_nets [trunk::nets]
+set trunk_pins [trunk::pins $trunk_nets]
 if {[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName] ne "met4"} {
     error "signal routing must end on met4"
 }
@@ -92,4 +97,5 @@ while {1} {
 # in this session and its incremental routes, with the trunk rule lifted, laid met1 and met2 guide runs of up to
 # 200 um on three trunk nets, which the detailed router then followed; the same repair in a session of its own on the
 # database written here laid none (runs/closure_trunk.rst).
+trunk::check_pins $trunk_pins $trunk_nets "global route"
 write_db $out/6_groute_repair.odb

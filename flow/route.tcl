@@ -1,9 +1,16 @@
 # Detailed routing, antenna repair and the router's own checks
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/trunk_nets.tcl
 
 read_db $out/6_groute.odb
 exclude_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The trunk nets keep the wires of the trunk stage: they are held as special wiring, which the router and the
+# antenna repair leave alone, and get their wires back before the checks.
+set trunk_nets [trunk::nets]
+set trunk_pins [trunk::pins $trunk_nets]
+trunk::hold $trunk_nets
 
 # detailed route
 # Only the detailed router runs on twelve threads. Every other step keeps the four of the setup.
@@ -32,6 +39,8 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 set_thread_count 4
+trunk::release
+trunk::check_pins $trunk_pins $trunk_nets "detailed route"
 
 # checks
 source [file dirname [info script]]/route_checks.tcl

@@ -27,6 +27,18 @@ setup_of() {
     sed -n 's/^.*\.odb: setup WNS \([-0-9.]*\) ns.*/\1/p' $1 | head -1
 }
 
+# The trunk-layers script (scripts/trunk_layers.py): exit 1 lists failures, which the round's log shows; exit 2
+# means that the script could not run.
+trunk_layers() {
+    local status=0
+    openroad -no_init -exit -python scripts/trunk_layers.py $1 scripts/trunk_layers.json > $2 2>&1 || status=$?
+    echo "trunk layers on $(basename $1): $(tail -1 $2)"
+    if [ $status -gt 1 ]; then
+        echo "the trunk-layers script could not run on $1, see $2"
+        exit 1
+    fi
+}
+
 rm -f $OUT/6_touch_*.odb
 extract $input
 final=$input
@@ -47,6 +59,7 @@ for round in $(seq 1 $rounds); do
         echo "touch-up round $round left open nets or could not be checked; $(basename $final) goes on"
         break
     fi
+    trunk_layers $output $log/${name}_trunk_layers.txt
     extract $output
     ECO_STEP=figures ECO_IN=$output ECO_OUT=none $openroad flow/eco.tcl > $log/${name}_check.log 2>&1 || {
         tail -40 $log/${name}_check.log; echo "the figures of $(basename $output) failed"; exit 1; }

@@ -2,14 +2,12 @@
 # Unlike the ECO stage, every untouched net keeps its wire, so the few misses that a full reroute leaves are repaired
 # without moving the rest. The round's database is checked for nets in pieces by flow/touch.sh.
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/trunk_nets.tcl
 
 set input $::env(ECO_IN)
 read_db $input
 exclude_cells
 set ::clock_tree_built 1
-read_sdc_strict $out/1_synth.sdc
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics of the routed input
@@ -33,6 +31,15 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
 foreach corner $corners {
     read_spef -corner $corner ${stem}_$corner.spef
 }
+
+# constraints
+# The SDC is read after the SPEFs, as sign-off reads it. The port delays count from the clock arrival of a
+# reference register (at_mean_arrival), which the SDC computes when it is read; read before the SPEFs, it took the
+# arrival without wires, and the ECO and touch-up rounds read hold at ff about 30 ps above sign-off's on port paths
+# (runs/closure_timing.rst, hold at ff in the flow and in sign-off).
+read_sdc_strict $out/1_synth.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
 
 # figures
 # Setup is timed in the functional mode, hold with the test inputs free so that the shift paths count, at every
@@ -71,6 +78,10 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# trunk nets and their pins as routed
+set trunk_nets [trunk::nets]
+set trunk_pins [trunk::pins $trunk_nets]
 
 # cells as routed
 # Each cell's master, place and nets are kept, so that the cells that repair adds, resizes or reconnects can be
@@ -229,11 +240,12 @@ foreach net_name $split_nets {
     add_stale $net_name
 }
 
-# The double-width trunk nets are routed again as a whole. With their old wires kept, the incremental route of
-# the first trial on run release-5's ECO database left 41 of them in pieces, without a violation.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        add_stale [$net getName]
+# The trunk nets are not among them: their wires stay as the trunk stage laid them, held as special wiring through
+# the routes below (flow/trunk_nets.tcl). Routed again with the other nets, as in earlier rounds, they were left in
+# pieces (runs/closure_trunk.rst).
+foreach net_name [dict keys $stale] {
+    if {[$block findNet $net_name] in $trunk_nets} {
+        error "repair changed the pins of trunk net $net_name"
     }
 }
 dict for {name net} $stale {
@@ -245,6 +257,7 @@ dict for {name net} $stale {
 puts "ECO: [dict size $movable] cells added or resized, [dict size $changed] changed in all, [llength $removed] removed,\
     [dict size $stale] nets to route again"
 global_route -end_incremental
+trunk::hold $trunk_nets
 
 # detailed route
 # The router runs on twelve threads, as in the routing stage, every other step on four.
@@ -280,6 +293,8 @@ while {$sides < 2 && [check_antennas -report_file $side_report]} {
     puts "diode sides: [diode_sides::repair $side_report $drc_report] diodes placed in pass [incr sides]"
 }
 set_thread_count 4
+trunk::release
+trunk::check_pins $trunk_pins $trunk_nets "touch-up round"
 
 # checks
 source [file dirname [info script]]/route_checks.tcl

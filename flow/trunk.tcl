@@ -42,9 +42,12 @@ foreach inst [trunk::cells $nets] {
 }
 puts "cells with a pin on a trunk net, fixed: $fixed"
 
-# global route of the trunk nets alone
-# The same layers and adjustments as the global-route stage. The clock layer range of the tree stage keeps these
-# nets on met3 and met4 outside their pins' cells.
+# global route
+# The same layers and adjustments as the global-route stage. The clock layer range of the tree stage keeps the
+# trunk nets on met3 and met4 outside their pins' cells. Every net is routed globally, so that the trunk nets'
+# guides make room for the signals that come later and the antenna repair below finds every net in the global
+# router: with the router limited to the trunk nets (set_nets_to_route), the repair's update of pin access points
+# crashed (a segmentation fault in GlobalRouter::addDirtyNet on a net that it did not hold).
 set_routing_layers -signal met1-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -52,11 +55,9 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 puts "clock layers: [[$tech findRoutingLayer [$block getMinLayerForClock]] getName] to\
     [[$tech findRoutingLayer [$block getMaxLayerForClock]] getName]"
-set_nets_to_route $names
 global_route -congestion_iterations 30 -verbose
 
-# The global router writes pin guides for every net; the detailed router routes every net that has guides, so only
-# the trunk nets keep theirs.
+# The detailed router routes every net that has guides, so only the trunk nets keep theirs.
 proc clear_other_guides {names} {
     set cleared 0
     foreach net [[ord::get_db_block] getNets] {
@@ -70,8 +71,9 @@ proc clear_other_guides {names} {
 puts "nets cleared of guides: [clear_other_guides $names]"
 
 # detailed route of the trunk nets alone, on met3 and met4
-# In a trial on run release-10's tree database, the same route with the router free to use met1 and met2 left 16
-# pieces on 11 nets, and the root net with no met3 wire; on met3 and met4 it left none.
+# In trials on run release-10's tree database, with the global route limited to the trunk nets, the detailed route
+# with the router free to use met1 and met2 left 16 pieces on 11 nets, and the root net with no met3 wire; on met3
+# and met4 it left none.
 set_routing_layers -signal met3-met4
 set_thread_count 12
 set drc_report $out/5_trunk_drc.rpt

@@ -1,8 +1,14 @@
 # Clock report: insertion delay, skew and slew of the built tree at one corner
 #
 # openroad -no_init -exit scripts/clock_report.tcl, with CORNER (ss, tt or ff), CLOCK_DB (a database from the clock
-# tree stage or later), REPORT (the text file) and optionally CLOCK_SDC in the environment, and KIT, OUT and
-# FLOW_HOME as for the flow. Each corner gets a session of its own, so no latency mixes corners.
+# tree stage or later), REPORT (the text file) and optionally CLOCK_SDC and CLOCK_PARASITICS in the environment,
+# and KIT, OUT, FLOW_HOME and PDK_ROOT as for the flow. Each corner gets a session of its own, so no latency mixes
+# corners.
+#
+# Parasitics: a routed database (one whose signal nets have wires) is extracted at the corner with the kit's
+# OpenRCX rules, as the flow's ECO rounds and sign-off extract it, and the report reads that SPEF; a placed one is
+# estimated from placement. CLOCK_PARASITICS=placement asks for the placement estimate on a routed database, to
+# compare the two; the report's first line says which it read.
 
 set kit $::env(KIT)
 set out $::env(OUT)
@@ -26,13 +32,42 @@ foreach lib [lsort [glob $kit/sky130_sram_*.lib]] {
     read_liberty -corner $corner $lib
 }
 set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$out/1_synth.sdc"}]
-source $platform/setRC.tcl
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layers {met3 met4}
-estimate_parasitics -placement
-
 set block [ord::get_db_block]
+
+# parasitics
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "auto"}]
+if {$parasitics ni {auto placement}} {
+    error "CLOCK_PARASITICS must be auto or placement, not $parasitics"
+}
+if {$routed && $parasitics eq "auto"} {
+    # The technology LEF has no cut resistance, so the kit's figures per cut are set first, as in the ECO rounds.
+    set rules [dict get {ss max tt nom ff min} $corner]
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    set spef [file rootname $::env(REPORT)].spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+    set parasitics_read "extracted parasitics (OpenRCX, $rules rules, [file tail $spef])"
+}
+# The SDC is read after the SPEF, as sign-off reads it, since the port delays count from clock arrivals.
+read_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$out/1_synth.sdc"}]
+if {!$routed || $parasitics eq "placement"} {
+    source $platform/setRC.tcl
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layers {met3 met4}
+    estimate_parasitics -placement
+    set parasitics_read "placement parasitic estimate[expr {$routed ? { (asked for on a routed database)} : {}}]"
+}
 
 # clock tree
 # The tree is traced from each clock port through buffers, delay cells and clock gates. Every other pin that it
@@ -215,7 +250,7 @@ if {![llength $late]} {
     lassign [stats $late] late_min late_mean late_max
     lassign [stats $middle] middle_min middle_mean middle_max
     set sram_late [lmap times [dict values $sram_pins] {lindex $times 1}]
-    line "Clock report at $corner, [file tail $::env(CLOCK_DB)], placement parasitic estimate"
+    line "Clock report at $corner, [file tail $::env(CLOCK_DB)], $parasitics_read"
     line ""
     line [format "%-34s %8s %8s %8s %8s" "late latency (ns)" min mean max skew]
     line [format "%-34s %8.3f %8.3f %8.3f %8.3f" "registers ([llength $late])" $late_min $late_mean $late_max \
