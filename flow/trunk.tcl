@@ -81,7 +81,9 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 
 # antenna diodes of the trunk nets
 # Only the trunk nets have wires, so the checker judges only them. The repair places diodes only (no jumpers, which
-# would move a span to another layer), legalizes them and routes the nets again. Its incremental global routes crash
+# would move a span to another layer), legalizes them and routes the nets again. It runs one iteration a round: its
+# later iterations judge the global routes, which every net has, and a first try with five put 2,100 diodes on
+# other nets. Its incremental global routes crash
 # on nets that carry the double-width rule (GRT-0183), so the rule is lifted for the repair and put back after it.
 set rounds 0
 while {[check_antennas -report_file $out/5_trunk_antennas_$rounds.rpt] && $rounds < 3} {
@@ -94,7 +96,7 @@ while {[check_antennas -report_file $out/5_trunk_antennas_$rounds.rpt] && $round
         }
     }
     set_routing_layers -signal met1-met4
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -diode_only
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
     foreach {net rule} $ruled {
         $net setNonDefaultRule $rule
     }
