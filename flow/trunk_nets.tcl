@@ -158,8 +158,12 @@ proc trunk::hold {nets} {
         $wire detach
         $net clearGuides
         $net setSpecial
+        # The pins lose their preferred access points, which the router's pin access would otherwise leave pointing
+        # at access points that it frees, since it skips the pins of special nets: the router then stopped with a
+        # segmentation fault in dbITerm::setAccessPoint when it wrote the new access points back.
         foreach iterm [$net getITerms] {
             $iterm setSpecial
+            $iterm clearPrefAccessPoints
         }
         set swire [odb::dbSWire_create $net ROUTED]
         foreach shape $shapes {
