@@ -11,11 +11,20 @@ $(OUT)/5_cts.odb: $(OUT)/4_place.odb $(OUT)/cts.hash $(KIT)/kit.hash
 
 cts: $(OUT)/5_cts.odb
 
-# clock trunk, routed alone before every other net (flow/trunk.tcl), with the trunk-layers script on its database
+# clock trunk, routed alone before every other net (flow/trunk.tcl), with the trunk-layers script and the opens check
+# on its database. The two checks read the database and change nothing, so they are not among the stage's inputs.
 TRUNK_LAYERS = openroad -no_init -exit -python scripts/trunk_layers.py
 define trunk_report
 	@$(TRUNK_LAYERS) $(1) scripts/trunk_layers.json > $(OUT)/logs/$(2)_trunk_layers.txt 2>&1; status=$$?; \
 	  tail -1 $(OUT)/logs/$(2)_trunk_layers.txt; [ $$status -le 1 ] || { echo "the trunk-layers script could not run on $(1)"; exit 1; }
+endef
+
+# scripts/route_opens.py on a routed database; the third argument may limit it to the nets of a settings file
+define opens_report
+	@OPENS_DB=$(1) OPENS_REPORT=$(OUT)/logs/$(2)_opens.txt OPENS_SETTINGS=$(3) \
+	  openroad -no_init -exit -python scripts/route_opens.py > $(OUT)/logs/$(2)_opens.log 2>&1 || \
+	  { tail -5 $(OUT)/logs/$(2)_opens.log; echo "$(1) has open nets or could not be checked"; exit 1; }; \
+	  tail -1 $(OUT)/logs/$(2)_opens.log
 endef
 
 $(OUT)/trunk.hash: FORCE
@@ -24,6 +33,7 @@ $(OUT)/trunk.hash: FORCE
 $(OUT)/5_trunk.odb: $(OUT)/5_cts.odb $(OUT)/trunk.hash
 	$(call run,5_trunk,$(OPENROAD) flow/trunk.tcl)
 	$(call trunk_report,$@,5_trunk)
+	$(call opens_report,$@,5_trunk,scripts/trunk_layers.json)
 
 trunk: $(OUT)/5_trunk.odb
 

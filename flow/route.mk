@@ -21,13 +21,14 @@ $(OUT)/6_groute.odb: $(OUT)/6_groute_repair.odb $(OUT)/antennas.hash
 
 groute: $(OUT)/6_groute.odb
 
-# detailed route
+# detailed route, with the trunk-layers script and the opens check on its database
 $(OUT)/route.hash: FORCE
 	$(call stamp,flow/route.tcl flow/route_checks.tcl flow/trunk_nets.tcl flow/setup.tcl,)
 
 $(OUT)/6_route.odb: $(OUT)/6_groute.odb $(OUT)/route.hash
 	$(call run,6_route,$(OPENROAD) flow/route.tcl)
 	$(call trunk_report,$@,6_route)
+	$(call opens_report,$@,6_route,)
 
 route: $(OUT)/6_route.odb
 

@@ -97,6 +97,11 @@ route-opens-bad:
 	  grep "^OPEN \|^UNDECIDED \|^route_opens: \|FAIL" $(OPENS_BAD)/check.txt; \
 	  expected=$$(for cut in $(OPENS_CUTS); do echo "$${cut%:*}"; done | sort | tr '\n' ' '); \
 	  found=$$(sed -n 's/^OPEN \([^:]*\):.*/\1/p' $(OPENS_BAD)/route_opens.txt | sort | tr '\n' ' '); \
-	  if [ $$status -eq 1 ] && [ "$$found" = "$$expected" ]; then \
-	    echo "the cut nets and no others are open, as expected"; exit 1; fi; \
-	  echo "route_opens did not fail exactly the cut nets (status $$status, open: $$found)"
+	  OPENS_DB=$(OPENS_BAD)/cut.odb OPENS_REPORT=$(OPENS_BAD)/route_opens_trunk.txt OPENS_SETTINGS=scripts/trunk_layers.json \
+	    openroad -no_init -exit -python scripts/route_opens.py > $(OPENS_BAD)/check_trunk.txt 2>&1; trunk_status=$$?; \
+	  grep "^route_opens: \|FAIL" $(OPENS_BAD)/check_trunk.txt; \
+	  trunk_found=$$(sed -n 's/^OPEN \([^:]*\):.*/\1/p' $(OPENS_BAD)/route_opens_trunk.txt | sort | tr '\n' ' '); \
+	  if [ $$status -eq 1 ] && [ "$$found" = "$$expected" ] && [ $$trunk_status -eq 1 ] && \
+	    [ "$$trunk_found" = "clock_tap_5_1_clock " ]; then \
+	    echo "the cut nets and no others are open, and only the trunk net among the trunk nets, as expected"; exit 1; fi; \
+	  echo "route_opens did not fail exactly the cut nets (status $$status, open: $$found; trunk nets only: status $$trunk_status, open: $$trunk_found)"

@@ -1,11 +1,15 @@
 """Routed nets left in pieces (opens) in a Magpie-L2 database.
 
 Run as: OPENS_DB=DATABASE OPENS_REPORT=REPORT openroad -no_init -exit -python scripts/route_opens.py, with KIT and
-FLOW_HOME set as for the flow's stages.
+FLOW_HOME set as for the flow's stages. OPENS_SETTINGS may name a JSON file whose "nets" list of name patterns limits
+the check to those nets (the trunk stage's database, where only the trunk nets have wires, is checked so with
+scripts/trunk_layers.json); every pattern must match a net.
 Exit 0 when every net is in one piece, 1 when a net is open, 2 when a net or the database cannot be judged.
 """
 
+import fnmatch
 import glob
+import json
 import os
 import sys
 import time
@@ -292,11 +296,21 @@ def main():
     # The database lives as long as its tech and design objects, so all three are kept.
     tech, design, block = load(database)
 
+    patterns = None
+    if os.environ.get("OPENS_SETTINGS"):
+        patterns = json.load(open(os.environ["OPENS_SETTINGS"]))["nets"]
+        names = [net.getName() for net in block.getNets()]
+        for pattern in patterns:
+            if not fnmatch.filter(names, pattern):
+                raise RuntimeError(f"net pattern {pattern} matches no net")
+
     checked = skipped = 0
     opens = []
     undecided = []
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() not in SIGNAL_TYPES:
+            continue
+        if patterns is not None and not any(fnmatch.fnmatchcase(net.getName(), pattern) for pattern in patterns):
             continue
         if len(net.getITerms()) + len(net.getBTerms()) < 2:
             skipped += 1
