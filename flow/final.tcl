@@ -63,14 +63,15 @@ puts [format "final: cells and taps %.0f um2, macros %.0f um2, core %.0f um2, ut
 # The flow's own extraction with the platform's single set of rules, so these figures are estimates beside
 # sign-off's, which extracts at each corner.
 set ::clock_tree_built 1
-read_sdc_strict $out/1_synth.sdc
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-# The extraction does not annotate the timer by itself, so the SPEF is written and read back for both corners.
+# The extraction does not annotate the timer by itself, so the SPEF is written and read back for both corners. The
+# SDC follows the SPEFs, as in sign-off, since the port delays count from clock arrivals (runs/closure_timing.rst).
 write_spef $out/7_final.spef
 read_spef -corner ss $out/7_final.spef
 read_spef -corner ff $out/7_final.spef
+read_sdc_strict $out/1_synth.sdc
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/7_final_setup.rpt
 set setup [sta::worst_slack -max -corner ss]
 set total [sta::total_negative_slack -max -corner ss]

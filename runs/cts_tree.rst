@@ -66,3 +66,81 @@ What stays open: the 49 gate copies are clock gates that the RTL does not have, 
 must take as enables. Delay cells placed in the balancing session still read about 0.2 ns slower when timed afresh,
 and we have not found why, so group means at ss spread from 4.747 to 5.031 ns. Register skew is 0.488 ns at ss,
 above the 0.3 ns we aimed for.
+
+Clock report on routed parasitics
+---------------------------------
+
+Up to release 1.1, ``make clock-report`` read every database, the routed final one included, with the placement
+estimate of parasitics, so the insertion delay and skew that doc/integration.rst hands over were not the routed ones.
+scripts/clock_report.tcl now extracts a routed database (one whose signal nets have wires) at the report's corner with
+the kit's OpenRCX rules and cut resistances, as the ECO rounds do, reads that SPEF, then the SDC, and names what it read
+in the report's first line; ``CLOCK_PARASITICS=placement`` still asks for the estimate. The bad inputs of
+``make clock-report-bad`` (a cut SRAM clock pin, a clock that reaches no register, an unknown corner) still fail it.
+
+Both readings of release 1.1's final database (run release-10's 7_final.odb; placement estimate from the release run's
+own report, extracted reading from the new script on the same file), late latency at register clock pins in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Parasitics
+     - Min
+     - Mean
+     - Max
+     - Skew
+     - SRAM clock pins (min / max)
+     - Worst register clock slew
+   * - ss
+     - placement estimate
+     - 4.673
+     - 4.918
+     - 5.169
+     - 0.496
+     - 5.229 / 5.629
+     - 0.208
+   * - ss
+     - extracted
+     - 4.570
+     - 4.913
+     - 5.225
+     - 0.655
+     - 5.166 / 5.676
+     - 0.232
+   * - tt
+     - placement estimate
+     - 2.660
+     - 2.837
+     - 2.985
+     - 0.325
+     - 3.015 / 3.219
+     - 0.136
+   * - tt
+     - extracted
+     - 2.569
+     - 2.761
+     - 2.946
+     - 0.378
+     - 2.875 / 3.175
+     - 0.143
+   * - ff
+     - placement estimate
+     - 1.829
+     - 1.962
+     - 2.066
+     - 0.237
+     - 2.086 / 2.215
+     - 0.105
+   * - ff
+     - extracted
+     - 1.711
+     - 1.836
+     - 1.957
+     - 0.246
+     - 1.913 / 2.104
+     - 0.105
+
+The means agree within 0.08 ns, but the routed spread is wider at ss: 0.655 ns of register skew against 0.496, and the
+port registers spread from -0.320 to +0.290 ns around the mean of early and late latency against -0.204 to +0.234 ns.
+Sign-off times the design on its own extraction in every mode, so these figures change no timing result; they change
+what the views' users are told about the tree.
