@@ -285,3 +285,87 @@ trial is not taken into the flow, and the item stays in signoff/pending with the
 
 Run release-9, ``make signoff`` from an empty build folder with release-8's flow, gave release-8's final figure
 again: 59 pieces on 20 nets, the longest 14.63 um, and the root net without a met3 or met4 wire (runs/release_9.rst).
+
+Seventh attempt: the trunk routed first, alone, and held (release 1.2's flow)
+------------------------------------------------------------------------------
+
+In every earlier attempt the detailed router laid the trunk nets together with every signal net, or laid them again
+after the signal wires were in place. The seventh attempt routes them first and alone, and keeps their wires:
+
+- A stage of its own between the clock stage and global routing (flow/trunk.tcl, ``make trunk``, checkpoint
+  5_trunk.odb) routes the 68 nets that ``make trunk-layers`` lists, and only those. Every net is routed globally, so
+  that the trunk guides make room for the signals that come later; the trunk nets' guides stay on met3 and met4 apart
+  from their pins' cells (the clock layer range), every other net's guides are then cleared, and the detailed router
+  routes the trunk nets alone with its routing layers set to met3 and met4. It reaches each pin by a stack of vias
+  from the pin to met3 at one of the pin's access points, and lays every span at the rule's double width on a track
+  that it picks. The record therefore takes the first of the issue's two ways: the nets are routed alone, by the
+  router, on tracks that it chooses among the fixed shapes; the stage picks the layers, not the tracks.
+- Every cell with a pin on a trunk net, and every diode on one, is FIRM from the trunk stage on, and each later stage
+  (global route, antenna repair, detailed route, each ECO and touch-up round, final) compares the trunk nets' pins,
+  masters and places with those it read and stops unless no pin moved and no diode joined a trunk net
+  (flow/trunk_nets.tcl, ``trunk::check_pins``).
+- The trunk's antenna diodes are placed and routed in the trunk stage: one iteration of ``repair_antennas -diode_only``
+  a round, then the same met3-and-met4 route, until the checker, which sees only the trunk wires, finds none.
+- Every later session that runs the detailed router or an antenna repair holds the trunk nets (``trunk::hold``): each
+  net's wire is detached and kept in the block, special wiring of the same shapes takes its place, its guides are
+  cleared and the net becomes special, so that the router keeps its shapes as fixed obstacles and neither the router
+  nor the antenna repair judges or changes it. After routing, ``trunk::release`` attaches each wire again and checks
+  that its shapes are those it had. Every database on disk holds the trunk nets as regular routed nets. Two traps
+  were met on the way: with the global router limited to the trunk nets (``set_nets_to_route``), the antenna repair
+  crashed in GlobalRouter::addDirtyNet on a net it did not hold; and the router's pin access, which skips the pins of
+  special nets, left their preferred access points pointing at freed ones, so that the router crashed in
+  dbITerm::setAccessPoint when it wrote access points back. The stage now routes every net globally, and the hold
+  clears the held pins' preferred access points.
+- The ECO and touch-up rounds route every other net again from its guides as before; the trunk nets are held, not
+  routed again. The touch-up round no longer destroys the trunk wires, and diode_sides no longer reroutes them.
+
+Judged cheaply first, on run release-10's tree database (equal to release-9's), with ``make trunk-layers``'s script on
+each result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Failures
+     - Pieces away from pins (nets)
+     - Longest (um)
+     - Root net
+     - Wire on met1 / met2 / met3 / met4 (um)
+   * - global route of the trunk nets alone, detailed route free to use met1 to met4
+     - 17
+     - 16 (10)
+     - 18.84
+     - no met3 or met4 wire
+     - 95.7 / 585.8 / 16,551.1 / 14,399.5
+   * - the same global route, detailed route on met3 and met4
+     - 0
+     - 0
+     - none
+     - 12.9 um of met3
+     - 0 / 0 / 17,217.0 / 14,830.4
+   * - release-9, 6_route.odb (for comparison)
+     - 47
+     - 46 (21)
+     - 23.43
+     - no met3 or met4 wire
+     - 290.9 / 793.3 / 16,981.0 / 14,674.8
+
+Routed alone, the trunk nets already lost two thirds of the pieces; with the router's layers set to met3 and met4
+none is left, because no trunk wire can then run on met1 or met2, and each pin is reached by a via stack within its
+own access point. The trunk stage itself (every net routed globally, then the trunk nets alone in detail, with the antenna diodes)
+gives the same: 0 failures, the root net with 12.9 um of met3, 17,627.3 um of met3 and 14,900.1 um of met4, 89 diodes
+on trunk nets after two repair rounds, no router or antenna violation, 408 s.
+
+Figures of the three causes that the sixth attempt left, on the trunk stage's database (the stage's own log):
+
+- Horizontal met3 spans that touch a met3 pad of a strap's rail via: 0 (40,830 pads read). 140 horizontal met3
+  spans lie over a rail line (1,733 rail boxes read), on stretches that hold no pad; none dives, since no trunk wire
+  is on met1 or met2.
+- Vertical met4 spans within 3 um of a met4 strap (267 straps read): 12. A pin is reached by a via stack at its own
+  access point, so no drop starts beside a strap.
+- The root net: 12.9 um of met3 at double width (it had none in any signed-off run).
+
+A sign-off DRC run on a GDS of the trunk stage's database (``signoff run --only drc`` in a scratch checkout, the
+database standing in for the final one) found no rule broken by the trunk's via stacks or spans: every marker was a
+well or implant gap where no filler cell stands yet (nwell.1, nwell.2a, hvtp.1, hvtp.2), and one met3 area marker on
+the bare clock pin, whose net is not a trunk net and had no wire yet.
