@@ -8,9 +8,11 @@
 # least slew slack; where a cell's own limit is tighter than the SDC's, that pin's limit is printed with it.
 source [file dirname [info script]]/../flow/setup.tcl
 read_db $::env(SLEW_DB)
+# The SDC follows the SPEF, as in sign-off, since the port delays count from clock arrivals
+# (runs/closure_timing.rst).
+read_spef -corner $::env(FLOW_CORNERS) $::env(SLEW_SPEF)
 read_sdc $out/1_synth.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner $::env(FLOW_CORNERS) $::env(SLEW_SPEF)
 set slack [sta::max_slew_check_slack]
 set limit [sta::max_slew_check_limit]
 puts [format "corner %s: worst slew %.3f ns against %.3f ns, %d violations" $::env(FLOW_CORNERS) \
