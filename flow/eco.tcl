@@ -181,18 +181,89 @@ check_supplies
 # double-width clock nets and left them in pieces without a violation, and a second round stopped with DRT-0206 on
 # such nets. A full global route instead moved routes of untouched nets and cost up to 0.26 ns of setup against the
 # repair's estimate in the global-route stage.
-puts "ECO: [dict size $movable] cells added or resized, [dict size $changed] changed in all, [llength $removed] removed"
-global_route -end_incremental
-# The trunk nets keep the wires of the trunk stage: they are held as special wiring, which the router and the antenna
-# repair leave alone, and get their wires back before the checks (flow/trunk_nets.tcl).
-trunk::hold $trunk_nets
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+# ECO_REROUTE=touched (a trial, not the flow's default) routes again only the nets that repair touched, as the
+# touch-up round does, and every untouched net keeps its wire: the trunk nets are held, so the router cannot lay
+# them again in pieces as it did in run release-4. The nets into pins of several shapes go with them, since the
+# touch-up round met DRT-1231 on such pins with their old wires in place (flow/touch.tcl).
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute ni {all touched}} {
+    error "ECO_REROUTE is all or touched, not $reroute"
+}
+if {$reroute eq "touched"} {
+    proc add_stale {name} {
+        upvar stale stale block block
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set stale $name $net
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set stale [dict create]
+    dict for {name inst} $changed {
+        set now [lrange [cell_signature $inst] 3 end]
+        if {[dict exists $movable $name]} {
+            foreach {pin net_name} $now {
+                add_stale $net_name
+            }
+            continue
+        }
+        set before [lrange [dict get $routed $name] 3 end]
+        dict for {pin net_name} $now {
+            if {![dict exists $before $pin] || [dict get $before $pin] ne $net_name} {
+                add_stale $net_name
+            }
+        }
+        dict for {pin net_name} $before {
+            if {![dict exists $now $pin] || [dict get $now $pin] ne $net_name} {
+                add_stale $net_name
+            }
+        }
+    }
+    foreach name $removed {
+        foreach {pin net_name} [lrange [dict get $routed $name] 3 end] {
+            add_stale $net_name
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock] && [llength [[$iterm getMTerm] getMPins]] > 1} {
+                add_stale [$net getName]
+                break
+            }
+        }
+    }
+    foreach net_name [dict keys $stale] {
+        if {[$block findNet $net_name] in $trunk_nets} {
+            error "repair changed the pins of trunk net $net_name"
+        }
+    }
+    dict for {name net} $stale {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: [dict size $movable] cells added or resized, [dict size $changed] changed in all,\
+        [llength $removed] removed, [dict size $stale] nets to route again"
+    global_route -end_incremental
+    trunk::hold $trunk_nets
+} else {
+    puts "ECO: [dict size $movable] cells added or resized, [dict size $changed] changed in all,\
+        [llength $removed] removed"
+    global_route -end_incremental
+    # The trunk nets keep the wires of the trunk stage: they are held as special wiring, which the router and the
+    # antenna repair leave alone, and get their wires back before the checks (flow/trunk_nets.tcl).
+    trunk::hold $trunk_nets
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
 
