@@ -1,8 +1,8 @@
 #!/bin/bash
-# ECO rounds on the routed database: extract each corner, repair what misses, route every net again, until a
-# round's own extraction shows no miss or the rounds run out. The last database becomes 6_eco.odb in either case,
-# and sign-off judges it. One round runs by default (ECO_ROUNDS sets the count), since each costs a full detailed
-# route.
+# ECO rounds on the routed database: extract each corner, repair what misses, route the touched nets again (every
+# net with ECO_REROUTE=all, flow/eco.tcl), until a round's own extraction shows no miss or the rounds run out. The
+# last database becomes 6_eco.odb in either case, and sign-off judges it. One round runs by default (ECO_ROUNDS sets
+# the count).
 set -euo pipefail
 
 rounds=${ECO_ROUNDS:-1}

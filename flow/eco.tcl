@@ -175,17 +175,18 @@ global_connect
 check_supplies
 
 # new routes
-# Every net is routed again in detail from its guides. The incremental global route gives the changed nets new
-# guides, and every other net keeps the guides that it was routed from. In run release-4 an incremental detailed
-# route, which kept the old wires and routed only the nets that repair had touched, rerouted 47 untouched
-# double-width clock nets and left them in pieces without a violation, and a second round stopped with DRT-0206 on
-# such nets. A full global route instead moved routes of untouched nets and cost up to 0.26 ns of setup against the
-# repair's estimate in the global-route stage.
-# ECO_REROUTE=touched (a trial, not the flow's default) routes again only the nets that repair touched, as the
-# touch-up round does, and every untouched net keeps its wire: the trunk nets are held, so the router cannot lay
-# them again in pieces as it did in run release-4. The nets into pins of several shapes go with them, since the
-# touch-up round met DRT-1231 on such pins with their old wires in place (flow/touch.tcl).
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+# The incremental global route gives the changed nets new guides, and every other net keeps the guides that it was
+# routed from. In run release-4 an incremental detailed route, which kept the old wires and routed only the nets
+# that repair had touched, rerouted 47 untouched double-width clock nets and left them in pieces without a
+# violation, and a second round stopped with DRT-0206 on such nets. A full global route instead moved routes of
+# untouched nets and cost up to 0.26 ns of setup against the repair's estimate in the global-route stage.
+# Only the nets that repair touched are routed again, as in the touch-up round, and every untouched net keeps its
+# wire (ECO_REROUTE=touched, the default). The full reroute of every net from its guides (ECO_REROUTE=all) was
+# taken after run release-4, where an incremental route laid untouched double-width clock nets again in pieces; the
+# trunk nets are now held as special wiring, which the router cannot lay again. The nets into pins of several
+# shapes go with the touched ones, since the touch-up round met DRT-1231 on such pins with their old wires in place
+# (flow/touch.tcl).
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
 if {$reroute ni {all touched}} {
     error "ECO_REROUTE is all or touched, not $reroute"
 }
