@@ -1,6 +1,6 @@
 # Touch-up ECO after the ECO stage: repair on extracted parasitics, then an incremental route of the touched nets
-# Unlike the ECO stage, every untouched net keeps its wire, so the few misses that a full reroute leaves are repaired
-# without moving the rest. The round's database is checked for nets in pieces by flow/touch.sh.
+# As in the ECO stage, every untouched net keeps its wire; the round repairs the few misses that the ECO round leaves,
+# with smaller margins. The round's database is checked for nets in pieces by flow/touch.sh.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/trunk_nets.tcl
 
