@@ -186,6 +186,12 @@ columns are on extracted parasitics and take the mean of early and late arrival.
 within 0.5 ns of that mean and every clock pin to 150 ps at typical, and both held in run release-10 (143 ps at
 typical on sign-off's extraction).
 
+The same report on extracted parasitics of that database (runs/cts_tree.rst, section Clock report on routed
+parasitics) reads register insertion delays of 4.570 / 4.913 / 5.225 ns at ss (skew 0.655 ns), 2.569 / 2.761 /
+2.946 ns at tt (0.378 ns) and 1.711 / 1.836 / 1.957 ns at ff (0.246 ns). Its means are earlier than the
+estimate's by 0.005, 0.076 and 0.126 ns, and the routed spread at ss is wider, so a chip's tree should allow for the
+extracted figures.
+
 Port budgets
 ------------
 

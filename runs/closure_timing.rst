@@ -525,3 +525,19 @@ release-9's. The hand-off views that release 1.1 commits are written from releas
 run must rebuild them (sign-off's rebuilt check holds each Liberty figure to 1% or 0.5 ps), so the change has to
 wait for a run of its own that writes the views again. Until then the flow's hold figure at ff reads about 30 ps
 higher than sign-off's on port paths, and the margin left at sign-off is the +0.023 ns that sign-off reads.
+
+The SDC after the SPEFs in the flow (release 1.2's flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every session that reads routed parasitics and the SDC now reads the SPEFs first, as sign-off does: the ECO and
+touch-up rounds (flow/eco.tcl, flow/touch.tcl; the extraction sessions read no SDC), the final stage's figures
+(flow/final.tcl), the clock report on a routed database (scripts/clock_report.tcl) and the worst-slew report
+(scripts/worst_slew.tcl). The views session already read its SPEFs first. The stages up to antenna repair estimate
+their parasitics after reading the SDC (placement and global-route estimates, not SPEFs), and were left as they
+are.
+
+In run build-12 (runs/closure_trunk.rst, the flow with the trunk stage) the ECO round's reading of the detailed
+route database, with the new order, is -0.246 ns of setup at ss (TNS -3.182 ns) and +0.001 ns of hold, against
+-0.217 ns, TNS -0.827 ns and +0.037 ns on run release-9's detailed-route database with the old order. The two
+databases differ in their routes, so the difference is not the order's alone. The round's hold margin of 0.05 ns
+now counts from the figure that sign-off reads.

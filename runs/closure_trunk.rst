@@ -369,3 +369,92 @@ A sign-off DRC run on a GDS of the trunk stage's database (``signoff run --only 
 database standing in for the final one) found no rule broken by the trunk's via stacks or spans: every marker was a
 well or implant gap where no filler cell stands yet (nwell.1, nwell.2a, hvtp.1, hvtp.2), and one met3 area marker on
 the bare clock pin, whose net is not a trunk net and had no wire yet.
+
+The flow with the trunk stage, run build-12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run build-12 is ``make views`` from an empty build folder in a separate checkout of commit d5de785 (the trunk stage
+and its holds, the SDC after the SPEFs), with the checkout pulled to the ECO round of commit bdfa26d before that
+stage began (section The ECO round keeps untouched wires, below). The scripts of synthesis through the tree are release-10's,
+unchanged since commit a04e88e. Release-10's build folder is not on this machine, so the databases were not compared
+by checksum; the trunk stage's figures and the global route's first reading (-1.859 ns) equal those of an earlier
+run of the same stages on a copy of release-10's tree database. Stage times are this machine's, which ran placement
+in 1,751 s against release-10's 853 s, so they are about twice release-10's.
+
+``make trunk-layers``'s script on each stage's database (``Pieces`` counts the failures of met1 or met2 wire away
+from the pins; the layer figures sum the 68 nets), with the stage's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Failures
+     - Pieces (nets), longest
+     - Root net
+     - Wire on met1 / met2 / met3 / met4 (um)
+     - Overflow
+     - Router, antenna violations
+     - Diodes on trunk nets
+     - Setup, hold after the stage's repair (ns)
+   * - 5_trunk.odb (853 s)
+     - 0
+     - 0
+     - 12.9 um of met3
+     - 0 / 0 / 17,627.3 / 14,900.1
+     - not run
+     - 0, 0 (trunk nets only)
+     - 89, placed and routed here
+     - not repaired
+   * - 6_groute.odb (1,448 s)
+     - 0
+     - 0
+     - 12.9 um of met3
+     - 0 / 0 / 17,627.3 / 14,900.1
+     - 0
+     - not run, 0 on the 68 trunk nets (``check_antennas -net``)
+     - 89, 0 added
+     - -1.859, -0.013 before repair; -0.025, +0.062; +0.101, +0.059; +0.046, +0.056 after passes 1 to 3
+   * - 6_antennas.odb (270 s)
+     - not run
+     - not run
+     -
+     -
+     -
+     - not run, 0 after repair (5,040 diodes in all)
+     - 89, 0 added
+     - +0.048, +0.056
+   * - 6_route.odb (6,745 s)
+     - 0
+     - 0
+     - 12.9 um of met3
+     - 0 / 0 / 17,627.3 / 14,900.1
+     - 0
+     - 0, 0; 0 of 61,076 nets open
+     - 89, 0 added
+     - -0.246, +0.001 on the three extracted corners (the ECO round's first reading)
+   * - release-9, 6_route.odb
+     - 47
+     - 46 (21), 23.43 um
+     - no met3 or met4 wire
+     - 290.9 / 793.3 / 16,981.0 / 14,674.8
+     - 0
+     - 0, 0
+     - not counted
+     - -0.217, +0.037 (SDC before the SPEFs)
+   * - sixth attempt, 6_route.failed.odb
+     - 70
+     - 70 (26), 34.05 um
+     - 48.2 um of met3
+     - 407.9 / 925.5 / 16,965.1 / 14,471.7
+     - 0
+     - 0, 1 (the stage stopped)
+     - not counted
+     - not reached
+
+Setup and hold are the flow's own readings at every loaded corner (ss, tt and ff; setup in the functional mode, hold
+with the test inputs free): the global-route estimate up to antenna repair, then the ECO round's extraction of each
+corner with the kit's rules. The trunk wires are the same in every database from the trunk stage on: every figure
+of the trunk-layers script's net table is equal, and each later stage logged 0 trunk-net pins moved and 0 diodes
+added to trunk nets. Against release-9's detailed-route database, the stage that the cheap trials were to be judged
+at, the seventh attempt has no piece away from a pin where release-9 had 46 on 21 nets, a root net on met3, and no
+router or antenna violation, so the build went on to the ECO round.

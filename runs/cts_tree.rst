@@ -140,7 +140,8 @@ own report, extracted reading from the new script on the same file), late latenc
      - 1.913 / 2.104
      - 0.105
 
-The means agree within 0.08 ns, but the routed spread is wider at ss: 0.655 ns of register skew against 0.496, and the
-port registers spread from -0.320 to +0.290 ns around the mean of early and late latency against -0.204 to +0.234 ns.
+The extracted means are earlier by 0.005 ns at ss, 0.076 ns at tt and 0.126 ns at ff, and the routed spread is wider
+at ss: 0.655 ns of register skew against 0.496, and the port registers spread from -0.320 to +0.290 ns around the
+mean of early and late latency against -0.204 to +0.234 ns.
 Sign-off times the design on its own extraction in every mode, so these figures change no timing result; they change
 what the views' users are told about the tree.

@@ -13,8 +13,10 @@ run, run release-10 (runs/release_1_1.rst), is `make signoff` in a fresh clone w
 SIGNOFF PASS for magpie_l2 with 30 checks passed, and the release bars (`signoff run --release`) pass on its
 build. Its flow to GDS is run release-9's, and every stage database and the final database equal release-9's byte
 for byte. The views it built equal the ones committed in `views/`, and the GDS has SHA-256
-ce6d3ffea65bcb0d51480f64dda8714b73e7691ec26733edfac07ff0425ea783. The commits after a04e88e change only records,
-documents and a trial script that no stage reads. Release 1.0 is commit 50314bd (run release-4,
+ce6d3ffea65bcb0d51480f64dda8714b73e7691ec26733edfac07ff0425ea783. The commits after a04e88e change the flow from the
+tree on (a trunk stage, the SDC read after the SPEFs, an ECO round that keeps untouched wires), so `make` at the
+head of main builds release 1.2's candidate, not release 1.1; that build has been run to the detailed route and the
+ECO round (run build-12, runs/closure_trunk.rst) and has not yet been signed off. Release 1.0 is commit 50314bd (run release-4,
 runs/release_1_0.rst).
 
 Of the two measured results that the specification asks for, the first holds: timing is met in modes func, shift
@@ -116,26 +118,28 @@ Other targets:
 
 Sign-off passes on run release-10, and signoff/pending holds only the trunk layer check.
 
-- The clock trunks leave met3 and met4 on 20 of the 68 trunk and branch nets (`make trunk-layers`,
-  runs/closure_trunk.rst). Three causes are left after six attempts. The root net's three pins stand within 10 um,
-  so all its wire is pin access. Some pins drop beside met4 guide columns. In the largest group the horizontal trunk
-  dives under the met3 pads of the VPWR straps' rail vias, where its met3 track lies on a VPWR rail line
-  (runs/release_8.rst). The sixth attempt (trials/trunk_tracks.tcl) put the root net on met3 and ended the dives,
-  but it left more pieces elsewhere and was not taken into the flow.
-- Hold at ff reads +0.052 ns in the flow and +0.023 ns in sign-off (run release-10). The ECO and touch-up sessions
-  read the SDC before the SPEFs, so the register that the port delays count from is picked without wires
-  (runs/closure_timing.rst). Reading the SDC after the SPEFs fixes this, but it changes the repairs and with them
-  the database and the committed views. The fix is not in release 1.1 and waits for a run that writes the views
-  again. Sign-off's +0.023 ns is the margin.
+- The clock trunks leave met3 and met4 on 20 of the 68 trunk and branch nets on release 1.1's final database
+  (`make trunk-layers`, runs/closure_trunk.rst). The seventh attempt routes the trunk nets first, alone, on met3 and
+  met4, in a stage of its own (flow/trunk.tcl), and holds their wires as special wiring while every other net is
+  routed (flow/trunk_nets.tcl). In run build-12 the script finds no failure on the trunk, global-route and
+  detailed-route databases, and the root net has 12.9 um of met3. The check is judged on a signed-off final
+  database only, so the pending row stays until release 1.2's release run.
+- Hold at ff reads +0.052 ns in the flow and +0.023 ns in sign-off (run release-10), because the ECO and touch-up
+  sessions of release 1.1 read the SDC before the SPEFs (runs/closure_timing.rst). The flow now reads the SDC after
+  the SPEFs in every session that reads routed parasitics; the flow's and sign-off's figures on a final database
+  with the new order wait for release 1.2's build. Until then sign-off's +0.023 ns is release 1.1's margin.
 - Setup at ss closes only in the touch-up stage (run release-10: -0.093 ns after the ECO round, +0.136 ns after one
   touch-up round). Each reroute after a repair lengthens the repaired nets beyond the repair's estimate, because the
   repair estimates the nets it touches from placement (runs/closure_timing.rst).
-- An incremental detailed route that keeps the wires of double-width nets while nets around them are routed again
-  has twice left them in pieces without a violation. `make route-opens` checks every ECO and touch-up round, and the
-  touch-up round routes the trunk nets again as a whole.
+- An incremental detailed route that kept the wires of double-width nets while nets around them were routed again
+  twice left them in pieces without a violation (release 1.1's flow). The trunk nets are now held as special wiring
+  in every session that routes, so the ECO round routes again only the nets that repair touched, as the touch-up
+  round does. `make route-opens` and the trunk-layers script check every routing stage and every ECO and touch-up
+  round.
 - A pin that post-route antenna repair leaves broken gets a diode on each side of its cell (flow/diode_sides.tcl).
   In run release-10 it cleared the one violation that the touch-up round's repair left.
-- Register skew is 0.496 ns at ss by the clock report on run release-10's final database (placement estimate). On the
+- Register skew at ss on run release-10's final database is 0.496 ns by the placement estimate and 0.655 ns on the
+  extracted parasitics that `make clock-report` now reads on a routed database (runs/cts_tree.rst). On the
   worst path of release-3 the launch and capture branches agree within 0.03 ns without derates, and the difference is
   the end-of-life and OCV derate on about 1.9 ns of unshared tree.
 - The control mutant that holds the preload skip's `!l4_hit` at 0 survives. It cannot be reached, since at most one
