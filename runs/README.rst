@@ -325,3 +325,14 @@ reports (cells and macros) with the utilization of the core.
      - 0 (sign-off DRC clean, no net in pieces); 59 trunk pieces up to 14.6 um on 20 nets
      - 2,439,210 um2, 50% before fill
      - release_1_1.rst, closure_trunk.rst
+   * - build-12
+     - 0292d71, d5de785 to the detailed route, bdfa26d's ECO round (separate checkout, empty build folder): the
+       trunk stage, the trunk held in every later routing session, the SDC after the SPEFs
+     - ECO round (run stopped with the session; section The flow with the trunk stage, run build-12)
+     - +0.046 global route (after three repair passes), -0.246 route
+     - 0 global route, -3.182 route
+     - +0.056 global route, +0.001 route (worst of ss, tt and ff; SDC after the SPEFs)
+     - 0
+     - 0 router violations, 0 antenna violations, no net in pieces; 0 trunk pieces, root net with 12.9 um of met3
+     - 2,430,627 um2, 50%
+     - closure_trunk.rst
