@@ -258,6 +258,15 @@ over the 68 nets):
      - Pin access (um)
      - Away from pins (um)
      - Root net
+   * - 6_eco_1.odb (7,891 s)
+     - 0
+     - 0
+     - 12.9 um of met3
+     - 0 / 0 / 17,627.3 / 14,900.1
+     - not run
+     - 0, 0; 0 of 61,335 nets open
+     - 89, 0 added (121 diodes added on other nets in two antenna rounds)
+     - -0.268 (TNS -1.695), +0.035; 4 slew violations, worst 1.047 ns against 1.0 ns
    * - release-9, 6_route.odb
      - 47
      - 46
@@ -458,3 +467,24 @@ of the trunk-layers script's net table is equal, and each later stage logged 0 t
 added to trunk nets. Against release-9's detailed-route database, the stage that the cheap trials were to be judged
 at, the seventh attempt has no piece away from a pin where release-9 had 46 on 21 nets, a root net on met3, and no
 router or antenna violation, so the build went on to the ECO round.
+
+The ECO round keeps untouched wires
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1's ECO round routed every net again from its guides, because in run release-4 an incremental route had
+laid untouched double-width clock nets again in pieces. With the trunk nets held as special wiring that cause is
+gone, so from commit e79078a the ECO round routes again only the nets that repair touched, with the nets into pins
+of several shapes, as the touch-up round does (``ECO_REROUTE=all`` restores the full reroute). In run build-12 the
+round added or resized 957 cells, changed 3,362 and routed 2,853 nets again. The detailed router's first pass still
+left 28,836 violations, and it needed three router runs (two antenna rounds, 121 diodes), so the round took 7,891 s,
+against 4,198 s for release-10's full reroute on a machine about twice as fast: no time was saved. Its extraction
+reads -0.268 ns of setup at ss (TNS -1.695 ns), +0.035 ns of hold and 4 slew violations, against -0.246 ns, TNS
+-3.182 ns and +0.001 ns before the round; release-10's full reroute went from -0.217 to -0.093 ns on its own
+database. The two methods were not run on the same database, so which one leaves less for the touch-up rounds is
+not known. This is open: the next build runs the touch-up rounds on this ECO database and, beside it, the full
+reroute (``ECO_REROUTE=all``) on the same detailed-route database, and the flow keeps the one that signs off with
+the better setup.
+
+The session stopped while the touch-up round ran, so run build-12 has no final database, no views and no sign-off
+run. Its trunk figure on every database it reached is 0 failures, against release-10's final 59 pieces on 20 nets,
+the longest 14.63 um; the figure that counts for the pending row is the one on a signed-off final database.

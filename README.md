@@ -136,6 +136,9 @@ Sign-off passes on run release-10, and signoff/pending holds only the trunk laye
   in every session that routes, so the ECO round routes again only the nets that repair touched, as the touch-up
   round does. `make route-opens` and the trunk-layers script check every routing stage and every ECO and touch-up
   round.
+- The ECO round that keeps untouched wires took as long as the full reroute and read -0.268 ns of setup at ss after
+  its route in run build-12 (-0.246 ns before it). Whether it or the full reroute (`ECO_REROUTE=all`) leaves less
+  for the touch-up rounds has not been compared on one database (runs/closure_trunk.rst).
 - A pin that post-route antenna repair leaves broken gets a diode on each side of its cell (flow/diode_sides.tcl).
   In run release-10 it cleared the one violation that the touch-up round's repair left.
 - Register skew at ss on run release-10's final database is 0.496 ns by the placement estimate and 0.655 ns on the
