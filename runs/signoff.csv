@@ -5,16 +5,16 @@ magpie_l2,bench_hits_per_cycle,1
 magpie_l2,bench_read_hit_latency_cycles,7
 magpie_l2,bench_snoop_latency_cycles,4
 magpie_l2,bench_store_mix_per_cycle,1
-magpie_l2,cell_area_um2,585544
+magpie_l2,cell_area_um2,585150
 magpie_l2,core_area_um2,4.85746e+06
 magpie_l2,die_area_um2,4.95842e+06
-magpie_l2,excepted_endpoints,7666
+magpie_l2,excepted_endpoints,7662
 magpie_l2,exceptions,12
-magpie_l2,hold_slack_ns,0.023009
+magpie_l2,hold_slack_ns,0.053219
 magpie_l2,max_delays_ns,62.5
 magpie_l2,period_ns,12.5
-magpie_l2,power_mw,141.22
-magpie_l2,setup_slack_ns,0.136415
+magpie_l2,power_mw,141.245
+magpie_l2,setup_slack_ns,0.07171
 magpie_l2,synth_cells,51998
-magpie_l2,timed_endpoints,51931
-magpie_l2,wire_length_um,4.37542e+06
+magpie_l2,timed_endpoints,51929
+magpie_l2,wire_length_um,4.39292e+06
