@@ -328,13 +328,16 @@ reports (cells and macros) with the utilization of the core.
    * - build-12
      - 0292d71, d5de785 to the detailed route, bdfa26d's ECO round (separate checkout, empty build folder): the
        trunk stage, the trunk held in every later routing session, the SDC after the SPEFs
-     - ECO round; stopped in the touch-up round with the session (section The flow with the trunk stage, run
-       build-12)
-     - +0.046 global route (after three repair passes), -0.246 route, -0.268 ECO
-     - 0 global route, -3.182 route, -1.695 ECO
-     - +0.056 global route, +0.001 route, +0.035 ECO (worst of ss, tt and ff; SDC after the SPEFs)
+     - views and ``signoff run --record``: SIGNOFF PASS, 29 passed (touch-up rounds 2 and 3 run by touch.sh's
+       commands from round 1's database after a stop)
+     - +0.046 global route (after three repair passes), -0.246 route, -0.268 ECO, +0.072 touch-up (sign-off
+       +0.0717)
+     - 0 global route, -3.182 route, -1.695 ECO, 0 touch-up
+     - +0.056 global route, +0.001 route, +0.035 ECO, +0.051 touch-up (worst of ss, tt and ff; SDC after the
+       SPEFs; sign-off +0.0532 at ff)
      - 0
      - 0 router violations, 0 antenna violations, no net in pieces; 0 trunk pieces, root net with 12.9 um of met3;
-       4 slew violations after the ECO round
+       4 slew violations after the ECO round, 0 after the touch-up rounds; trunk-layers 0 failures on the final
+       database
      - 2,438,344 um2, 50% after the ECO round
      - closure_trunk.rst

@@ -541,3 +541,15 @@ route database, with the new order, is -0.246 ns of setup at ss (TNS -3.182 ns) 
 -0.217 ns, TNS -0.827 ns and +0.037 ns on run release-9's detailed-route database with the old order. The two
 databases differ in their routes, so the difference is not the order's alone. The round's hold margin of 0.05 ns
 now counts from the figure that sign-off reads.
+
+Hold at ff on run build-12's final database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the SDC read after the SPEFs, the last touch-up round's extraction (kit's rules per corner) reads the worst hold
+as +0.051 ns, on the port path ``fab_rsp_data[105]`` into ``u_meb.response_data[105]`` at ff, and sign-off reads
++0.0532 ns, on the scan path ``u_meb.g_data[2].data[95]`` into ``u_meb.entry_wstrb[0][11]/SCD`` at ff: 2 ps apart.
+The final stage's own figure (flow/final.tcl), +0.034 ns at ff on the scan path ``u_meb.g_data[5].data[32]`` into
+``u_meb.g_data[6].data[32]/SCD``, is 19 ps under sign-off's. Sign-off reads that same path at +0.0567 ns. The final
+stage extracts once with the platform's single set of rules and loads that one SPEF at ss and at ff, where sign-off
+and the touch-up rounds extract ff with the kit's minimum rules; the difference was not split further by line. The
+final stage's figure is an estimate, and no repair reads it.

@@ -267,6 +267,42 @@ over the 68 nets):
      - 0, 0; 0 of 61,335 nets open
      - 89, 0 added (121 diodes added on other nets in two antenna rounds)
      - -0.268 (TNS -1.695), +0.035; 4 slew violations, worst 1.047 ns against 1.0 ns
+   * - 6_eco.odb (7,891 s)
+     - 0
+     - 0
+     - 12.9 um of met3
+     - 0 / 0 / 17,627.3 / 14,900.1
+     - not run
+     - 0, 0 (121 diodes); 0 of 61,335 nets open
+     - 89, 0 added
+     - -0.268, +0.035
+   * - 6_touch_1.odb
+     - 0
+     - 0
+     - 12.9 um of met3
+     - 0 / 0 / 17,627.3 / 14,900.1
+     - not run
+     - 0, 0 (8 diodes); 0 of 61,352 nets open
+     - 89, 0 added
+     - -0.146, +0.050
+   * - 6_touch_2.odb
+     - 0
+     - 0
+     - 12.9 um of met3
+     - 0 / 0 / 17,627.3 / 14,900.1
+     - not run
+     - 0, 0 (4 diodes); 0 of 61,356 nets open
+     - 89, 0 added
+     - -0.002, +0.050
+   * - 6_touch_3.odb = 7_final.odb
+     - 0
+     - 0
+     - 12.9 um of met3
+     - 0 / 0 / 17,627.3 / 14,900.1
+     - not run
+     - 0, 0 (6 diodes); 0 of 61,360 nets open
+     - 89, 0 added
+     - +0.072, +0.051; sign-off +0.0717, +0.0532
    * - release-9, 6_route.odb
      - 47
      - 46
@@ -485,6 +521,58 @@ not known. This is open: the next build runs the touch-up rounds on this ECO dat
 reroute (``ECO_REROUTE=all``) on the same detailed-route database, and the flow keeps the one that signs off with
 the better setup.
 
-The session stopped while the touch-up round ran, so run build-12 has no final database, no views and no sign-off
-run. Its trunk figure on every database it reached is 0 failures, against release-10's final 59 pieces on 20 nets,
-the longest 14.63 um; the figure that counts for the pending row is the one on a signed-off final database.
+Run build-12 to the final database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The session that ran the touch-up stage stopped during its second round. Round 1's database (6_touch_1.odb,
+written by ``make touch`` before the stop) was kept, and rounds 2 and 3 were run by the same commands as
+flow/touch.sh from it (5,164 s beside another run); ``make views`` then took 6_touch.odb as it was and wrote the final
+database, the GDS and the views (final 187 s, GDS 16 s, views about 7 minutes). The release run, ``make signoff``
+from an empty build folder, runs every round in one stage and shows whether it gives the same final database.
+
+On the final database ``make trunk-layers`` finds 0 failures on the 68 nets: no met1 or met2 piece away from a pin,
+17,627.3 um of met3 and 14,900.1 um of met4, the root net with 12.9 um of met3, against release-10's final 59
+pieces on 20 nets, the longest 14.63 um, and a root net without met3 or met4. ``signoff run --record`` on run
+build-12's build folder gave SIGNOFF PASS (29 passed; lock not applicable in that checkout, which has no lock
+folder beside it): setup +0.0717 ns and hold +0.0532 ns, routing 0 violations and 0 of 61,471 nets open, 0 antenna
+nets, DRC and LVS passed. The seventh attempt therefore stays in the flow, and the trunk-layers pending row is
+dropped. The release run is still to be made.
+
+The ECO round's two methods
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run build-13 is a copy of run build-12's build folder up to the detailed-route database, with the ECO round run
+with ``ECO_REROUTE=all`` (every net but the held trunk routed again) and then ``make touch``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ss setup, hold at every corner, ns)
+     - build-12, touched nets only (flow default)
+     - build-13, every net
+   * - detailed-route database
+     - -0.246, +0.001
+     - -0.246, +0.001
+   * - after the ECO round
+     - -0.268 (TNS -1.695, 4 slew violations), +0.035
+     - -0.185 (TNS -0.681, 0 slew violations), +0.047
+   * - after touch-up round 1
+     - -0.146, +0.050
+     - -0.054, +0.048
+   * - after touch-up round 2
+     - -0.002, +0.050
+     - +0.112, +0.050 (no miss; last round)
+   * - after touch-up round 3
+     - +0.072, +0.051 (no miss)
+     -
+   * - trunk-layers failures on every round's database
+     - 0
+     - 0
+   * - stage times (s)
+     - ECO 7,891 (on a machine about twice as slow), touch-up about 3,400 plus 5,164
+     - ECO 7,776, touch-up 4,243 (both beside another run)
+
+The full reroute leaves less to the touch-up rounds and ends 0.040 ns higher. Run build-13 was not taken to a
+final database or sign-off in this session, and its views were not written, so release 1.2's flow keeps the
+incremental ECO round whose views were recorded (run build-12). Making the full reroute the default is open: it needs
+its own build to the views and a sign-off run before the release run.

@@ -15,8 +15,10 @@ build. Its flow to GDS is run release-9's, and every stage database and the fina
 for byte. The views it built equal the ones committed in `views/`, and the GDS has SHA-256
 ce6d3ffea65bcb0d51480f64dda8714b73e7691ec26733edfac07ff0425ea783. The commits after a04e88e change the flow from the
 tree on (a trunk stage, the SDC read after the SPEFs, an ECO round that keeps untouched wires), so `make` at the
-head of main builds release 1.2's candidate, not release 1.1; that build has been run to the detailed route and the
-ECO round (run build-12, runs/closure_trunk.rst) and has not yet been signed off. Release 1.0 is commit 50314bd (run release-4,
+head of main builds release 1.2's candidate, not release 1.1. That build (run build-12, runs/closure_trunk.rst) gives
+SIGNOFF PASS (29 passed; setup +0.0717 ns, hold +0.0532 ns) with 0 trunk-layers failures on its final database, and its
+views and sign-off figures are committed; its release run, `make signoff` in a fresh clone with an empty build
+folder, has not been made yet, so release 1.1 stays the release. Release 1.0 is commit 50314bd (run release-4,
 runs/release_1_0.rst).
 
 Of the two measured results that the specification asks for, the first holds: timing is met in modes func, shift
@@ -116,18 +118,20 @@ Other targets:
 
 ## Open items
 
-Sign-off passes on run release-10, and signoff/pending holds only the trunk layer check.
+Sign-off passes on run release-10 and on run build-12, and signoff/pending is empty since the trunk-layers check
+passes on run build-12's final database.
 
 - The clock trunks leave met3 and met4 on 20 of the 68 trunk and branch nets on release 1.1's final database
   (`make trunk-layers`, runs/closure_trunk.rst). The seventh attempt routes the trunk nets first, alone, on met3 and
   met4, in a stage of its own (flow/trunk.tcl), and holds their wires as special wiring while every other net is
   routed (flow/trunk_nets.tcl). In run build-12 the script finds no failure on the trunk, global-route and
-  detailed-route databases, and the root net has 12.9 um of met3. The check is judged on a signed-off final
-  database only, so the pending row stays until release 1.2's release run.
+  detailed-route databases, nor on any ECO or touch-up round's or the final database, and the root net has 12.9 um
+  of met3. Run build-12 signs off, so the pending row is dropped; release 1.2's release run is still to confirm it
+  from an empty build folder.
 - Hold at ff reads +0.052 ns in the flow and +0.023 ns in sign-off (run release-10), because the ECO and touch-up
   sessions of release 1.1 read the SDC before the SPEFs (runs/closure_timing.rst). The flow now reads the SDC after
-  the SPEFs in every session that reads routed parasitics; the flow's and sign-off's figures on a final database
-  with the new order wait for release 1.2's build. Until then sign-off's +0.023 ns is release 1.1's margin.
+  the SPEFs in every session that reads routed parasitics. On run build-12's final database the last touch-up
+  round reads +0.051 ns and sign-off +0.0532 ns (runs/closure_timing.rst).
 - Setup at ss closes only in the touch-up stage (run release-10: -0.093 ns after the ECO round, +0.136 ns after one
   touch-up round). Each reroute after a repair lengthens the repaired nets beyond the repair's estimate, because the
   repair estimates the nets it touches from placement (runs/closure_timing.rst).
@@ -136,9 +140,10 @@ Sign-off passes on run release-10, and signoff/pending holds only the trunk laye
   in every session that routes, so the ECO round routes again only the nets that repair touched, as the touch-up
   round does. `make route-opens` and the trunk-layers script check every routing stage and every ECO and touch-up
   round.
-- The ECO round that keeps untouched wires took as long as the full reroute and read -0.268 ns of setup at ss after
-  its route in run build-12 (-0.246 ns before it). Whether it or the full reroute (`ECO_REROUTE=all`) leaves less
-  for the touch-up rounds has not been compared on one database (runs/closure_trunk.rst).
+- The ECO round that keeps untouched wires (the flow's default) read -0.268 ns of setup at ss after its route in
+  run build-12 and needed three touch-up rounds to +0.072 ns. On the same detailed-route database the full reroute
+  (`ECO_REROUTE=all`, run build-13) read -0.185 ns and needed two rounds to +0.112 ns, but was not taken to the views
+  and sign-off, so the default was not changed (runs/closure_trunk.rst, the ECO round's two methods).
 - A pin that post-route antenna repair leaves broken gets a diode on each side of its cell (flow/diode_sides.tcl).
   In run release-10 it cleared the one violation that the touch-up round's repair left.
 - Register skew at ss on run release-10's final database is 0.496 ns by the placement estimate and 0.655 ns on the
