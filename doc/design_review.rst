@@ -11,7 +11,7 @@ Bench tests are named by their plusargs (``test=NAME``) and are run by ``signoff
 bench``. One run can hold several tests, separated by commas, each from its own reset. The model findings (M-1 to
 M-3, P-1 and P-2) and the runs of both models are described in Protocol models.
 
-Run release-10, the release run of release 1.1, used the whole bench, twelve runs that include the tests for DR-19
+Run release-11, the release run of release 1.2, used the whole bench, twelve runs that include the tests for DR-19
 to DR-23 and ``test=port1_repeat``. All of them passed on the RTL in sign-off's bench check and, in sign-off's gate
 simulation, on the synthesized and the final netlist from three random starts and an all-ones start. The protocol
 models and the reference model's tests are not part of that run. The models run with ``make model`` and the
@@ -32,7 +32,7 @@ reference model's tests in CI.
      - serious
      - A clear walk writes state I, lock 0 and a valid code into all 256 sets of both tag macros after every
        release. ``core_req_ready`` stays low until it ends, and snoops are answered as not present meanwhile.
-     - run release-10: bench ``test=reset`` (from reset, in mid-traffic, a request and a snoop offered from each
+     - run release-11: bench ``test=reset`` (from reset, in mid-traffic, a request and a snoop offered from each
        release on), its gate simulation from random and all-ones starts, and ``make four-state`` (also in CI)
    * - DR-2
      - A preload that installed lines without reading the set overwrote a dirty unlocked way without a write-back,
@@ -40,7 +40,7 @@ reference model's tests in CI.
      - serious
      - Each preload line enters the lookup pipeline as an internal read with a lock flag, so it gets the compare,
        the lock check, the victim choice and the victim read.
-     - run release-10: bench ``test=lock_preload`` (a preload with a dirty victim, beside a locked way and of a
+     - run release-11: bench ``test=lock_preload`` (a preload with a dirty victim, beside a locked way and of a
        present line); the pipeline model's ``pipeline-lookup`` run
    * - DR-3
      - A snoop's port-0 write of state I in the same cycle as the scrubber's port-1 read was outside the cancel
@@ -48,7 +48,7 @@ reference model's tests in CI.
      - serious
      - One cancel flag for the single pending write-back, set by any port-0 write to that set and way from the
        scrub read's own cycle until the write-back is granted.
-     - run release-10: bench ``test=scrub_race`` (snoops and stores at every offset around the scrub read, with the
+     - run release-11: bench ``test=scrub_race`` (snoops and stores at every offset around the scrub read, with the
        bench's check that no invalidated or downgraded line comes back); the pipeline model's ``pipeline-scrub`` run
    * - DR-4
      - A snoop read the tags, then a store hit on E wrote M before the snoop's own write of I, so the store was lost.
@@ -56,7 +56,7 @@ reference model's tests in CI.
      - serious
      - In cycle 3 the snoop takes the newest word from the port-0 write record of its cycles 1 and 2, and other tag
        writes to its set are refused until its own update.
-     - run release-10: bench ``test=snoop_race`` (a store and a snoop to one line at every offset, two snoops to
+     - run release-11: bench ``test=snoop_race`` (a store and a snoop to one line at every offset, two snoops to
        one set); the pipeline model's ``pipeline-snoop`` and ``pipeline-snoops`` runs, and ``make -C model
        faults``, in which the model must fail once the snoop ignores the write record
    * - DR-5
@@ -64,7 +64,7 @@ reference model's tests in CI.
      - serious
      - The arbiter announces every granted write, and the port-1 reader repeats its read in the next cycle (the
        snoop's tag read takes the record word instead).
-     - run release-10: bench ``test=snoop_race`` (snoops right after a refill handshake), ``test=scrub_race`` and
+     - run release-11: bench ``test=snoop_race`` (snoops right after a refill handshake), ``test=scrub_race`` and
        ``test=port1_repeat`` (a whole-line store at a range of offsets around a scrub step's data read), on the RTL
        and on both netlists in the gate simulation
    * - DR-6
@@ -72,28 +72,28 @@ reference model's tests in CI.
      - serious
      - L4 reserves a slot in a six-entry response queue before its data read. The snoop's data beat has its own
        register.
-     - run release-10: bench ``test=partial,backpressure``, and both ``test=random`` runs, which pace every channel
+     - run release-11: bench ``test=partial,backpressure``, and both ``test=random`` runs, which pace every channel
        and hold ``core_rsp_ready`` and ``fab_snprsp_ready`` low at random and in stretches of up to 40 or 150 cycles
    * - DR-7
      - A descriptor packet that found the descriptor queue full held the snoop channel, while the preload waited for
        a line whose snoop was behind it.
      - serious
      - A configuration packet never waits. A full queue answers with status bit 3, and the packet has no effect.
-     - run release-10: bench ``test=queue_full`` (a snoop behind a refused descriptor is answered while the
+     - run release-11: bench ``test=queue_full`` (a snoop behind a refused descriptor is answered while the
        preload waits)
    * - DR-8
      - Two byte stores to one word in consecutive cycles both read the old row, so the first store was lost.
      - serious
      - L1 issues no request that would reach L4 while a partial store to its set is in L5 to L7, so every later
        access reads the merged row.
-     - run release-10: bench ``test=partial,backpressure`` (back-to-back partial stores to one word with a read
+     - run release-11: bench ``test=partial,backpressure`` (back-to-back partial stores to one word with a read
        right behind); the pipeline model's ``pipeline-lookup`` run
    * - DR-9
      - A stream of first stores to E lines or of partial stores runs at one per two cycles, and the workload measured
        only reads.
      - minor
      - The specification states which traffic sustains one hit per cycle.
-     - run release-10: bench ``test=workload``, which prints ``FIGURE store_mix_per_cycle`` (1.000) and ``FIGURE
+     - run release-11: bench ``test=workload``, which prints ``FIGURE store_mix_per_cycle`` (1.000) and ``FIGURE
        first_and_partial_store_per_cycle`` (0.446) beside ``FIGURE hits_per_cycle`` (1.000)
    * - DR-10
      - Macro rows flush with the core edge left dout1 pins 141 to 340 um from any register, against the pin's
@@ -101,24 +101,24 @@ reference model's tests in CI.
      - serious
      - Each row stands back from its edge by a strip of cell rows that holds the dout1 capture flops, and macros
        in a row stand 60 um apart.
-     - run release-10: sign-off's electrical check, in which no pin is over its capacitance limit at any corner (the
-       most loaded, ``u_tag_ram1`` ``dout0[20]``, carries 19.64 of its 27.56 fF at ss); ``make check-floorplan`` in CI
+     - run release-11: sign-off's electrical check, in which no pin is over its capacitance limit at any corner (the
+       most loaded, ``u_tag_ram1`` ``dout0[16]``, carries 17.91 of its 27.56 fF at ss); ``make check-floorplan`` in CI
    * - DR-11
      - A trunk fed from the west pin reached the fabric-port registers about 1.4 ns after the core-port registers.
      - serious
      - An untapped feed to the middle of the channel, then a balanced trunk both ways.
-     - run release-10: sign-off's clocks check, port-register skew 0.320 ns at ss against 0.5 ns, and ``make
+     - run release-11: sign-off's clocks check, port-register skew 0.314 ns at ss against 0.5 ns, and ``make
        clock-report``; the clock tree stage and its record in the runs
    * - DR-12
      - Leaves built to 0.4 ns at ss would fail sign-off's 150 ps clock-pin slew at typical.
      - minor
      - Leaf nets are built to about 0.23 ns at ss, and trunks keep 0.4 ns.
-     - run release-10: sign-off's clocks check, worst clock-pin slew 143 ps at typical against 150 ps
+     - run release-11: sign-off's clocks check, worst clock-pin slew 136 ps at typical against 150 ps
    * - DR-13
      - The MEB estimate was smaller than an entry's own bits, and no buffer depth reaches 35,000 cells.
      - minor
      - The estimate is corrected from the first synthesis, counted by unit.
-     - run release-10: sign-off's size check, 51,998 synthesized cells (47,993 without buffers and ties); the
+     - run release-11: sign-off's size check, 51,998 synthesized cells (47,993 without buffers and ties); the
        synthesis stage's count by unit (Runs, MEB depth from the first synthesis), 51,160 cells at depth 8 at the
        first synthesis, which replaces the estimate
    * - DR-14
@@ -127,7 +127,7 @@ reference model's tests in CI.
      - serious
      - The store is merged at the refill handshake and the entry is in M from then on. A snoop changes the state
        that the install will write, and answers from the refilled line.
-     - run release-10: bench ``test=snoop_race`` (snoops right after a refill handshake, also with the refill held
+     - run release-11: bench ``test=snoop_race`` (snoops right after a refill handshake, also with the refill held
        in the buffer behind a full response queue); the message model
    * - DR-15
      - A fabric that took an eviction before the cache's snoop answer recorded a sharer that had already left (model
@@ -135,14 +135,14 @@ reference model's tests in CI.
      - minor
      - The interface requires the fabric to apply every owed snoop answer before it takes an eviction; the bench's
        fabric does so.
-     - run release-10: bench ``test=snoop_race`` (a shared snoop against the eviction of a shared line), whose
+     - run release-11: bench ``test=snoop_race`` (a shared snoop against the eviction of a shared line), whose
        fabric takes no eviction of a line while a snoop answer for it is open; the message model
    * - DR-16
      - The install register was loaded again at the edge of its own grant and installed the same line twice, with
        two responses (model finding P-1).
      - serious
      - The install register is not loaded in the cycle of a grant.
-     - run release-10: bench ``test=snoop_race`` (a refill answered at once gives one response), and every bench
+     - run release-11: bench ``test=snoop_race`` (a refill answered at once gives one response), and every bench
        run, which fails a response whose id has no request in flight; the pipeline model
    * - DR-17
      - An upgrade answered from memory before this cache's data beat for an earlier snoop lost a partial store that
@@ -150,14 +150,14 @@ reference model's tests in CI.
      - serious
      - The interface requires the fabric to answer no request for a line until it has taken the whole answer to its
        earlier snoop of that line; the bench's fabric does so.
-     - run release-10: bench ``test=snoop_race`` (a shared snoop of an M line against a partial store and a
+     - run release-11: bench ``test=snoop_race`` (a shared snoop of an M line against a partial store and a
        whole-word store behind it); the pipeline model
    * - DR-18
      - A shared snoop revived a refilled MEB entry that an earlier invalidating snoop had set to I, so a stale copy
        was installed. Found by ``test=random +seed=2`` once the MEB depth became 8.
      - serious
      - A refilled entry counts as present for a snoop only while its state is not I.
-     - run release-10: bench ``test=random,seed=2``, the run that found it; no wider sweep of seeds is on record
+     - run release-11: bench ``test=random,seed=2``, the run that found it; no wider sweep of seeds is on record
    * - DR-19
      - An invalidating snoop to an M line could take the line while a byte store to it was still between its tag
        check and its data write, so the store would write a row that no longer belongs to the line and be lost.
@@ -165,7 +165,7 @@ reference model's tests in CI.
      - None needed: the design already orders the two. The snoop's data read waits while a byte store to its row
        is in L5 to L7, so the store's bytes are in the data beat, and a store whose tag read came before the
        snoop's tag write replays and misses.
-     - run release-10: bench ``test=store_snoop`` (an invalidating snoop taken from 2 cycles before to 6 cycles
+     - run release-11: bench ``test=store_snoop`` (an invalidating snoop taken from 2 cycles before to 6 cycles
        after a whole-line, whole-word or one-byte store to the same M line)
    * - DR-20
      - Victim choice and the lock check that looked only at the tags would let two outstanding misses to one set take
@@ -173,7 +173,7 @@ reference model's tests in CI.
      - serious
      - None needed: every outstanding read, unique read or upgrade reserves its way in the MEB, reserved ways are
        never victims, a pending lock counts as a lock in its set, and a miss with no free way replays.
-     - run release-10: bench ``test=set_misses`` (three store misses to one set outstanding at once, and two
+     - run release-11: bench ``test=set_misses`` (three store misses to one set outstanding at once, and two
        lock-range misses to one set)
    * - DR-21
      - Without an order between refills and snoops, a snoop to a line with an outstanding unique read cannot be
@@ -182,7 +182,7 @@ reference model's tests in CI.
      - serious
      - None needed: the interface already forbids the fabric to snoop a line to this cache while that cache's refill
        of it is owed, so a read entry still waiting for its line answers "not present" at once.
-     - run release-10: bench ``test=refill_order`` (snoops ordered before and after an outstanding read, with the
+     - run release-11: bench ``test=refill_order`` (snoops ordered before and after an outstanding read, with the
        bench's check that its own fabric keeps the rule); the message model
    * - DR-22
      - A dirty victim with an uncorrectable word was written back as good data, and a byte store into such a word
@@ -191,7 +191,7 @@ reference model's tests in CI.
      - A new output ``fab_req_error`` flags such a write-back, and the fabric must answer later reads of the line
        with ``fab_rsp_error``. A byte store over an uncorrectable word leaves the row unwritten and is answered with
        ``core_rsp_error``.
-     - run release-10: bench ``test=uncorrectable_store,poison_writeback``; the reference model's tests (``make
+     - run release-11: bench ``test=uncorrectable_store,poison_writeback``; the reference model's tests (``make
        ci-model-ref``, in CI)
    * - DR-23
      - A locked line invalidated by a snoop could keep its lock bit, so the way would never be a victim again and a
@@ -199,5 +199,5 @@ reference model's tests in CI.
      - serious
      - None needed: an invalidating snoop writes state I and lock 0 in one tag write, and a way counts as locked
        only while it is valid.
-     - run release-10: bench ``test=snoop_unlock`` (a locked line invalidated by a snoop, then misses and a
+     - run release-11: bench ``test=snoop_unlock`` (a locked line invalidated by a snoop, then misses and a
        preload into its set)

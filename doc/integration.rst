@@ -4,12 +4,13 @@ Integration notes
 Each of the four cores has its own Magpie-L2. The block is a hard macro with the core on its west edge and the
 coherent fabric on its east edge. This page is for the chip team that places it, wires it and times it.
 
-Release 1.1 is commit a04e88e. Its release run, run release-10, is ``make signoff`` in a fresh clone with an
+Release 1.2 is commit ba57965. Its release run, run release-11, is ``make signoff`` in a fresh clone with an
 empty build folder, and it writes the hand-off views from its own final database. Every figure here comes from that
-run unless its table says otherwise. The flow to GDS is the one of run release-9, the previous full run.
-Sign-off's verdict on run release-10 is SIGNOFF PASS. One of the project's own checks, the clock trunk layers,
-fails, so the block is not signed off (section Open items below). That miss is inside the block and changes nothing
-at its boundary.
+run unless its table says otherwise. Sign-off's verdict on run release-11 is SIGNOFF PASS, and every one of the
+project's own checks passes, the clock trunk layers among them, so the block is signed off. Against release 1.1
+(run release-10) the outline, pins, grid and LEF abstract are unchanged (the LEF is byte for byte the same); the
+clock trunk is now routed first on met3 and met4, the timing views differ in their figures, and the clock figures
+below are read on the extracted parasitics.
 
 Outline and pins
 ----------------
@@ -17,7 +18,7 @@ Outline and pins
 The outline is a rectangle about 1.6:1, wide east-west, fixed at RTL freeze. All coordinates here are for the block
 in R0, with the origin at the lower left corner of the die, which the LEF, DEF and GDS share.
 
-.. list-table:: Outline (run release-10)
+.. list-table:: Outline (run release-11)
    :header-rows: 1
 
    * - Item
@@ -33,7 +34,7 @@ Every signal pin is a met3 rectangle, 0.8 um deep and 0.3 um wide, on the west o
 deep). No pin sits on the north or south edge. Pins are at least two met3 tracks apart, and the exact places are in
 the LEF.
 
-.. list-table:: Pin edges (run release-10)
+.. list-table:: Pin edges (run release-11)
    :header-rows: 1
 
    * - Edge
@@ -57,7 +58,7 @@ Obstructions
 ~~~~~~~~~~~~
 
 ``make views`` writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. Every layer on which the block
-holds any shape is therefore obstructed by one rectangle over the whole block. Written from the release-10 database,
+holds any shape is therefore obstructed by one rectangle over the whole block. Written from the release-11 database,
 the abstract obstructs nwell, pwell, li1 and met1 to met4, each from (0, 10.64) to (2810.65, 1752.48) um. Met5 is
 obstructed over the same area except along the supply tracks (section Met5 over the block).
 
@@ -77,7 +78,7 @@ The block's own grid is met1 rails on every cell row and vertical met4 straps, 1
 side below it through via4, so the block's only connection to the chip grid is at these straps (flow/pdn.tcl). The
 SRAMs' ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
-.. list-table:: Supply pins on met5 (run release-10)
+.. list-table:: Supply pins on met5 (run release-11)
    :header-rows: 1
 
    * - Net
@@ -102,13 +103,13 @@ Sign-off measured the block's static drop with every one of the 64 met5 pin shap
 The resistance of the met5 straps themselves is therefore not in the block's figure. It belongs to the chip grid,
 and the chip must count it in its own share together with the drop from its pads to the block's edges.
 
-.. list-table:: Power and static drop on the workload (run release-10, ``test=workload``, func, tt_025C_1v80)
+.. list-table:: Power and static drop on the workload (run release-11, ``test=workload``, func, tt_025C_1v80)
    :header-rows: 1
 
    * - Item
      - Value
    * - Total power
-     - 141.2 mW (SRAMs 84.4, registers 22.2, clock network 18.9, combinational logic 15.8), 0.11 mW of it leakage
+     - 141.2 mW (SRAMs 84.4, registers 22.2, clock network 18.9, combinational logic 15.7), 0.11 mW of it leakage
    * - Static drop, ``VPWR``
      - 0.061% (1.09 mV, worst at ``u_data_ram2``)
    * - Static drop, ``VGND``
@@ -148,7 +149,7 @@ The chip's tree should take ``clk`` as one sink with the insertion delay below a
 the fabric's registers. The Liberty views are written with the clock propagated, so they give this delay as minimum and
 maximum clock tree path arcs on ``clk``.
 
-.. list-table:: Insertion delay and skew by corner (run release-10)
+.. list-table:: Insertion delay and skew by corner (run release-11)
    :header-rows: 1
 
    * - Corner
@@ -159,38 +160,38 @@ maximum clock tree path arcs on ``clk``.
      - Port-register skew, sign-off (ns)
      - Worst clock-pin slew (ns)
    * - ss_100C_1v60
-     - 4.673 / 4.918 / 5.169
-     - 0.496
-     - 5.446, 0.400
-     - 4.578
-     - 0.320
-     - 0.208
+     - 4.620 / 4.957 / 5.242
+     - 0.622
+     - 5.430, 0.453
+     - 4.618
+     - 0.314
+     - 0.218
    * - tt_025C_1v80
-     - 2.660 / 2.837 / 2.985
-     - 0.325
-     - 3.114, 0.204
-     - 2.573
-     - 0.179
+     - 2.598 / 2.785 / 2.954
+     - 0.355
+     - 3.036, 0.266
+     - 2.595
+     - 0.174
      - 0.136
    * - ff_n40C_1v95
-     - 1.829 / 1.962 / 2.066
-     - 0.237
-     - 2.143, 0.129
-     - 1.711
-     - 0.117
-     - 0.105
+     - 1.723 / 1.844 / 1.953
+     - 0.231
+     - 2.009, 0.166
+     - 1.719
+     - 0.113
+     - 0.101
 
-The insertion delay, skew and slew columns come from ``make clock-report`` on the final database, which times the
-tree on the placement estimate of the parasitics with the late derates of the functional SDC. The two sign-off
-columns are on extracted parasitics and take the mean of early and late arrival. Sign-off holds the port registers
-within 0.5 ns of that mean and every clock pin to 150 ps at typical, and both held in run release-10 (143 ps at
-typical on sign-off's extraction).
+The insertion delay, skew and slew columns come from ``make clock-report`` on the final database, which extracts
+each corner with the kit's rules for its RC corner (maximum at ss, nominal at tt, minimum at ff), reads that SPEF and
+then the functional SDC, with its late derates. The two sign-off columns are on sign-off's own extraction and take the
+mean of early and late arrival. Sign-off holds the port registers within 0.5 ns of that mean and every clock pin to
+150 ps at typical, and both held in run release-11 (136 ps at typical on sign-off's extraction).
 
-The same report on extracted parasitics of that database (runs/cts_tree.rst, section Clock report on routed
-parasitics) reads register insertion delays of 4.570 / 4.913 / 5.225 ns at ss (skew 0.655 ns), 2.569 / 2.761 /
-2.946 ns at tt (0.378 ns) and 1.711 / 1.836 / 1.957 ns at ff (0.246 ns). Its means are earlier than the
-estimate's by 0.005, 0.076 and 0.126 ns, and the routed spread at ss is wider, so a chip's tree should allow for the
-extracted figures.
+Up to release 1.1 this table came from the placement estimate of the parasitics. On release 1.1's final database
+the extracted reading was 4.570 / 4.913 / 5.225 ns at ss (skew 0.655 ns), 2.569 / 2.761 / 2.946 ns at tt and
+1.711 / 1.836 / 1.957 ns at ff (runs/cts_tree.rst, section Clock report on routed parasitics), so release 1.2's
+registers are clocked about 0.04 ns later at ss and 0.01 ns later at ff than release 1.1's on the same reading. A
+chip's tree should balance against these extracted figures.
 
 Port budgets
 ------------
@@ -234,23 +235,25 @@ Each port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 20 fF in the blo
 0.375 ns of setup and 0.05 ns of hold uncertainty, and functional mode holds ``scan_en`` and ``test_mode`` at 0 by
 case analysis.
 
-.. list-table:: Port paths (run release-10, func)
+.. list-table:: Port paths (run release-11, func)
    :header-rows: 1
 
    * - Check
      - Worst slack (ns)
      - Path
    * - output setup at ss_100C_1v60
-     - +1.555
-     - ``u_meb.request_out`` to ``fab_req_data[99]``
+     - +1.695
+     - ``u_meb.request_out`` to ``fab_req_addr[12]``
    * - output hold at ff_n40C_1v95
-     - +0.367
+     - +0.363
      - ``u_meb.request_data[0][46]`` to ``fab_req_data[46]``
    * - input hold at ff_n40C_1v95
-     - +0.023
-     - ``fab_snp_opcode[2]`` to ``u_snoop.opcode[2]``
+     - +0.054
+     - ``fab_rsp_data[105]`` to ``u_meb.response_data[105]``
 
-The input hold figure is the block's worst hold path in every mode. It is sign-off's figure on its own extraction.
+These are sign-off's figures on its own extraction; the input hold row is the worst port path in its hold report
+at ff. The block's worst hold path in every mode, +0.053 ns at ff, is an internal scan path
+(``u_meb.g_data[2].data[95]`` into ``u_meb.entry_wstrb[0][11]/SCD``).
 
 Reset, test_mode and scan_en
 ----------------------------
@@ -331,10 +334,10 @@ The ``scan_in`` pins lie at y = 1252.90 um (``scan_in[7]``) to 1262.42 um (``sca
 The full list of each chain, in shift order, is build/magpie_l2/scan_chains.json, written by the placement stage.
 The table gives each flop by its register. Array registers are named by element and then bit, so
 ``u_meb.request_data[1][126]`` is bit 126 of entry 1. The instance in the netlist carries the synthesis suffix (for
-example ``u_config.inject_bit[5]$_DFFE_PN0P_``). In run release-10, ``make scan-shift`` shifted alternating bits, a
+example ``u_config.inject_bit[5]$_DFFE_PN0P_``). In run release-11, ``make scan-shift`` shifted alternating bits, a
 walking one and pseudo-random bits through every chain of the final database's netlist, and all eight chains matched
 with no unknown output. That simulation has no delays. Sign-off's hold check in shift mode passed at every corner in
-the same run, with +0.023 ns at ff.
+the same run, with +0.053 ns at ff.
 
 Scan capture
 ~~~~~~~~~~~~
@@ -351,25 +354,25 @@ uncertainty and end-of-life derates, 20 ns input and output budgets on every por
 ``rst_n`` bounded by a ``set_max_delay`` of 50 ns with no hold check. Capture at 12.5 ns with ``test_mode`` at 1 is
 not a mode of any SDC and has not been timed, so an at-speed capture pulse is not covered.
 
-.. list-table:: Capture mode, worst slack (run release-10)
+.. list-table:: Capture mode, worst slack (run release-11)
    :header-rows: 1
 
    * - Corner
      - Setup (ns)
      - Hold (ns)
    * - ss_100C_1v60
-     - +20.779
-     - +0.243
+     - +20.716
+     - +0.281
    * - tt_025C_1v80
-     - +22.444
-     - +0.087
+     - +22.415
+     - +0.104
    * - ff_n40C_1v95
-     - +23.080
-     - +0.023
+     - +23.062
+     - +0.053
 
 The worst setup path is an SRAM read into its capture flop (``u_tag_ram1`` ``dout0[16]`` to
-``u_tag_ram1.p0_rdata[16]``), and the worst hold path is the same port input as in functional mode. Both figures
-equal those of mode ``shift``.
+``u_tag_ram1.p0_rdata[16]``), and the worst hold path at each corner is the same as in functional mode. Both
+figures equal those of mode ``shift``.
 
 What the fabric must do
 -----------------------
@@ -460,34 +463,22 @@ second build from the same database gives the same bytes, and sign-off compares 
 build (the LEF exactly, the Liberty figures within 1%). ``make views-update`` copies a new build into ``views/``. The
 GDS, the netlist, the SPEF and the SDC copies are never committed and must be built.
 
-``make signoff`` writes the views after the GDS and runs the view check among its own checks. In run release-10
-every item passed, the met5 tracks and cover among them, and sign-off found the committed LEF and Liberty views equal
-to the fresh build. With ideal port drivers the check found the ss view within 39 ps of the flat block for setup and
-within 35 ps for clock-to-output, always on the pessimistic side. Two limits of the views matter to the chip:
+``make signoff`` writes the views after the GDS and runs the view check among its own checks. In run release-11
+every item passed, the met5 tracks and cover among them, and the LEF and Liberty views that it built were byte for
+byte the committed ones. With ideal port drivers the check found the ss view within 36 ps of the flat block for setup
+and within 37 ps for clock-to-output, always on the pessimistic side. Two limits of the views matter to the chip:
 
 - Each output has one clock-to-output table, the latest. The flat block's earliest clock-to-output at ss is 0.88 to
-  3.51 ns shorter, down to 5.336 ns (``fab_req_data[46]``), so hold checks that the chip makes on paths from the
+  3.07 ns shorter, down to 5.365 ns (``fab_req_data[46]``), so hold checks that the chip makes on paths from the
   block's outputs are optimistic by that much. Such paths should be timed flat or held to the flat figure.
-- With a sky130_fd_sc_hd__buf_4 driving each input at the top, the view is optimistic for setup by up to 0.123 ns
-  (``core_req_wdata[121]``) and for clock-to-output by up to 0.057 ns, because its constraints were taken at ideal
+- With a sky130_fd_sc_hd__buf_4 driving each input at the top, the view is optimistic for setup by up to 0.096 ns
+  (``core_req_wdata[118]``) and for clock-to-output by up to 0.057 ns, because its constraints were taken at ideal
   slew.
 
 Open items
 ----------
 
-One of the project's own checks fails in run release-10 and stands in signoff/pending. It concerns wiring inside
-the block and changes nothing at its boundary.
+No check is open in run release-11: sign-off passes, signoff/pending is empty and every own check passes.
 
-.. list-table:: Open items (run release-10)
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Effect on integration
-   * - clock trunk layers (``make trunk-layers``)
-     - every feed, trunk and branch net carries the double-width rule, but 20 of the 68 have met1 or met2 pieces
-       away from their pins, 59 pieces up to 14.6 um long, and the root net has no met3 or met4 wire
-     - none
-
-DRC and LVS in run release-10 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not
+DRC and LVS in run release-11 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not
 check density. The chip's own density check and fill must therefore cover the block.

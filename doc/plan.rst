@@ -273,25 +273,26 @@ one flop, are stitched by location after placement, from ``scan_in`` to ``scan_o
 of a synchronizer. Shift runs at 20 MHz. Capture uses the same 50 ns clock with ``scan_en`` low, so every flop
 takes its functional input and the clock gates follow their enables.
 
-Final implementation (run release-10)
+Final implementation (run release-11)
 -------------------------------------
 
-Run release-10 is the release run of release 1.1, ``make signoff`` at commit a04e88e in a fresh clone with
-an empty build folder. Its flow to GDS is the one of run release-9, and sign-off now also times mode ``capture`` and
-holds the committed views equal to a fresh build. It keeps release-4's outline, rows, macro placement and grid.
-Against run release-6 the trunk rule keeps twice the minimum width at single spacing, cells with a trunk-net pin stand
-3.5 um clear of the met4 straps, antenna repair after global route runs in a session of its own, and the touch-up
-stage places a diode on each side of a pin that post-route repair leaves broken.
+Run release-11 is the release run of release 1.2, ``make signoff`` at commit ba57965 in a fresh clone with an empty
+build folder. It keeps release-4's outline, rows, macro placement and grid, and release 1.1's synthesis, placement
+and tree. Against release 1.1 the clock trunk is routed in a stage of its own right after the tree, alone, with the
+double-width rule on met3 and met4 and its own antenna diodes, and its wires are held as special wiring while every
+other net is routed. The ECO and touch-up rounds read the SDC after the extracted parasitics, as sign-off does, and
+the ECO round routes again only the nets that its repair touched.
 
-By the clock report on the final database (placement estimate), registers see 4.673 / 4.918 / 5.169 ns of insertion
-delay at ss (skew 0.496 ns), 2.660 / 2.837 / 2.985 ns at tt (0.325 ns) and 1.829 / 1.962 / 2.066 ns at ff
-(0.237 ns). After the ECO round and one touch-up round the final database holds 5,413 antenna diodes and, by the
-touch-up round's detailed router, 4,375,421 um of wire (met1 1,687,862, met2 1,214,491, met3 1,230,861 and met4
-242,206 um), and the design area is 2,439,210 um2 (50%) before fill. Sign-off passes on this database, with setup
-+0.136 ns at ss in ``func`` and +20.779 ns in ``shift`` and ``capture``, and hold +0.023 ns at ff in every mode. The
-clock trunk layer check fails on it with 59 met1 and met2 pieces on 20 of the 68 trunk and branch nets, as in run
-release-9. The stage times and sign-off's figures are in the run record. The section below gives run release-4's
-figures, which the outline, macros, grid and power follow.
+By the clock report on the final database's extracted parasitics, registers see 4.620 / 4.957 / 5.242 ns of
+insertion delay at ss (skew 0.622 ns), 2.598 / 2.785 / 2.954 ns at tt (0.355 ns) and 1.723 / 1.844 / 1.953 ns at ff
+(0.231 ns). The trunk stage laid the 68 feed, trunk and branch nets with 17,627.3 um of met3 and 14,900.1 um of
+met4 and no met1 or met2 wire away from a pin, and the root net with 12.9 um of met3; the final database holds the
+same trunk wires. After the ECO round and three touch-up rounds the final database holds 5,500 antenna diodes
+and, by sign-off's routing check, 4,392,920 um of wire (met1 1,654,548, met2 1,202,084, met3 1,264,732 and met4
+271,557 um), and the design area is 2,438,816 um2 (50%) before fill. Sign-off
+passes on this database, with setup +0.0717 ns at ss in ``func`` and +20.716 ns in ``shift`` and ``capture``, and
+hold +0.0532 ns at ff in every mode, and every own check passes. The stage times and sign-off's figures are in the
+run record. The section below gives run release-4's figures, which the outline, macros, grid and power follow.
 
 Final implementation (run release-4)
 ------------------------------------

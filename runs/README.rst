@@ -341,3 +341,17 @@ reports (cells and macros) with the utilization of the core.
        database
      - 2,438,344 um2, 50% after the ECO round
      - closure_trunk.rst
+   * - release-11
+     - 0292d71, ba57965 (release 1.2, fresh clone, empty build folder, empty home folder): build-12's flow
+     - GDS, the views, the full sign-off run and every own check, ``make signoff``: SIGNOFF PASS, 30 passed, own
+       checks 9 of 9; release bars pass
+     - +0.046 global route (after three repair passes), -0.246 route, -0.268 ECO, +0.072 touch-up (sign-off
+       +0.0717)
+     - 0 global route, -3.182 route, -1.695 ECO, 0 touch-up
+     - +0.056 global route, +0.001 route, +0.035 ECO, +0.051 touch-up (worst of ss, tt and ff; sign-off +0.0532 at
+       ff)
+     - 0
+     - 0 router violations, 0 antenna violations, no net in pieces; trunk-layers 0 failures on the trunk,
+       detailed-route, ECO, touch-up and final databases, root net with 12.9 um of met3
+     - 2,438,816 um2, 50% before fill
+     - release_1_2.rst

@@ -553,3 +553,6 @@ The final stage's own figure (flow/final.tcl), +0.034 ns at ff on the scan path 
 stage extracts once with the platform's single set of rules and loads that one SPEF at ss and at ff, where sign-off
 and the touch-up rounds extract ff with the kit's minimum rules; the difference was not split further by line. The
 final stage's figure is an estimate, and no repair reads it.
+
+Run release-11, the release run of release 1.2 (runs/release_1_2.rst), gives the same figures on its final
+database: +0.051 ns in the last touch-up round and +0.0532 ns in sign-off, whose worst path is the same scan path.

@@ -536,7 +536,12 @@ pieces on 20 nets, the longest 14.63 um, and a root net without met3 or met4. ``
 build-12's build folder gave SIGNOFF PASS (29 passed; lock not applicable in that checkout, which has no lock
 folder beside it): setup +0.0717 ns and hold +0.0532 ns, routing 0 violations and 0 of 61,471 nets open, 0 antenna
 nets, DRC and LVS passed. The seventh attempt therefore stays in the flow, and the trunk-layers pending row is
-dropped. The release run is still to be made.
+dropped.
+
+The release run of release 1.2, run release-11 (runs/release_1_2.rst), ran every stage of this flow inside one
+``make signoff`` from an empty build folder, the three touch-up rounds included. Its flow figures equal run
+build-12's at every stage, its views are byte for byte build-12's, and ``make trunk-layers`` on its final database
+finds 0 failures with the same 17,627.3 um of met3, 14,900.1 um of met4 and 12.9 um of met3 on the root net.
 
 The ECO round's two methods
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
