@@ -298,7 +298,7 @@ Release 1.1's final database read 4.570 / 4.913 / 5.225 ns at ss (skew 0.655 ns)
 Cells, diodes and wire
 ----------------------
 
-Instances of the final database by kind, counted by master name (a script outside the repository, on
+Instances of the final database by kind, counted by master name (trials/cell_counts.tcl on
 ``7_final.odb``); sign-off's placement check counts 66,026 placed cells, the sum of the first six rows:
 
 .. list-table::
