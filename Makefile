@@ -11,6 +11,7 @@ CONFIG := signoff/magpie_l2.toml
 JOBS ?= 8
 
 .PHONY: ci ci-function ci-model-ref ci-early ci-checks-bad model signoff signoff-run signoff-function
+.PHONY: eco1-function eco1-model-ref eco1-early eco1-signoff-run
 
 -include flow/flow.mk
 -include flow/scan.mk
@@ -19,10 +20,38 @@ JOBS ?= 8
 -include flow/eco.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include flow/eco1.mk
 
 # sign-off's function checks on the RTL and bench
 signoff-function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# ECO 1: sign-off's function checks on the patched RTL and bench
+ECO1_CONFIG := signoff/magpie_l2_eco1.toml
+
+eco1-function: eco1-src
+	signoff run $(ECO1_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
+
+# the patched reference model's own tests
+eco1-model-ref: eco1-src
+	cd build/eco1/src && /usr/bin/python3 -m pytest -q -p no:cacheprovider model
+
+# ECO 1's constraints on the patched copy's synthesized netlist
+eco1-early: build/eco1/1_synth.v
+	signoff run $(ECO1_CONFIG) -j $(JOBS) --early build/eco1/1_synth.v --out build/signoff/eco1_early
+
+# the full sign-off run on the ECO's final database
+eco1-signoff-run:
+	@mkdir -p build/signoff
+	signoff run $(ECO1_CONFIG) -j $(JOBS) 2>&1 | tee build/signoff/magpie_l2_eco1.log; exit $${PIPESTATUS[0]}
+
+# committed copies of the ECO design's abstract and timing views, which its sign-off compares with a fresh build
+ECO1_VIEWS := build/eco1/views
+.PHONY: eco1-views-update
+eco1-views-update:
+	@mkdir -p views/eco1
+	cp $(ECO1_VIEWS)/magpie_l2.lef $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO1_VIEWS)/magpie_l2_$(corner).lib) views/eco1/
+	@git status --short views/eco1
 
 # the full sign-off run on the final database, in both modes at every corner
 signoff-run:

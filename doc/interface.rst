@@ -145,7 +145,8 @@ Ports
    * - ``fab_snprsp_data``
      - out
      - 128
-     - the line on a data beat, zero on a status beat
+     - the line on a data beat; the preload progress on the status beat of a configuration write (from release
+       1.3), else zero
    * - ``err_corrected``
      - out
      - 1
@@ -320,7 +321,9 @@ invalidates it.
 
 A configuration write is applied and answered with one status beat, status 0, unless it finds the preload queue
 full, when it has no effect and is answered with status bit 3 set. The sender repeats it later. A configuration write
-never waits for a queue entry, so it never holds back the snoops behind it.
+never waits for a queue entry, so it never holds back the snoops behind it. From release 1.3 the status beat of every
+configuration write carries the preload progress in ``fab_snprsp_data`` (Preload progress, below). In release 1.2
+that beat's data is zero.
 
 Configuration registers
 -----------------------
@@ -391,6 +394,105 @@ in the 39-bit codeword of word ``word`` of the row, data bits 0 to 31 and check 
 for a write that writes that word. Tag bits 29 to 31 flip the word's unused bits, which no check reads, and data bits beyond 38 flip nothing. The clear walk and the invalidation of a
 miss's victim way, which only makes room for the install that follows, are never injected, so a tag injection armed
 before a miss lands in that miss's install.
+
+A preload line whose refill is answered with ``fab_rsp_error`` is dropped. It is not installed and not fetched
+again, and up to release 1.2 nothing else reports it. From release 1.3 the preload progress reports it.
+
+Preload progress
+~~~~~~~~~~~~~~~~
+
+From release 1.3 the status beat that answers a configuration write, to any offset and whether or not it finds the
+queue full, carries three fields that let software wait for a preload and learn whether every line of it ended
+locked. Every other bit of that beat is 0. Other status beats and data beats are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fab_snprsp_data``
+     - Field
+     - Meaning
+   * - [0]
+     - busy
+     - a descriptor is in the queue, or a preload line that has entered the lookup pipeline has not finished
+   * - [3:1]
+     - count
+     - descriptors in the queue, 0 to 4
+   * - [4]
+     - incomplete
+     - sticky: a preload line was refused its lock, or was dropped
+   * - [127:5]
+     - none
+     - 0
+
+A descriptor is in the queue from the edge that applies its ``PRELOAD`` write until the edge at which its last line
+enters the lookup pipeline. A preload line enters the lookup pipeline when the request window takes it. It stays in
+the window, through any wait at L4, until it leaves L4, and it finishes in one of five ways:
+
+- present, and locked in place or already locked, when it leaves L4;
+- present and left unlocked, when it leaves L4;
+- skipped because both ways of its set are locked, when it leaves L4. At most one way of a set is ever locked, so
+  this case is not reached in operation;
+- installed from the miss buffer, locked or not, at the edge that writes its tag;
+- dropped because its refill was answered with ``fab_rsp_error``, at the edge that frees its miss-buffer entry.
+
+A line that misses takes its miss-buffer entry at the edge at which it leaves L4, so busy has no gap between the
+window and the miss buffer.
+
+A line is refused its lock when it leaves L4 while the other way of its set is locked, or holds a line in flight
+that will be installed locked. It is then left unlocked if present, skipped, or installed unlocked. Incomplete is
+set at the edge at which a line leaves L4 refused its lock, and at the edge at which a line is dropped. It is
+cleared by reset and by a ``PRELOAD`` write that is pushed while busy is 0, busy being taken before the push as the
+sampling rule below gives it. So busy 0 with incomplete 0 means that
+every line of every descriptor pushed since busy was last 0 was locked in place, or was given the lock when it left
+L4 and installed. A snoop can still invalidate such a line, before or after its install, as it can any locked line.
+
+A ``PRELOAD`` write with 0 lines, or one that finds the queue full, is not pushed and clears nothing. Such a write,
+or a write to an offset that is not listed, serves as a poll with no other effect.
+
+Sampling rule
+~~~~~~~~~~~~~
+
+All three fields follow one rule: they show the state as the edge before the one that applies the write left it,
+and a pushed ``PRELOAD`` adds itself to the queue it reads. A configuration write is always applied 3 edges after
+the edge at which the snoop channel accepts it, because the snoop pipeline never stalls, and it accepts no further
+packet while an answer waits for ``fab_snprsp_ready``. Counting the accepting edge as 0, the write is applied at
+edge 3 and the fields are read from edge 2's state:
+
+- count is the queue as edge 2 left it, plus 1 for a write that is pushed;
+- busy is 1 if a descriptor was in the queue or a preload line was unfinished after edge 2, or the write is pushed;
+- incomplete is the flag as edge 2 left it. A push at busy 0 clears the flag at edge 3, after its own answer has
+  shown it, so the outcome of the previous run of descriptors reaches software in that answer.
+
+The push decision uses the queue as edge 2 left it too. A descriptor that leaves at edge 3 frees no slot for the
+write applied at that edge, which is then answered with queue full, count 4 and busy 1. A descriptor that leaves, a
+line that finishes or a flag that is set at edge 3 or later shows only in later answers. After a reset all three
+fields are 0, so a configuration write other than a pushed ``PRELOAD`` that is accepted at edge 4 after the release,
+the first edge at which ``fab_snp_ready`` is sampled high, answers 0 in all three.
+
+Preload timing in an idle block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The preload engine's cycle timing is fixed while the block is otherwise idle: no core request is accepted or in
+flight, the only snoops are configuration writes, ``SCRUB_INTERVAL`` is 0 with no ``UNLOCK`` pass running, no error
+injection is armed, and ``fab_req_ready`` and ``fab_snprsp_ready`` are held high. Edges count as in Reset for the
+walk, and otherwise from any fixed edge. Under these conditions:
+
+- The first line of the oldest descriptor enters at the later of edge 260 after the release and edge *P* + 2, where
+  *P* is the edge that applied its ``PRELOAD`` write, and 1 edge after the previous preload line left L4 if that is
+  later still.
+- A line leaves L4 4 edges after it enters, unless it waits at L4. The next preload line, of the same descriptor or
+  the next one in the queue, enters 1 edge after the previous one leaves L4.
+- A line waits at L4 while its own line has a miss or eviction in flight, while it misses and every unlocked way of
+  its set is reserved by a miss in flight, while not enough miss-buffer entries are free (one for the line, and a
+  second when its victim way holds a valid line), and for two edges after a tag write to its set (an install, or the
+  tag write of an earlier line that left L4). The edge at which a waiting line leaves L4 is given here only for a
+  line that misses, by its fabric request.
+- A line that misses offers its shared read on ``fab_req`` 2 edges after it leaves L4 (``fab_req_valid`` is first
+  sampled high there), ahead of its victim's write-back or clean evict, when no older request waits for the port.
+- A refilled line is installed, or dropped, at the later of 3 edges after its refill's handshake and 2 edges after
+  the previous install or drop. Of several refilled lines that are eligible at one edge, the one with the lowest
+  ``fab_req_id`` goes first. An acknowledgement of a write-back or clean evict frees its entry without using that
+  slot.
 
 Errors
 ------
@@ -472,6 +574,9 @@ These are the outcomes wherever two requests meet on one line, set, row or resou
      - installed unlocked; at most one way of a set is ever locked
    * - Preload of a line already present
      - locked in place, no fabric request
+   * - Preload of a line and a lock-range miss or another preload line to the other way of its set
+     - in order of entry into the lookup pipeline; the first to leave L4 gets the lock, the other is refused it and
+       sets incomplete if it is a preload line (from release 1.3)
    * - Preload and core request to one line
      - in order of entry into the lookup pipeline; the line ends locked and holds the core's store if any
    * - Configuration write while the preload queue is full

@@ -294,6 +294,86 @@ passes on this database, with setup +0.0717 ns at ss in ``func`` and +20.716 ns 
 hold +0.0532 ns at ff in every mode, and every own check passes. The stage times and sign-off's figures are in the
 run record. The section below gives run release-4's figures, which the outline, macros, grid and power follow.
 
+ECO 1: preload progress
+-----------------------
+
+Release 1.2's configuration registers cannot be read, and the answer to a configuration write carries only queue
+full, so software has no way to learn when a preload has finished, or whether every line of it ended locked, before
+it runs code that relies on those lines. ECO 1 adds that report to the status beat of every configuration write (the
+interface, Preload progress) and is released as 1.3. It is a functional ECO on release 1.2's routed database: the
+frozen RTL, scripts and constraints stay as they are, so ``make`` still rebuilds release 1.2, and the change comes as
+patches in ``eco/`` and a stage that edits the final database.
+
+Logic
+~~~~~
+
+The fields are built almost entirely from state that release 1.2 already holds, so the ECO adds one flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Unit
+     - Built from
+   * - ``window_preload_open``
+     - request window
+     - the flag that holds back a second preload line until the first leaves L4
+   * - ``meb_preload_open``
+     - miss buffer
+     - any entry that is not free, reads a line and has no request to answer
+   * - ``lookup_preload_unlocked``
+     - lookup, L4
+     - a preload line leaving L4 refused its lock: the lock is not allowed and the hit way is not already locked
+   * - ``meb_preload_dropped``
+     - miss buffer
+     - the drop of a preload entry whose refill failed
+   * - ``incomplete``
+     - configuration
+     - the new flop: set by either event, cleared by reset and by a push while busy is 0
+   * - ``cfg_status``
+     - configuration
+     - busy and count with the cycle's own push added, and the incomplete flop as it stands
+   * - ``fab_snprsp_data`` [4:0]
+     - snoop
+     - ``cfg_status`` on the status beat of a configuration write, else as before
+
+The snoop pipeline takes one packet at a time and accepts no other while an answer waits for
+``fab_snprsp_ready``, so the existing 128-bit answer register is the only store that the fields need. It loads
+``cfg_status`` in the cycle that applies the write, from flops and the push decode only, so the sampling rule needs
+no next-state logic of the queue or the pipeline, and the five answer bits gain only a select on an input that
+settles early. The incomplete flop's input reads L4's commit, which is among the block's latest signals, and the
+miss buffer's install, so its cone is placed next to L4 and taps existing nets where it can. The refusal is decided
+by the same lock rule that chooses the install word, at L4, so a snoop that later invalidates a preload line, before
+or after its install, never sets incomplete. A push while busy is 0 cannot meet either event in the same cycle,
+because both come from a line in the window or the miss buffer, which keeps busy at 1.
+
+ECO method
+~~~~~~~~~~
+
+``make eco1`` applies the patches to a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/eco1/src`` and stops
+on a patch that needs fuzz or an offset. It synthesizes the patched copy with the base's own script, finds the
+registers whose next state changed by comparing both netlists, and copies their changed fan-in cones into a copy of
+``7_final.odb`` by query, cut wherever the database already holds an equivalent net. The old cones' dead gates are
+removed. New cells are placed in free rows next to the pins that they drive and read, with every other cell locked,
+and only the fill and decap that they displace are removed. The nets whose pins changed are routed again, together
+with the nets into pins of several shapes that the touch-up round reroutes, with the clock trunk held as the flow
+holds it. Antennas and timing are then repaired on the touched nets, and the stage fills the gaps, writes the
+database and streams the GDS and views.
+
+The new flop is a scan flop like its neighbours in the configuration unit, with their reset net. It joins the
+nearest of the shortest chains, so the eight chains stay within one flop of each other, and takes its clock from the
+leaf net of those neighbours, which no clock gate drives, as the added sink of the clock tree. The leaf's
+transition is checked against the clock limit after the added load.
+
+Sign-off
+~~~~~~~~
+
+The ECO design has its own configuration, ``magpie_l2_eco1``, with the block's limits unchanged. Its synthesized
+netlist is the patched copy's, its design file names the patched RTL and bench, and its frozen check holds the
+ports, pin shapes and order, outline, clock tree and placement to release 1.2's final database, except for the
+cells that the ECO removes or adds. Goals bound the cells added, removed, resized and moved, and the nets routed
+again, from the estimate in the ECO's run record.
+
 Final implementation (run release-4)
 ------------------------------------
 

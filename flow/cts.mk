@@ -39,13 +39,14 @@ trunk: $(OUT)/5_trunk.odb
 
 # Insertion delay, skew and slew of the tree, one session per corner. CLOCK_DB may name a later checkpoint.
 CLOCK_DB ?= $(OUT)/5_cts.odb
-clock_report = env CORNER=$(1) CLOCK_DB=$(CLOCK_DB) REPORT=$(OUT)/clock_$(1).rpt $(OPENROAD) scripts/clock_report.tcl
+CLOCK_OUT ?= $(OUT)
+clock_report = env CORNER=$(1) CLOCK_DB=$(CLOCK_DB) REPORT=$(CLOCK_OUT)/clock_$(1).rpt $(OPENROAD) scripts/clock_report.tcl
 
 clock-report: $(CLOCK_DB)
 	$(call run,clock_report_ss,$(call clock_report,ss))
 	$(call run,clock_report_tt,$(call clock_report,tt))
 	$(call run,clock_report_ff,$(call clock_report,ff))
-	@cat $(OUT)/clock_ss.rpt $(OUT)/clock_tt.rpt $(OUT)/clock_ff.rpt
+	@cat $(CLOCK_OUT)/clock_ss.rpt $(CLOCK_OUT)/clock_tt.rpt $(CLOCK_OUT)/clock_ff.rpt
 
 # The report must fail on each bad input in tests/cases, with the reason it gives for that input. This target passes
 # only when every case failed for its own reason, so a report that crashes or skips a case fails it.

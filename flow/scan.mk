@@ -4,9 +4,11 @@
 
 # every chain of the placed database, shifted with the kit's cell models; SCAN_DB may name a later checkpoint
 SCAN_DB ?= $(OUT)/4_place.odb
+SCAN_CHAINS ?= $(OUT)/scan_chains.json
+SCAN_OUT ?= $(OUT)/scan_shift
 
 scan-shift: $(SCAN_DB)
-	python3 scripts/scan_shift.py $(SCAN_DB) $(OUT)/scan_chains.json $(OUT)/scan_shift
+	python3 scripts/scan_shift.py $(SCAN_DB) $(SCAN_CHAINS) $(SCAN_OUT)
 
 # tests/cases/scan_shift_swap.json swaps two neighbouring flops of chain 2 in the chain list. The alternating fill
 # gives them opposite values, so the simulation reports a mismatch and this target exits non-zero as expected. A

@@ -18,9 +18,12 @@ checks-bad:
 	  if [ $$status -eq 1 ] && grep -q ", as expected$$" $(CHECKS)/$$target.log; then echo "$$target: failed as expected"; \
 	  else echo "$$target: did not fail as expected, see $(CHECKS)/$$target.log"; failed=1; fi; done; exit $$failed
 
-# no control output unknown after reset
+# no control output unknown after reset; FOUR_STATE_DESIGN may name the ECO's design file
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_OUT ?= $(CHECKS)/four_state
+
 four-state:
-	python3 scripts/four_state.py --out $(CHECKS)/four_state
+	python3 scripts/four_state.py --out $(FOUR_STATE_OUT) --design $(FOUR_STATE_DESIGN)
 
 four-state-bad:
 	@mkdir -p $(CHECKS)

@@ -28,8 +28,8 @@ def tool(name):
     return path
 
 
-def sources(out, patch):
-    design = json.load(open("design.json"))
+def sources(out, patch, design_file):
+    design = json.load(open(design_file))
     files = [Path(name) for name in design["files"]]
     missing = [str(name) for name in files if not name.is_file()]
     if missing:
@@ -55,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--patch", type=Path)
+    parser.add_argument("--design", type=Path, default=Path("design.json"))
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
@@ -74,7 +75,7 @@ def main():
     image = args.out / "four_state.vvp"
     image.unlink(missing_ok=True)
     command = [iverilog, "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", BENCH_TOP, "-o", str(image)]
-    command += [str(path) for path in bench + sources(args.out, args.patch)]
+    command += [str(path) for path in bench + sources(args.out, args.patch, args.design)]
     for library in libraries:
         command += ["-l", str(library)]
     compiled = subprocess.run(command, capture_output=True, text=True)

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Builds the design to GDS, then runs sign-off and every own check on the final database, and ends with the count.
+# Builds release 1.2 to GDS and signs it off with every own check, applies ECO 1 to its final database and signs the
+# ECO design off the same way, and ends with the count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,31 +16,69 @@ if ! make --no-print-directory views; then
     exit 1
 fi
 
-# sign-off first, since the timing statement reads its report
-checks=(
-    "signoff-run"
-    "scan-shift SCAN_DB=$final"
-    "clock-report CLOCK_DB=$final"
-    "trunk-layers"
-    "route-opens OPENS_DB=$final"
-    "four-state"
-    "utilization"
-    "timing-statement"
-    "check-views"
-)
 passed=0
 failed=0
-for check in "${checks[@]}"; do
-    echo "=== $check"
-    start=$(date +%s)
-    # shellcheck disable=SC2086
-    if make --no-print-directory $check; then
-        passed=$((passed + 1))
-        echo "=== $check passed in $(( $(date +%s) - start )) s"
-    else
-        failed=$((failed + 1))
-        echo "=== $check FAILED in $(( $(date +%s) - start )) s"
-    fi
-done
+run_checks() {
+    local check start
+    for check in "$@"; do
+        echo "=== $check"
+        start=$(date +%s)
+        # shellcheck disable=SC2086
+        if make --no-print-directory $check; then
+            passed=$((passed + 1))
+            echo "=== $check passed in $(( $(date +%s) - start )) s"
+        else
+            failed=$((failed + 1))
+            echo "=== $check FAILED in $(( $(date +%s) - start )) s"
+        fi
+    done
+}
+
+# The base's sign-off runs beside the ECO stage, which reads only the final database. Sign-off comes first among
+# the checks, since the timing statement reads its report.
+echo "=== signoff-run (beside the ECO stage)"
+start=$(date +%s)
+make --no-print-directory signoff-run > build/signoff-run.log 2>&1 &
+base_signoff=$!
+eco_built=1
+if ! make --no-print-directory eco1-gds eco1-views; then
+    echo "ECO 1 stopped before its GDS and views"
+    eco_built=0
+fi
+if wait $base_signoff; then
+    passed=$((passed + 1))
+    tail -3 build/signoff-run.log
+    echo "=== signoff-run passed in $(( $(date +%s) - start )) s"
+else
+    failed=$((failed + 1))
+    tail -40 build/signoff-run.log
+    echo "=== signoff-run FAILED in $(( $(date +%s) - start )) s"
+fi
+
+run_checks \
+    "scan-shift SCAN_DB=$final" \
+    "clock-report CLOCK_DB=$final" \
+    "trunk-layers" \
+    "route-opens OPENS_DB=$final" \
+    "four-state" \
+    "utilization" \
+    "timing-statement" \
+    "check-views"
+
+# ECO 1: its sign-off and the own checks on its database and views
+eco=build/eco1/7_final.odb
+if [ "$eco_built" -eq 1 ]; then
+    run_checks \
+        "eco1-signoff-run" \
+        "scan-shift SCAN_DB=$eco SCAN_CHAINS=build/eco1/scan_chains.json SCAN_OUT=build/eco1/scan_shift" \
+        "clock-report CLOCK_DB=$eco CLOCK_OUT=build/eco1" \
+        "trunk-layers ROUTED=$eco" \
+        "route-opens OPENS_DB=$eco OPENS_REPORT=build/eco1/checks/route_opens.txt" \
+        "four-state FOUR_STATE_DESIGN=eco/design.json FOUR_STATE_OUT=build/eco1/checks/four_state" \
+        "timing-statement SIGNOFF_REPORT=build/signoff/magpie_l2_eco1/report.json" \
+        "check-views VIEWS_DB=$eco VIEWS_OUT=build/eco1/views"
+else
+    failed=$((failed + 1))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
