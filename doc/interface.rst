@@ -480,8 +480,12 @@ walk, and otherwise from any fixed edge. Under these conditions:
 - The first line of the oldest descriptor enters at the later of edge 260 after the release and edge *P* + 2, where
   *P* is the edge that applied its ``PRELOAD`` write, and 1 edge after the previous preload line left L4 if that is
   later still.
-- A line leaves L4 4 edges after it enters, unless it waits at L4. The next preload line, of the same descriptor or
-  the next one in the queue, enters 1 edge after the previous one leaves L4.
+- A line leaves L4 4 edges after it enters, unless an install delays it or it waits at L4. The next preload line,
+  of the same descriptor or the next one in the queue, enters 1 edge after the previous one leaves L4.
+- An install takes port 0 ahead of the lookup. An install at the edge after a line enters delays the line's tag read
+  and everything after it by one edge, and each install at the edges that follow without a gap delays it once more.
+  A line that writes port 0 when it leaves L4 (a present line that it locks in place, or a miss whose victim way
+  holds a valid line) and meets an install at that edge tries again 4 edges later.
 - A line waits at L4 while its own line has a miss or eviction in flight, while it misses and every unlocked way of
   its set is reserved by a miss in flight, while not enough miss-buffer entries are free (one for the line, and a
   second when its victim way holds a valid line), and for two edges after a tag write to its set (an install, or the

@@ -44,8 +44,8 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=lock_preload",
-      "+test=queue_full",
+      "+test=lock_preload,preload_progress",
+      "+test=queue_full,preload_reset,preload_collision",
       "+test=errors",
       "+test=snoop_race",
       "+test=partial,backpressure",
