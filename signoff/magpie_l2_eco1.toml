@@ -77,3 +77,27 @@ start = "build/magpie_l2/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
 reason = "to be filled from the ECO's first run"
+
+# ECO 1's estimate from its cone analysis (runs/eco1.rst, Estimate): 48 gates and the new flop added, 8 gates of
+# the old cones removed, no start cell resized or moved, and 781 nets routed again (647 nets into pins of several
+# shapes and the 134 nets whose pins change). Each bound adds the allowance that the estimate states for timing
+# repair and for the nets that the detailed router lays again beside the new routes.
+[[goal]]
+figure = "cells_added"
+max = 59
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 880
