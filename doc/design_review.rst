@@ -201,3 +201,126 @@ reference model's tests in CI.
        only while it is valid.
      - run release-11: bench ``test=snoop_unlock`` (a locked line invalidated by a snoop, then misses and a
        preload into its set)
+
+ECO 1 review
+------------
+
+The specification change for the preload progress and the plan of ECO 1 were reviewed before the patch was written,
+by a reader who had no part in them and got only the requirements, the interface and the plan. The findings and
+their fixes are below. E-1 to E-8 were rated serious and E-9 to E-16 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A push at busy 0 cleared incomplete and answered 0, so a line of the previous run that had failed two cycles
+       earlier was never reported, and a job of several descriptors whose pushes straddled busy 0 lost its outcome.
+     - serious
+     - Every answer shows incomplete as edge 2 left it. A push at busy 0 clears the flag after its own answer has
+       shown it.
+     - bench ``test=preload_progress`` (a push at busy 0 after a refused lock answers incomplete 1, the next poll 0);
+       the reference model's ``test_progress_incomplete_kept_while_busy_and_cleared_by_a_push_at_idle``
+   * - E-2
+     - The idle-block timing named only a wait for a miss-buffer entry at L4, so a line whose own line had a miss in
+       flight, or whose set had no free way, left L4 earlier in the text than in the design.
+     - serious
+     - The timing lists every wait at L4, and a waiting line stays in the request window, so busy stays 1. The edge
+       at which a waiting line leaves is given only for a miss, by its fabric request.
+     - bench ``test=preload_collision`` (a held refill released at ten offsets beside a walking descriptor: delayed
+       tag reads and retries at L4) and ``test=queue_full`` (a line that waits after a same-set install)
+   * - E-3
+     - A PRELOAD applied at the edge at which a descriptor left a full queue had no defined outcome: count 5, or
+       queue full.
+     - serious
+     - The push decision uses the queue as edge 2 left it, so the write is answered queue full with count 4.
+     - bench ``test=preload_collision`` (PRELOADs applied at the edge at which a descriptor leaves a full queue,
+       answered queue full with count 4)
+   * - E-4
+     - Whether incomplete was set depended on races the ports cannot show: an invalidating snoop just before or just
+       after a refilled preload line's install, and a preload against a lock-range miss to the other way of the set.
+     - serious
+     - Incomplete follows the lock decision taken at L4 and the drop only, so a snoop never sets it. The second race
+       is a row of Where requests meet: the first to leave L4 takes the lock.
+     - bench ``test=preload_progress`` (an invalidating snoop that meets a refilled preload line in the miss buffer
+       leaves incomplete at 0). The race against a lock-range miss is decided inside the pipeline and has no directed
+       run
+   * - E-5
+     - The edit of the interface had cut the first sentence of the scrubber's paragraph and left the scrubber and
+       ERR_INJECT text under the preload timing heading.
+     - serious
+     - The sentence is restored, and the new subsections stand at the end of Configuration registers.
+     - reading of the interface
+   * - E-6
+     - The plan claimed one new flop without showing that answers never queue; two answers waiting together would
+       need five more flops each.
+     - serious
+     - The snoop pipeline takes one packet at a time and accepts none while an answer waits, so the existing answer
+       register is the only store.
+     - sign-off's equivalence check of the ECO database against the patched synthesis, which adds one register
+   * - E-7
+     - The five answer bits gain logic on a D path that also carries data beats, with no slack figure.
+     - serious
+     - The five endpoints had 1.17 to 1.64 ns of setup slack at ss in release 1.2 (sign-off's parasitics); the new
+       term selects on ``stage3`` and flops only.
+     - not covered yet: run eco1-1's first route missed setup on exactly these endpoints (-19.7 ns, then +0.048 ns
+       after two repair rounds in the flow's estimate); sign-off's slack check has not run on an ECO database
+   * - E-8
+     - The new flop could take its clock from a leaf behind a clock gate whose enable misses its events.
+     - serious
+     - It takes the leaf of ungated neighbours, and the clock tree's check and the equivalence check cover it.
+     - not covered yet: the flop takes the leaf of ``u_meb.entry_has_request[2]`` in run eco1-1, and sign-off's clocks
+       and equivalence checks have not run on an ECO database
+   * - E-9
+     - The walk rule gave edge 260 to every descriptor pushed during the walk, and clashed with P + 2 at P = 259.
+     - minor
+     - The first line of the oldest descriptor enters at the later of edge 260 and P + 2; later lines follow L4.
+     - bench ``test=preload_reset`` (four descriptors and a refused fifth during the walk, the first line at edge 260)
+   * - E-10
+     - The order of a miss's shared read and its victim's request, and the install slot, were not given.
+     - minor
+     - The shared read goes first; installs and drops take one slot, 3 edges after the handshake and 2 apart,
+       lowest id first.
+     - bench ``test=preload_progress`` and ``test=preload_collision`` (shared reads and installs at the stated edges)
+   * - E-11
+     - A PRELOAD of 0 lines and a side-effect-free poll were not defined.
+     - minor
+     - A 0-line or queue-full PRELOAD is not pushed and clears nothing; it, or an unlisted offset, is a poll.
+     - bench ``test=preload_progress`` (polls at an unlisted offset); the reference model's tests of a 0-line PRELOAD
+   * - E-12
+     - "Applied at edge 3" was stated without conditions.
+     - minor
+     - The snoop pipeline never stalls and accepts nothing while an answer waits, so every configuration write is
+       applied at edge 3.
+     - every configuration answer of every bench run, checked at the stated edges
+   * - E-13
+     - Busy could gap between the window and the miss buffer, and a clear could meet a set.
+     - minor
+     - A miss takes its entry at the edge at which it leaves L4, and an entry frees at its install; both events
+       need busy 1, so they never meet a clear.
+     - bench ``test=preload_progress`` (busy falls exactly at the last finish, polled at several offsets)
+   * - E-14
+     - The frozen check and the goals disagreed about resized and moved cells, the clock sink and the scan rewire.
+     - minor
+     - The except list names the swept gates, the displaced fill, any resized start cell and the new flop, each with
+       its reason
+     - not covered yet: sign-off's frozen check on run eco1-1 failed (102 cells added, 2 resized, 1 moved, 992 nets
+       rerouted against goals of 59, 0, 0 and 880)
+   * - E-15
+     - "Shortest chain nearby" could leave the chains two apart; the reset net was not named.
+     - minor
+     - The flop joins the nearest of the shortest chains, with its neighbours' reset net.
+     - not covered yet: the chains hold 909 or 908 flops in run eco1-1, and the scan-shift simulation has not run on
+       an ECO database
+   * - E-16
+     - No estimate or goals before the run; the skip term was unreachable and would leave a surviving mutant.
+     - minor
+     - The estimate and goals are in the ECO's run record before its first run. The refusal is one expression of the
+       lock rule with no term for the skip alone.
+     - sign-off's mutants on the patched copy: 30 of 30 caught, 19 of 20 in control; the survivor is release 1.2's
+       mutant of ``preload_skip``

@@ -12,6 +12,11 @@ project's own checks passes, the clock trunk layers among them, so the block is 
 clock trunk is now routed first on met3 and met4, the timing views differ in their figures, and the clock figures
 below are read on the extracted parasitics.
 
+ECO 1 (release 1.3) is being laid on release 1.2's final database and is not released. It will change only the
+data of the status beat that answers a configuration write (the interface, Preload progress). Its outline, pins and
+grid are held to release 1.2's by sign-off's frozen check, and its views will stand in ``views/eco1/`` beside release
+1.2's, which stay as they are. Until its release run, every figure and view on this page is release 1.2's.
+
 Outline and pins
 ----------------
 

@@ -355,3 +355,16 @@ reports (cells and macros) with the utilization of the core.
        detailed-route, ECO, touch-up and final databases, root net with 12.9 um of met3
      - 2,438,816 um2, 50% before fill
      - release_1_2.rst
+   * - eco1-1
+     - 0292d71 with eco/rtl.patch, 8275b40 (ECO 1 on release-11's final database, SHA-256 2305e1e6...4b84, in the
+       project's own build folder)
+     - the ECO's final database and GDS; sign-off's frozen check only (FAIL), no full sign-off run
+     - -19.718 after the ECO route, then +0.044, +0.048 and -0.027 after three repair rounds; the database of
+       round 2 was kept (+0.048)
+     - 0 after round 2
+     - +0.052 after the ECO route, +0.051 after round 2 (worst of ss, tt and ff)
+     - not judged
+     - 0 router violations, 0 antenna violations after the ECO route; 7 slew violations up to 1.200 ns on the
+       database kept
+     - 2,439,722 um2 of cells, taps and macros, 50.2% before fill
+     - eco1.rst

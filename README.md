@@ -26,6 +26,18 @@ trunk-layers`; release 1.1: 59 pieces on 20 nets, up to 14.6 um, and a root net 
 passes and every own check passes, so Magpie-L2 is signed off, and release 1.2 is handed off from run release-11's
 database.
 
+**ECO 1 (release 1.3), in progress.** ECO 1 adds the preload progress (busy, descriptor count and a sticky
+incomplete flag) to the answer of every configuration write (doc/interface.rst, Preload progress), as a functional
+ECO on release 1.2's routed database: the frozen RTL, scripts and constraints stay as they are, the RTL, bench and
+reference-model changes are patches in `eco/`, and `make eco1` applies the ECO to `7_final.odb`. Its sign-off
+configuration is `signoff/magpie_l2_eco1.toml`. The patched RTL and bench pass sign-off's design, bench, coverage
+and mutant checks and the early check on the patched synthesis, in CI. The ECO's first build, run eco1-1
+(runs/eco1.rst), reached a final database and GDS but is not signed off: after its repair rounds the flow reads
++0.048 ns of setup with 7 slew violations up to 1.200 ns, and sign-off's frozen check fails (102 cells added against a
+goal of 59, 2 start cells resized and 1 moved against 0, 992 nets rerouted against 880). The cause is the placement of
+the new gates, and the fix is the next work. Release 1.2 stays the released design, and no ECO view is committed
+yet, so release 1.3 has no release run.
+
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
 review or a failing test. The outline follows from the specification's rule at that commit: 386,178 um2 of
 synthesized cells and 1,804,117 um2 of macros over a core of 2790.4 x 1740.8 um (4,857,459 um2) give 45.09%
@@ -57,6 +69,20 @@ otherwise.
 | Line and branch coverage | at least 90% | 99.52% lines, 99.23% branches | run release-11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | run release-11 |
 
+ECO 1's figures so far, against release 1.2's:
+
+| Target | Specification | Release 1.2 (run release-11) | ECO 1 | Source |
+|---|---|---|---|---|
+| Read hits sustained | at least 1 per cycle | 1.000 | 1.000 | patched bench `test=workload`, `make eco1-function` |
+| Read hit latency | at most 7 cycles | 7 | 7 | the same run |
+| Snoop latency | at most 5 cycles | 4 | 4 | the same run |
+| Line and branch coverage | at least 90% | 99.52%, 99.23% | 99.5%, 99.2% | the same run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | the same run |
+| Setup, routed | no negative slack | +0.072 ns at ss | +0.048 ns at ss, the flow's estimate only | run eco1-1 |
+| Transition | 1.0 ns data | no violation | 7 pins up to 1.200 ns, the flow's estimate | run eco1-1 |
+| Frozen design | within the ECO's goals | not applicable | fails: 102 added, 8 removed, 2 resized, 1 moved, 992 nets | run eco1-1 |
+| Everything else | as for release 1.2 | passes | not run | |
+
 The SRAM arcs rest on the kit's typical-only SRAM Liberty, derated 10% at ss, so every timing figure through a
 macro is an estimate.
 
@@ -77,14 +103,15 @@ and mutant checks on the RTL, the reference model's tests, the grade's refusal o
 global placement with the scan chains stitched (which stops on an unconstrained endpoint, an SDC object that matches
 nothing, an illegal macro or an open supply pin), `signoff run --early` on the placed database, the floorplan check
 on the design and on settings that must fail, the four-state Icarus run, the utilization check, and the own checks'
-bad inputs that need no routed database, the view check's among them. It took about 7 minutes on a clean clone on
-15 cores.
+bad inputs that need no routed database, the view check's among them. It also applies the ECO's patches and runs sign-off's
+function checks and the early check on the patched copy, the patched reference model's tests and the stale patch's
+refusal. It took 11 minutes 21 seconds on a clean clone on 15 cores.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), about 4 hours from an empty build folder (run release-11: 3 hours 46 minutes, of which the flow to the views took 3 hours 19 minutes) |
+| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), and then ECO 1 on the final database, beside the base's sign-off run, with its own sign-off run and own checks; for release 1.2 alone, about 4 hours from an empty build folder (run release-11: 3 hours 46 minutes, of which the flow to the views took 3 hours 19 minutes) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `touch`, `final`, `gds` | the flow stage by stage, each saving a checkpoint in `build/magpie_l2/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, a Liberty view and a SPEF per corner, the scan-inserted netlist and the three SDCs; `VIEWS_DB` names another database |
 | `make views-update` | copies a fresh build of the LEF and the three Liberty views into `views/`, which sign-off holds equal to a fresh build |
@@ -92,6 +119,10 @@ Other targets:
 | `make check-views-bad`, `check-views-timing-bad` | the view check on bad views, among them the old fully obstructed abstract and one with gaps open on met5 |
 | `make scan-shift`, `clock-report`, `trunk-layers`, `route-opens`, `four-state`, `utilization`, `timing-statement` | the own checks: shift through every scan chain, clock insertion delay and skew by corner, clock trunk layers and width, no routed net in pieces, no unknown control output after reset, starting utilization, and timing and transition taken from sign-off's report |
 | `make checks-bad`, `scan-shift-bad`, `clock-report-bad`, `gds-bad`, `route-check-bad`, `route-opens-bad` | each own check on an input that it must fail |
+| `make eco1-src`, `eco1-synth` | the patches applied to a copy under `build/eco1/src` (a patch that needs fuzz or an offset stops it), and the copy's synthesis |
+| `make eco1`, `eco1-gds`, `eco1-views`, `eco1-checks` | ECO 1 on `build/magpie_l2/7_final.odb`, stage by stage with checkpoints in `build/eco1/`, its GDS and views, and the trunk, opens and scan-shift checks on its database |
+| `make eco1-function`, `eco1-model-ref`, `eco1-early`, `eco1-patch-bad` | sign-off's function checks on the patched copy, the patched reference model's tests, the early check on the patched synthesis, and the refusal of a stale patch (all in CI) |
+| `make eco1-signoff-run`, `eco1-views-update` | the ECO's whole sign-off run, and the copy of its LEF and Liberty views into `views/eco1/` |
 | `make model` | both Murphi models (outside CI, about 5 minutes); `make -C model faults` shows each model failing on a broken rule |
 | `make place-image`, `final-image` | the layout pictures in runs/ |
 
@@ -111,10 +142,19 @@ Other targets:
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
 | `trials/` | trial scripts that no stage sources, each naming the record that holds its result |
 | `tests/cases/` | inputs that the project's own checks must fail on |
+| `eco/` | ECO 1's patches to the RTL, the bench and the reference model, and its design file |
 
 ## Open items
 
-signoff/pending is empty: sign-off and every own check pass on run release-11.
+signoff/pending holds only the row `magpie_l2_eco1:*`, for ECO 1 while it is laid: magpie_l2 has no row, and
+sign-off and every own check pass on run release-11.
+
+- ECO 1 is not signed off (runs/eco1.rst): on run eco1-1 the flow reads +0.048 ns of setup and 7 slew violations up
+  to 1.200 ns, and sign-off's frozen check fails on the goals and on one moved start cell. Equivalence, timing,
+  layout and deck checks, the views and the own checks have not run on an ECO database.
+- The preload of a line and a lock-range miss to the other way of its set is decided inside the pipeline, so the
+  bench has no directed run of it. A preload line skipped because both ways of its set are locked cannot be set up
+  from the ports, as the interface says.
 
 - Setup at ss closes only in the touch-up stage (run release-11: -0.268 ns after the ECO round, +0.0717 ns after
   three touch-up rounds). Each reroute after a repair lengthens the repaired nets beyond the repair's estimate,
