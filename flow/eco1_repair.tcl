@@ -57,27 +57,32 @@ close $file
 global_route -start_incremental
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df*}]
 
-# start nets over the slew limit
-# A start net that the patch gave new loads can pass the slew limit on its extracted wires while the placement
-# estimate that repair reads keeps it well inside (1.2 ns against 1.0 ns after the first round in a trial). Its new
-# loads move behind a buffer here, read on the extracted parasitics, and its driver keeps its master.
+# nets over the slew limit
+# A net that the patch made or gave new loads can pass the slew limit on its extracted wires while the placement
+# estimate that repair reads keeps it well inside (1.2 ns against 1.0 ns after the first round in a trial). Read on
+# the extracted parasitics, the new loads of such a start net move behind a buffer, and its driver keeps its master.
 unset_case_analysis [get_ports {scan_en test_mode}]
 with_output_to_variable violators {report_check_types -max_slew -violators}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set slow_nets [dict create]
 foreach line [split $violators \n] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
-        dict set slow_nets [$net getName] $net
+        set pins [get_pins -quiet $pin_name]
+        if {![llength $pins]} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pins] getNet]
+        if {$net ne "NULL"} {
+            dict set slow_nets [$net getName] $net
+        }
     }
 }
 set dbu [$block getDbUnitsPerMicron]
 set split 0
+set sized 0
 dict for {name net} $slow_nets {
     set driver ""
     set loads {}
-    set x 0
-    set y 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
@@ -85,14 +90,37 @@ dict for {name net} $slow_nets {
         } elseif {[$iterm isInputSignal] && ![dict exists $start_masters [$inst getName]] &&
                 ![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
             lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
-            set box [$inst getBBox]
-            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
         }
     }
-    if {$driver eq "" || ![dict exists $start_masters [$driver getName]] || ![llength $loads]} {
+    if {$driver eq "" || ![llength $loads]} {
         continue
     }
+    # A new driver is sized up one step instead, which the placement estimate would not ask for either.
+    if {![dict exists $start_masters [$driver getName]]} {
+        set master_name [[$driver getMaster] getName]
+        if {![regexp {^(.*_)([0-9]+)$} $master_name -> family drive]} {
+            continue
+        }
+        set stronger {}
+        foreach cell [get_lib_cells */${family}*] {
+            set other [get_name $cell]
+            if {[regexp "^[string map {. \\.} $family](\[0-9\]+)\$" $other -> size] && $size > $drive} {
+                lappend stronger [list $size $other]
+            }
+        }
+        if {[llength $stronger]} {
+            set other [lindex [lsort -integer -index 0 $stronger] 0 1]
+            replace_cell [sta::find_instance [$driver getName]] [lindex [get_lib_cells */$other] 0]
+            puts "new net $name over the slew limit: [$driver getName] sized up from $master_name to $other"
+            incr sized
+        }
+        continue
+    }
+    # The buffer goes beside the driver, so that the start net keeps a short stub and the buffer drives the long
+    # wire to the new loads. Placed among the new loads, it left that wire on the start driver (1.35 ns).
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     # The buffer and its net are named here, since insert_buffer crashed in makeNewInstName on a net with a
     # single new load when left to name them.
     set count [llength $loads]
@@ -100,13 +128,14 @@ dict for {name net} $slow_nets {
     while {[$block findInst eco1_split_$index] ne "NULL" || [$block findNet eco1_split_${index}_net] ne "NULL"} {
         incr index
     }
-    insert_buffer -net [get_nets $name] -load_pins [get_pins $loads] -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name eco1_split_$index -net_name eco1_split_${index}_net
     puts "start net $name over the slew limit: $count new loads behind a buffer"
     incr split
 }
-puts "start nets over the slew limit: [dict size $slow_nets], $split with new loads behind a buffer"
+puts "nets over the slew limit: [dict size $slow_nets], $split start nets with new loads behind a buffer,\
+    $sized new drivers sized up"
 est::set_parasitics_src placement
 
 # The repair cannot hold start cells with dont_touch: a held load stops buffering with RSZ-3006 (a first trial, on
