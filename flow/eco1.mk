@@ -57,7 +57,7 @@ eco1-synth: $(ECO1)/1_synth.v
 #
 # The start database is read, never rebuilt: it is hashed into the stamps but is no prerequisite, so that no ECO
 # target can start the release flow over. Build it first with make final.
-.PHONY: eco1-start eco1-cones eco1-patch eco1-route eco1 eco1-gds eco1-views eco1-checks
+.PHONY: eco1-start eco1-cones eco1-patch eco1-size eco1-route eco1 eco1-gds eco1-views eco1-checks eco1-image
 
 ECO1_START := build/magpie_l2/7_final.odb
 ECO1_OPENROAD := env OUT=$(ECO1) FLOW_CORNERS="$(LATE_CORNERS)" $(OPENROAD)
@@ -114,12 +114,22 @@ $(ECO1)/6_patch.odb: $(ECO1)/eco1_cones.json $(ECO1)/patch.hash
 
 eco1-patch: $(ECO1)/6_patch.odb
 
+# the new drivers sized for their placed wires, with new guides
+$(ECO1)/size.hash: FORCE
+	$(call stamp,flow/eco1_size.tcl flow/eco1.tcl flow/trunk_nets.tcl flow/setup.tcl scripts/trunk_layers.json,)
+
+$(ECO1)/6_size.odb: $(ECO1)/6_patch.odb $(ECO1)/1_synth.sdc $(ECO1)/size.hash
+	$(call eco1_run,6_size,env ECO1_IN=$< ECO1_OUT=$@ $(ECO1_OPENROAD) flow/eco1_size.tcl)
+	@grep -E "^(pass|new drivers|ECO|stale nets)" $(ECO1)/logs/6_size.log
+
+eco1-size: $(ECO1)/6_size.odb
+
 # detailed route of the patch, with the trunk-layers script and the opens check on its database
 $(ECO1)/route.hash: FORCE
 	$(call stamp,flow/eco1_route.tcl flow/eco1.tcl flow/diode_sides.tcl flow/route_checks.tcl flow/trunk_nets.tcl \
 	  flow/setup.tcl scripts/trunk_layers.json,)
 
-$(ECO1)/6_route.odb: $(ECO1)/6_patch.odb $(ECO1)/route.hash
+$(ECO1)/6_route.odb: $(ECO1)/6_size.odb $(ECO1)/route.hash
 	$(call eco1_run,6_route,env ECO1_IN=$< ECO1_OUT=$@ $(ECO1_OPENROAD) flow/eco1_route.tcl)
 	@grep -E "^(routing|diodes|ECO 1 route)" $(ECO1)/logs/6_route.log
 	@$(TRUNK_LAYERS) $@ scripts/trunk_layers.json > $(ECO1)/logs/6_route_trunk_layers.txt 2>&1; status=$$?; \
@@ -170,3 +180,10 @@ eco1-checks: $(ECO1)/7_final.odb $(ECO1)/scan_chains.json
 	  openroad -no_init -exit -python scripts/route_opens.py > $(ECO1)/logs/7_final_opens.log 2>&1; \
 	  status=$$?; tail -1 $(ECO1)/logs/7_final_opens.log; [ $$status -eq 0 ]
 	python3 scripts/scan_shift.py $(ECO1)/7_final.odb $(ECO1)/scan_chains.json $(ECO1)/scan_shift
+
+# layout pictures of the ECO database, the new cells highlighted and their output nets drawn
+.PHONY: eco1-image
+eco1-image: $(ECO1)/7_final.odb
+	QT_QPA_PLATFORM=offscreen ECO1_DB=$< ECO1_FILL=$(ECO1)/6_patch_fill.tsv ECO1_IMAGE=runs/eco1_final.png \
+	  ECO1_IMAGE_DETAIL=runs/eco1_detail.png openroad -no_init -gui flow/eco1_image.tcl > $(ECO1)/logs/image.log 2>&1
+	@grep "cells marked" $(ECO1)/logs/image.log

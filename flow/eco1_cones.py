@@ -3,6 +3,8 @@
 
 import argparse
 import hashlib
+import math
+import random
 import json
 import re
 import sys
@@ -595,61 +597,115 @@ def main():
         if not nets:
             raise SystemExit(f"{register} has no D net in the start database")
         reconnected[register] = nets[0]
-    load_count = defaultdict(int)
-    for net, loads in start.loads.items():
-        load_count[net] += sum(start.kind(name) != "other" for name, pin in loads)
-    for net in start.outputs:
-        load_count[net] += 1
-    for cut in cuts.values():
-        load_count[cut["chosen"]] += 1
-    dead_cells = []
-    dead_nets = []
-    queue = []
-    for register, net in reconnected.items():
-        load_count[net] -= 1
-        queue.append(net)
-    seen = set()
-    while queue:
-        net = queue.pop()
-        if net in seen or load_count[net] > 0:
-            continue
-        driver = start.drivers.get(net)
-        if driver is None or driver[0] == "port" or start.kind(driver[0]) != "gate":
-            continue
-        name = driver[0]
-        master, pins = start.instances[name]
-        outputs = [pins[pin][0] for pin in cells[master]["outputs"] if pin in pins]
-        if any(load_count[other] > 0 for other in outputs):
-            continue
-        seen.update(outputs)
-        dead_cells.append(name)
-        dead_nets += outputs
-        for pin in cells[master]["inputs"]:
-            if pin in pins and not pins[pin][0].startswith("1'b"):
-                load_count[pins[pin][0]] -= 1
-                queue.append(pins[pin][0])
-    dead_diodes = sorted(name for net in dead_nets for name, pin in start.loads.get(net, [])
-                         if start.kind(name) == "other")
+    def dead_logic(read_nets):
+        load_count = defaultdict(int)
+        for net, loads in start.loads.items():
+            load_count[net] += sum(start.kind(name) != "other" for name, pin in loads)
+        for net in start.outputs:
+            load_count[net] += 1
+        for net in read_nets:
+            load_count[net] += 1
+        dead_cells = []
+        dead_nets = []
+        queue = []
+        for register, net in reconnected.items():
+            load_count[net] -= 1
+            queue.append(net)
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen or load_count[net] > 0:
+                continue
+            driver = start.drivers.get(net)
+            if driver is None or driver[0] == "port" or start.kind(driver[0]) != "gate":
+                continue
+            name = driver[0]
+            master, pins = start.instances[name]
+            outputs = [pins[pin][0] for pin in cells[master]["outputs"] if pin in pins]
+            if any(load_count[other] > 0 for other in outputs):
+                continue
+            seen.update(outputs)
+            dead_cells.append(name)
+            dead_nets += outputs
+            for pin in cells[master]["inputs"]:
+                if pin in pins and not pins[pin][0].startswith("1'b"):
+                    load_count[pins[pin][0]] -= 1
+                    queue.append(pins[pin][0])
+        return dead_cells, dead_nets
 
+    # Every cut net comes with the start database's buffered copies of it, and each new pin reads the copy whose
+    # wire passes nearest. A buffer of an old cone that a new pin reads so stays in place.
+    def buffer_wires(name):
+        master, pins = start.instances[name]
+        outputs = cells[master]["outputs"]
+        if len(outputs) != 1 or len(cells[master]["inputs"]) != 1 or outputs[0] not in pins:
+            return None
+        if cells[master]["pins"][outputs[0]].get("function", "").strip("() ") != cells[master]["inputs"][0]:
+            return None
+        return pins[cells[master]["inputs"][0]][0], pins[outputs[0]][0]
+
+    def copies(nets):
+        found = list(dict.fromkeys(nets))
+        for net in found:
+            for name, pin in start.loads.get(net, []):
+                wires = buffer_wires(name) if start.kind(name) == "gate" else None
+                if wires is not None and wires[0] == net and wires[1] not in found:
+                    found.append(wires[1])
+        return found
+
+    for net, cut in cuts.items():
+        cut["copies"] = [other for other in copies([cut["chosen"]] + cut["candidates"])
+                         if start_values.get(other) == eco_values[net]]
+    register_cuts = [record["token"][1] for record in registers.values() if record["token"][0] == "cut"]
+    first_dead, _ = dead_logic([cuts[net]["chosen"] for net in cuts])
+    first_dead = set(first_dead)
     # placement targets
-    # Each new cell and the new flop go to the mean of the pins that they connect: the drivers of the cut nets,
-    # the registers that they feed and the other new cells, in a few sweeps.
+    # A cut net can take a new load anywhere along the wire of any copy, so a new cell reads it at the nearest pin
+    # of those nets that stays in the database. Each cell goes to the weighted median of those points, the
+    # registers that it feeds and the other new cells that it connects, in a few sweeps. Wire on a cut net weighs
+    # three times as much as wire on a new net, since its driver keeps its master while a new driver can be sized
+    # up, and that weight is shared among the new pins that read the net, since they can share its new branch.
+    def net_points(nets):
+        points = []
+        for net in nets:
+            place = database_driver(net)
+            if place is not None:
+                points.append((place, net))
+            for name, pin in start.loads.get(net, []):
+                if name in instances and name not in first_dead and start.kind(name) != "other":
+                    points.append((centre(instances[name]), net))
+        return points
+
+    def median(values):
+        values = sorted(values)
+        total = sum(weight for _, weight in values)
+        running = 0
+        for value, weight in values:
+            running += weight
+            if 2 * running >= total:
+                return value
+        return values[-1][0]
+
+    cut_inputs = defaultdict(list)
     anchors = defaultdict(list)
     users = defaultdict(set)
     for cell_name, cell in new_cells.items():
         for pin, token in cell["pins"].items():
             if token[0] == "cut":
-                place = database_driver(cuts[token[1]]["chosen"])
-                if place is not None:
-                    anchors[cell_name].append(place)
+                points = net_points(cuts[token[1]]["copies"])
+                if not points:
+                    raise SystemExit(f"the cut net {token[1]} has no place in the start database")
+                cut_inputs[cell_name].append((pin, points, token[1]))
+                anchors[cell_name] += [place for place, _ in points]
             else:
                 users[token[1]].add(cell_name)
-    users_of_flop = users.get(next((net for net, record in new_nets.items() if record["driver"] == new_flop), ""), set())
+    sinks = defaultdict(list)
     for register, record in registers.items():
         kind, net = record["token"]
         if kind == "new":
             users[net].add(register)
             if register in places_of:
+                sinks[new_nets[net]["driver"]].append(places_of[register])
                 anchors[new_nets[net]["driver"]].append(places_of[register])
     neighbours = defaultdict(set)
     for net, names in users.items():
@@ -658,14 +714,140 @@ def main():
             if name in new_cells or name == new_flop:
                 neighbours[name].add(driver)
                 neighbours[driver].add(name)
+    readers = defaultdict(int)
+    for name in new_cells:
+        for pin, points, net in cut_inputs[name]:
+            readers[net] += 1
     movable = list(new_cells) + [new_flop]
     middle = mean([place for places in anchors.values() for place in places])
     targets = {name: mean(anchors[name]) if anchors[name] else middle for name in movable}
-    for _ in range(50):
+
+    def nearest(points, here):
+        return min(points, key=lambda point: (distance(point[0], here), point[1]))
+
+    for _ in range(60):
         for name in movable:
-            places = anchors[name] + [targets[other] for other in neighbours[name] if other in targets]
-            if places:
-                targets[name] = mean(places)
+            here = targets[name]
+            weighted = [(nearest(points, here)[0], 3 / readers[net]) for pin, points, net in cut_inputs[name]]
+            weighted += [(place, 1) for place in sinks[name]]
+            weighted += [(targets[other], 1) for other in sorted(neighbours[name]) if other in targets]
+            if weighted:
+                targets[name] = (median([(place[0], weight) for place, weight in weighted]),
+                                 median([(place[1], weight) for place, weight in weighted]))
+    # The medians leave long nets on weak drivers. The places are then annealed over candidate places (the pins
+    # that a cell reads, the new cells it connects and the registers it feeds), with a cost of each net's length and
+    # 800 um more for a net past the length that its driver carries within the sizing step's slew mark at its
+    # largest size, since such a net needs a buffer. A start net is given 120 um, since its driver keeps its
+    # master and its own paths slow down, or 450 um from a buffer of size 4 or more. The reaches of the new
+    # gates' families come from the placement estimate of run eco1-4's first sizing (a nor4_4 read 2.87 ns over
+    # 740 um).
+    reaches = {"inv": 500.0, "buf": 500.0, "clkbuf": 500.0, "nand2": 500.0, "nor2": 500.0, "and2": 500.0,
+               "or2": 500.0, "xor2": 270.0, "xnor2": 270.0, "nand3": 270.0, "nand3b": 270.0, "a21oi": 270.0,
+               "o21ai": 270.0, "a22oi": 270.0, "sdfrtp": 300.0}
+
+    def reach_of(driver):
+        master = new_cells[driver]["master"] if driver in new_cells else "sky130_fd_sc_hd__sdfrtp_1"
+        return reaches.get(re.sub(r"^sky130_fd_sc_hd__|_\d+$", "", master), 150.0)
+
+    def spread(places):
+        xs = [x for x, _ in places]
+        ys = [y for _, y in places]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def net_cost(length, reach):
+        return length + (800.0 if length > reach else 0.0)
+
+    def start_reach(net):
+        driver = start.drivers.get(net)
+        master = start.instances[driver[0]][0] if driver and driver[0] in start.instances else ""
+        strong_buffer = re.fullmatch(r"sky130_fd_sc_hd__(clk)?buf_(\d+)", master)
+        return 450.0 if strong_buffer and int(strong_buffer[2]) >= 4 else 120.0
+
+    new_net_pins = {}
+    for net, names in users.items():
+        driver = new_nets[net]["driver"]
+        new_net_pins[net] = (driver, sorted(names))
+    cut_readers = defaultdict(list)
+    for name in new_cells:
+        for pin, points, net in cut_inputs[name]:
+            cut_readers[net].append((name, points))
+    nets_of = defaultdict(set)
+    for net, (driver, names) in new_net_pins.items():
+        for name in [driver] + names:
+            nets_of[name].add(("new", net))
+    for net, readers_of_net in cut_readers.items():
+        for name, points in readers_of_net:
+            nets_of[name].add(("cut", net))
+
+    def place_of(name):
+        return targets[name] if name in targets else places_of[name]
+
+    def cost_of(kind, net):
+        if kind == "new":
+            driver, names = new_net_pins[net]
+            places = [place_of(driver)] + [place_of(name) for name in names if name in targets or name in places_of]
+            return net_cost(spread(places), reach_of(driver))
+        places = [targets[name] for name, points in cut_readers[net]]
+        centre_point = mean(places)
+        attach, attach_net = nearest(cut_readers[net][0][1], centre_point)
+        return net_cost(spread(places + [attach]), start_reach(attach_net))
+
+    # annealing, from the medians, with a fixed seed so that the places repeat
+    static = {}
+    for name in movable:
+        places = set(sinks[name])
+        for pin, points, net in cut_inputs[name]:
+            places.update(place for place, _ in points)
+        static[name] = sorted(places)
+    generator = random.Random(1)
+    total = sum(cost_of(*item) for item in sorted({item for items in nets_of.values() for item in items}))
+    best = (total, dict(targets))
+    steps = 60000
+    for step in range(steps):
+        temperature = 300.0 * (1 - step / steps) + 1.0
+        name = movable[generator.randrange(len(movable))]
+        others = [targets[other] for other in sorted(neighbours[name]) if other in targets]
+        candidates = static[name] + others
+        if not candidates:
+            continue
+        candidate = candidates[generator.randrange(len(candidates))]
+        here = targets[name]
+        before = sum(cost_of(*item) for item in sorted(nets_of[name]))
+        targets[name] = candidate
+        delta = sum(cost_of(*item) for item in sorted(nets_of[name])) - before
+        if delta <= 0 or generator.random() < math.exp(-delta / temperature):
+            total += delta
+            if total < best[0] - 1e-6:
+                best = (total, dict(targets))
+        else:
+            targets[name] = here
+    targets = best[1]
+
+    long_nets = []
+    for kind, net in sorted({item for items in nets_of.values() for item in items}):
+        if kind == "new":
+            driver, names = new_net_pins[net]
+            places = [place_of(driver)] + [place_of(name) for name in names if name in targets or name in places_of]
+            length, reach = spread(places), reach_of(driver)
+        else:
+            places = [targets[name] for name, points in cut_readers[net]]
+            attach, attach_net = nearest(cut_readers[net][0][1], mean(places))
+            length = spread(places + [attach])
+            reach = start_reach(attach_net)
+        if length > reach:
+            long_nets.append(f"{kind} {net} {length:.0f} um (reach {reach:.0f})")
+    print(f"placement: {len(long_nets)} nets past their driver's reach: {'; '.join(long_nets)}")
+
+    reads = {}
+    for name in new_cells:
+        for pin, points, net in cut_inputs[name]:
+            reads[(name, pin)] = nearest(points, targets[name])[1]
+
+    # dead logic, with the copies that the new pins read
+    dead_cells, dead_nets = dead_logic([cuts[net]["chosen"] for net in register_cuts] + list(reads.values()))
+    kept_buffers = sorted(name for name in first_dead if name not in dead_cells)
+    dead_diodes = sorted(name for net in dead_nets for name, pin in start.loads.get(net, [])
+                         if start.kind(name) == "other")
 
     # the new flop: a scan flop with an asynchronous reset, like the registers beside it
     flop_place = targets[new_flop]
@@ -767,14 +949,19 @@ def main():
                        "net": resolve(record["token"])}
                       for register, record in sorted(registers.items()) if register != new_flop],
         "cells": [{"name": name, "master": cell["master"], "copied_from": cell["from"],
-                   "pins": {pin: resolve(token) for pin, token in cell["pins"].items()},
+                   "pins": {pin: database(reads[(name, pin)]) if token[0] == "cut" else resolve(token)
+                            for pin, token in cell["pins"].items()},
                    "target": [round(targets[name][0], 3), round(targets[name][1], 3)]}
                   for name, cell in new_cells.items()],
         "nets": sorted(record["name"] for record in new_nets.values()),
         "cuts": [{"patched": net, "kind": cut["kind"], "net": database(cut["chosen"]),
-                  "candidates": len(cut["candidates"]), "ones": bin(eco_values[net]).count("1")}
+                  "candidates": len(cut["candidates"]), "copies": len(cut["copies"]),
+                  "read": sorted({database(read) for (name, pin), read in reads.items()
+                                  if new_cells[name]["pins"][pin] == ("cut", net)}),
+                  "ones": bin(eco_values[net]).count("1")}
                  for net, cut in sorted(cuts.items())],
         "dead_cells": [instances[name]["name"] for name in dead_cells],
+        "kept_buffers": [instances[name]["name"] for name in kept_buffers],
         "dead_diodes": [instances[name]["name"] for name in dead_diodes],
         "dead_nets": sorted(database(net) for net in dead_nets),
         "changed_points": changed_points,
@@ -830,7 +1017,7 @@ def main():
           f"{sum(1 for count in rejected.values() if count)} nets whose equal nets read more than they do")
     print(f"cells added {estimate['cells_added']} {estimate['added_by_kind']} with the flop")
     print(f"cells removed {estimate['cells_removed']} {estimate['removed_by_kind']}, "
-          f"diodes removed {len(dead_diodes)}")
+          f"diodes removed {len(dead_diodes)}, buffers of the old cones kept {kept_buffers}")
     print(f"nets: {len(patch['nets'])} new, {len(patch['dead_nets'])} removed, {len(touched)} with changed pins, "
           f"{len(split)} into pins of several shapes, {len(rerouted)} to route again")
     print(f"new flop {new_flop} near ({flop_place[0]:.1f}, {flop_place[1]:.1f}) um: clock {clock[0]} "

@@ -18,6 +18,9 @@ eco1::layers
 set trunk_nets [trunk::nets]
 eco1::lift_fill $block $out/6_patch_fill.tsv
 set before [eco1::signatures $block]
+# The trunk is held as special wiring while the global router works: left as it was, a congested incremental route
+# in run eco1-6's first patch took a trunk net's wire (GRT-0273 on clock_tap_5_1_clock).
+trunk::hold $trunk_nets
 global_route -start_incremental
 
 # new nets
@@ -169,5 +172,6 @@ puts "ECO: [dict size $movable] cells added, [dict size $changed] changed in all
     [dict size $stale] nets to route again"
 global_route -end_incremental
 
+trunk::release
 write_db $::env(ECO1_OUT).partial
 file rename -force $::env(ECO1_OUT).partial $::env(ECO1_OUT)

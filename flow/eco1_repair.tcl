@@ -1,7 +1,8 @@
 # ECO 1 repair: slew, setup and hold repair on extracted parasitics, as in the touch-up round (flow/touch.tcl), then
 # new guides for the nets that it touched. flow/eco1_route.tcl routes them.
-# Flops keep their size, because resizing one moves its clock pin and retimes the tree. Start cells that the repair
-# resizes get their own master back wherever that leaves no miss, so that new cells and buffers carry the fix.
+# Flops of the start database keep their size, because resizing one moves its clock pin and retimes the tree, while
+# the new flop is sized like any other new driver. Start cells that the repair resizes get their own master back
+# wherever that leaves no miss, so that new cells and buffers carry the fix.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/trunk_nets.tcl
 source [file dirname [info script]]/eco1.tcl
@@ -54,6 +55,9 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# The trunk is held as special wiring while the global router works: left as it was, a congested incremental route
+# in run eco1-6's first patch took a trunk net's wire (GRT-0273 on clock_tap_5_1_clock).
+trunk::hold $trunk_nets
 global_route -start_incremental
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df*}]
 
@@ -194,5 +198,6 @@ puts "ECO: [dict size $movable] cells added or resized, [dict size $changed] cha
     [dict size $stale] nets to route again"
 global_route -end_incremental
 
+trunk::release
 write_db $output.partial
 file rename -force $output.partial $output
