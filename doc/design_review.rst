@@ -268,14 +268,15 @@ their fixes are below. E-1 to E-8 were rated serious and E-9 to E-16 minor.
      - serious
      - The five endpoints had 1.17 to 1.64 ns of setup slack at ss in release 1.2 (sign-off's parasitics); the new
        term selects on ``stage3`` and flops only.
-     - not covered yet: run eco1-1's first route missed setup on exactly these endpoints (-19.7 ns, then +0.048 ns
-       after two repair rounds in the flow's estimate); sign-off's slack check has not run on an ECO database
+     - run eco1-6: sign-off's slack check passes in every mode at every corner (func setup +0.024 ns at ss), and
+       the five endpoints read 1.21 to 2.16 ns of setup at ss on the flow's extraction. Run eco1-1's first route
+       had missed setup on exactly these endpoints, with the new gates at their minimum sizes
    * - E-8
      - The new flop could take its clock from a leaf behind a clock gate whose enable misses its events.
      - serious
      - It takes the leaf of ungated neighbours, and the clock tree's check and the equivalence check cover it.
-     - not covered yet: the flop takes the leaf of ``u_meb.entry_has_request[2]`` in run eco1-1, and sign-off's clocks
-       and equivalence checks have not run on an ECO database
+     - run eco1-6: the flop takes ``clock_leaf_channel_5_1_8_clock``, the leaf of ``u_meb.install_error``, which
+       no clock gate drives, and sign-off's clocks, equivalence and electrical checks pass on its database
    * - E-9
      - The walk rule gave edge 260 to every descriptor pushed during the walk, and clashed with P + 2 at P = 259.
      - minor
@@ -309,14 +310,15 @@ their fixes are below. E-1 to E-8 were rated serious and E-9 to E-16 minor.
      - minor
      - The except list names the swept gates, the displaced fill, any resized start cell and the new flop, each with
        its reason
-     - not covered yet: sign-off's frozen check on run eco1-1 failed (102 cells added, 2 resized, 1 moved, 992 nets
-       rerouted against goals of 59, 0, 0 and 880)
+     - run eco1-6: sign-off's frozen check passes every kept item with the five swept gates, the swept buffer and
+       the new flop under except; its goals pass on cells removed (6), resized (0), moved (0) and nets rerouted
+       (751 against 880), and fail on cells added (73 against 59), which signoff/pending lists
    * - E-15
      - "Shortest chain nearby" could leave the chains two apart; the reset net was not named.
      - minor
      - The flop joins the nearest of the shortest chains, with its neighbours' reset net.
-     - not covered yet: the chains hold 909 or 908 flops in run eco1-1, and the scan-shift simulation has not run on
-       an ECO database
+     - run eco1-6: the chains hold 909 or 908 flops, the new flop in chain 2, and the scan-shift simulation
+       passes on the ECO database
    * - E-16
      - No estimate or goals before the run; the skip term was unreachable and would leave a surviving mutant.
      - minor

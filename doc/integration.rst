@@ -12,10 +12,11 @@ project's own checks passes, the clock trunk layers among them, so the block is 
 clock trunk is now routed first on met3 and met4, the timing views differ in their figures, and the clock figures
 below are read on the extracted parasitics.
 
-ECO 1 (release 1.3) is being laid on release 1.2's final database and is not released. It will change only the
-data of the status beat that answers a configuration write (the interface, Preload progress). Its outline, pins and
-grid are held to release 1.2's by sign-off's frozen check, and its views will stand in ``views/eco1/`` beside release
-1.2's, which stay as they are. Until its release run, every figure and view on this page is release 1.2's.
+ECO 1 (release 1.3) is laid on release 1.2's final database and is not released: its database passes every check
+but the goal on the cells that it adds (the README, Status). It changes only the data of the status beat that
+answers a configuration write (the interface, Preload progress). Its outline, pins and grid are held to release
+1.2's by sign-off's frozen check, and its views stand in ``views/eco1/`` beside release 1.2's, which stay as they are
+(ECO 1 views, below). Every other figure and view on this page is release 1.2's.
 
 Outline and pins
 ----------------
@@ -467,6 +468,20 @@ The LEF abstract and the three Liberty views are also kept in the repository, in
 second build from the same database gives the same bytes, and sign-off compares every committed view with a fresh
 build (the LEF exactly, the Liberty figures within 1%). ``make views-update`` copies a new build into ``views/``. The
 GDS, the netlist, the SPEF and the SDC copies are never committed and must be built.
+
+ECO 1 views
+~~~~~~~~~~~
+
+``make eco1-views`` writes the same four views from the ECO's database into ``build/eco1/views``, and ``make
+eco1-views-update`` copies them into ``views/eco1/``, which the ECO's sign-off configuration holds equal to a fresh
+build. The LEF abstract is byte for byte release 1.2's, since the ECO moves no pin and no blockage. The Liberty views
+differ in the cell area (2,389,790 um2 at every corner, against 2,388,920) and in the tables of many arcs, by at most
+51 ps at ss, 28 ps at tt and 13 ps at ff. The largest changes are a setup constraint of ``fab_snp_addr[30]`` and the
+clock-to-output of ``fab_snprsp_data[1]`` and ``[4]``, whose flops now also drive a new gate (about 45 ps at ss),
+so a chip that closed against release 1.2's views must be timed again with these. In function, the only change is
+the content of ``fab_snprsp_data`` [4:0] on the status beat of a configuration write: busy, the descriptor count
+and the incomplete flag, sampled as the interface states. Every other bit of that beat, every other beat and every
+other port behave as in release 1.2, and the beat leaves on the same edge.
 
 ``make signoff`` writes the views after the GDS and runs the view check among its own checks. In run release-11
 every item passed, the met5 tracks and cover among them, and the LEF and Liberty views that it built were byte for

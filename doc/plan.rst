@@ -353,15 +353,19 @@ ECO method
 ``make eco1`` applies the patches to a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/eco1/src`` and stops
 on a patch that needs fuzz or an offset. It synthesizes the patched copy with the base's own script, finds the
 registers whose next state changed by comparing both netlists, and copies their changed fan-in cones into a copy of
-``7_final.odb`` by query, cut wherever the database already holds an equivalent net. The old cones' dead gates are
-removed. New cells are placed in free rows next to the pins that they drive and read, with every other cell locked,
-and only the fill and decap that they displace are removed. The nets whose pins changed are routed again, together
-with the nets into pins of several shapes that the touch-up round reroutes, with the clock trunk held as the flow
-holds it. Antennas and timing are then repaired on the touched nets, and the stage fills the gaps, writes the
-database and streams the GDS and views.
+``7_final.odb`` by query, cut wherever the database already holds an equivalent net or a buffered copy of one, and
+each new pin reads the copy that passes nearest. The old cones' dead gates are removed, and a buffer of an old cone
+that a new pin reads stays. New cells are placed in free rows next to the pins that they drive and read, with every
+other cell locked, and only the fill and decap that they displace are removed. Their places come from the pins that
+they read and feed, annealed so that a long net falls on a driver that can be sized to carry it. A sizing step then
+sizes each new driver for its placed wire and puts a buffer beside a driver that cannot carry its net at any size.
+The nets whose pins changed are routed again, together with the nets into pins of several shapes that the touch-up
+round reroutes, with the clock trunk held as the flow holds it. Antennas and timing are then repaired on the
+touched nets where the route misses, and the stage fills the gaps, writes the database and streams the GDS and
+views.
 
-The new flop is a scan flop like its neighbours in the configuration unit, with their reset net. It joins the
-nearest of the shortest chains, so the eight chains stay within one flop of each other, and takes its clock from the
+The new flop is a scan flop like the registers placed around it, with their reset net. It joins the nearest of the
+shortest chains, so the eight chains stay within one flop of each other, and takes its clock from the
 leaf net of those neighbours, which no clock gate drives, as the added sink of the clock tree. The leaf's
 transition is checked against the clock limit after the added load.
 

@@ -368,3 +368,56 @@ reports (cells and macros) with the utilization of the core.
        database kept
      - 2,439,722 um2 of cells, taps and macros, 50.2% before fill
      - eco1.rst
+   * - eco1-2
+     - 0292d71 with eco/rtl.patch, the ECO stage between ca939a3 and ec18406, with a first slew repair on
+       extracted parasitics
+     - round 1 of repair, then stopped
+     - +0.027 after round 1
+     - 0
+     - not recorded
+     - not judged
+     - 18 pins over the slew limit, up to 1.348 ns
+     - not recorded
+     - eco1.rst
+   * - eco1-3
+     - 0292d71 with eco/rtl.patch, ec18406
+     - the ECO's final database, GDS and views; a whole sign-off run on it later: 30 passed, goals and record failed
+     - +0.050 after two repair rounds (sign-off +0.0504)
+     - 0
+     - +0.0525 at ff (sign-off)
+     - not judged
+     - 0 router violations, 0 antenna violations, no net in pieces, trunk-layers 0 failures
+     - 585,943 um2 of cells (sign-off)
+     - eco1.rst
+   * - eco1-4
+     - 0292d71 with eco/rtl.patch, a first sizing step (not committed)
+     - detailed route and repair rounds, then dropped
+     - -3.811 after the route
+     - -12.652 after the route
+     - +0.053 after the route
+     - not judged
+     - 52 pins over the slew limit after the route, up to 4.918 ns
+     - not recorded
+     - eco1.rst
+   * - eco1-5
+     - 0292d71 with eco/rtl.patch, f6e5c32's stage without its sorted sums and trunk hold
+     - the ECO's final database, GDS and views, the whole sign-off run: SIGNOFF FAIL on goals alone (73 cells added)
+     - +0.023 after the route, no repair round (sign-off +0.0229)
+     - 0
+     - +0.053 after the route (sign-off +0.0529 at ff)
+     - not judged
+     - 0 router violations, 0 antenna violations, no slew or capacitance miss
+     - 585,981 um2 of cells (sign-off)
+     - eco1.rst
+   * - eco1-6
+     - 0292d71 with eco/rtl.patch, f6e5c32 (ECO 1 on release-11's final database, in the project's own build folder)
+     - the ECO's final database, GDS and views, the whole sign-off run and every own check: SIGNOFF OPEN, 30
+       passed, goals open on cells_added, own checks 7 of 7
+     - +0.024 after the route, no repair round (sign-off +0.0245)
+     - 0
+     - +0.051 after the route (sign-off +0.05175 at ff)
+     - not judged
+     - 0 router violations, 0 antenna violations, no net in pieces, no slew or capacitance miss, trunk-layers 0
+       failures
+     - 586,021 um2 of cells (sign-off), 50.2% before fill
+     - eco1.rst

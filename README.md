@@ -26,17 +26,19 @@ trunk-layers`; release 1.1: 59 pieces on 20 nets, up to 14.6 um, and a root net 
 passes and every own check passes, so Magpie-L2 is signed off, and release 1.2 is handed off from run release-11's
 database.
 
-**ECO 1 (release 1.3), in progress.** ECO 1 adds the preload progress (busy, descriptor count and a sticky
+**ECO 1 (release 1.3), not signed off.** ECO 1 adds the preload progress (busy, descriptor count and a sticky
 incomplete flag) to the answer of every configuration write (doc/interface.rst, Preload progress), as a functional
 ECO on release 1.2's routed database: the frozen RTL, scripts and constraints stay as they are, the RTL, bench and
 reference-model changes are patches in `eco/`, and `make eco1` applies the ECO to `7_final.odb`. Its sign-off
-configuration is `signoff/magpie_l2_eco1.toml`. The patched RTL and bench pass sign-off's design, bench, coverage
-and mutant checks and the early check on the patched synthesis, in CI. The ECO's first build, run eco1-1
-(runs/eco1.rst), reached a final database and GDS but is not signed off: after its repair rounds the flow reads
-+0.048 ns of setup with 7 slew violations up to 1.200 ns, and sign-off's frozen check fails (102 cells added against a
-goal of 59, 2 start cells resized and 1 moved against 0, 992 nets rerouted against 880). The cause is the placement of
-the new gates, and the fix is the next work. Release 1.2 stays the released design, and no ECO view is committed
-yet, so release 1.3 has no release run.
+configuration is `signoff/magpie_l2_eco1.toml`. On the database of run eco1-6 (runs/eco1.rst) every check of that
+configuration passes but one, and so does every own check: equivalence with the patched synthesis, the patched
+bench, coverage and mutants, setup and hold in func, shift and capture at every corner, the electrical, layout, IR
+and deck checks, the frozen design's kept items, and the view check on its views, which are committed in
+`views/eco1/`. The goal on the cells that the ECO adds fails: 73 against at most 59. That goal came from the
+estimate written before the stage first ran, which allowed 10 cells of repair, and the new logic's nets from four
+units to the answer flops take 23 buffers at the slew mark. Three placements missed it, so the miss stands in
+signoff/pending, and sign-off reads SIGNOFF OPEN for magpie_l2_eco1, not PASS. Release 1.2 stays the released
+design, and release 1.3 has no release run.
 
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
 review or a failing test. The outline follows from the specification's rule at that commit: 386,178 um2 of
@@ -69,19 +71,24 @@ otherwise.
 | Line and branch coverage | at least 90% | 99.52% lines, 99.23% branches | run release-11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | run release-11 |
 
-ECO 1's figures so far, against release 1.2's:
+ECO 1's figures on run eco1-6's database, against release 1.2's:
 
-| Target | Specification | Release 1.2 (run release-11) | ECO 1 | Source |
+| Target | Specification | Release 1.2 (run release-11) | ECO 1 (run eco1-6) | Source |
 |---|---|---|---|---|
-| Read hits sustained | at least 1 per cycle | 1.000 | 1.000 | patched bench `test=workload`, `make eco1-function` |
+| Read hits sustained | at least 1 per cycle | 1.000 | 1.000 | patched bench `test=workload`, run eco1-6's sign-off |
 | Read hit latency | at most 7 cycles | 7 | 7 | the same run |
 | Snoop latency | at most 5 cycles | 4 | 4 | the same run |
-| Line and branch coverage | at least 90% | 99.52%, 99.23% | 99.5%, 99.2% | the same run |
+| Line and branch coverage | at least 90% | 99.52%, 99.23% | 99.52%, 99.25% | the same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | the same run |
-| Setup, routed | no negative slack | +0.072 ns at ss | +0.048 ns at ss, the flow's estimate only | run eco1-1 |
-| Transition | 1.0 ns data | no violation | 7 pins up to 1.200 ns, the flow's estimate | run eco1-1 |
-| Frozen design | within the ECO's goals | not applicable | fails: 102 added, 8 removed, 2 resized, 1 moved, 992 nets | run eco1-1 |
-| Everything else | as for release 1.2 | passes | not run | |
+| Setup, routed | no negative slack | func: +0.072 ns at ss, +3.265 at tt, +4.227 at ff; shift and capture: +20.716, +22.415, +23.062 | func: +0.024 ns at ss, +3.260 at tt, +4.222 at ff; shift and capture: +20.716, +22.415, +23.062 | run eco1-6 |
+| Hold, routed | no negative slack | every mode: +0.281 ns at ss, +0.104 at tt, +0.053 at ff | every mode: +0.286 ns at ss, +0.105 at tt, +0.052 at ff | run eco1-6 |
+| Transition | 1.0 ns data, 0.4 ns clock | no violation | no violation at any corner in any mode | run eco1-6 |
+| Static IR drop | at most 3% per rail | 0.061% | 0.061% at 141.2 mW | run eco1-6 |
+| DRC, LVS, antennas | clean | clean | clean; no routed net in pieces | run eco1-6 |
+| Netlist against the RTL | every register and output proved | passed | passed, 6 of 6 items | run eco1-6 |
+| Clock trunks on met3 and met4 at double width | every trunk | 0 of 68 nets fail | 0 of 68 nets fail | `make trunk-layers`, run eco1-6 |
+| Scan chains | eight, balanced | 909 or 908 flops | 909 or 908 flops, the new flop in chain 2 | `make scan-shift`, run eco1-6 |
+| Frozen design | within the ECO's goals | not applicable | 73 cells added (goal 59, fails), 6 removed (8), 0 resized (0), 0 moved (0), 751 nets rerouted (880) | run eco1-6 |
 
 The SRAM arcs rest on the kit's typical-only SRAM Liberty, derated 10% at ss, so every timing figure through a
 macro is an estimate.
@@ -120,7 +127,7 @@ Other targets:
 | `make scan-shift`, `clock-report`, `trunk-layers`, `route-opens`, `four-state`, `utilization`, `timing-statement` | the own checks: shift through every scan chain, clock insertion delay and skew by corner, clock trunk layers and width, no routed net in pieces, no unknown control output after reset, starting utilization, and timing and transition taken from sign-off's report |
 | `make checks-bad`, `scan-shift-bad`, `clock-report-bad`, `gds-bad`, `route-check-bad`, `route-opens-bad` | each own check on an input that it must fail |
 | `make eco1-src`, `eco1-synth` | the patches applied to a copy under `build/eco1/src` (a patch that needs fuzz or an offset stops it), and the copy's synthesis |
-| `make eco1`, `eco1-gds`, `eco1-views`, `eco1-checks` | ECO 1 on `build/magpie_l2/7_final.odb`, stage by stage with checkpoints in `build/eco1/`, its GDS and views, and the trunk, opens and scan-shift checks on its database |
+| `make eco1`, `eco1-gds`, `eco1-views`, `eco1-checks`, `eco1-image` | ECO 1 on `build/magpie_l2/7_final.odb`, stage by stage with checkpoints in `build/eco1/` (cones, patch, sizing, route, timing rounds, final), its GDS and views, the trunk, opens and scan-shift checks on its database, and its layout pictures in `runs/` |
 | `make eco1-function`, `eco1-model-ref`, `eco1-early`, `eco1-patch-bad` | sign-off's function checks on the patched copy, the patched reference model's tests, the early check on the patched synthesis, and the refusal of a stale patch (all in CI) |
 | `make eco1-signoff-run`, `eco1-views-update` | the ECO's whole sign-off run, and the copy of its LEF and Liberty views into `views/eco1/` |
 | `make model` | both Murphi models (outside CI, about 5 minutes); `make -C model faults` shows each model failing on a broken rule |
@@ -137,21 +144,21 @@ Other targets:
 | `flow/` | the end-of-life grade, the Yosys and OpenROAD stage scripts, and the make rules |
 | `signoff/` | the sign-off configuration, with the locked limits |
 | `scripts/` | the CI driver, the sign-off driver, the own checks and their reports |
-| `views/` | the committed LEF abstract and the three Liberty views, as `make views` writes them |
+| `views/` | the committed LEF abstract and the three Liberty views, as `make views` writes them, and ECO 1's in `views/eco1/`, as `make eco1-views` writes them |
 | `doc/` | the specification (`plan.rst`), the interface, the design review, the protocol models and the integration notes |
-| `runs/` | the runs table, a record of each run that decided something, and the layout picture |
+| `runs/` | the runs table, a record of each run that decided something, and the layout pictures |
 | `trials/` | trial scripts that no stage sources, each naming the record that holds its result |
 | `tests/cases/` | inputs that the project's own checks must fail on |
 | `eco/` | ECO 1's patches to the RTL, the bench and the reference model, and its design file |
 
 ## Open items
 
-signoff/pending holds only the row `magpie_l2_eco1:*`, for ECO 1 while it is laid: magpie_l2 has no row, and
-sign-off and every own check pass on run release-11.
+signoff/pending holds one row, `magpie_l2_eco1:goals:cells_added`, for ECO 1's added cells (73 against a goal of
+at most 59, runs/eco1.rst): magpie_l2 has no row, and sign-off and every own check pass on run release-11.
 
-- ECO 1 is not signed off (runs/eco1.rst): on run eco1-1 the flow reads +0.048 ns of setup and 7 slew violations up
-  to 1.200 ns, and sign-off's frozen check fails on the goals and on one moved start cell. Equivalence, timing,
-  layout and deck checks, the views and the own checks have not run on an ECO database.
+- ECO 1 is not signed off for that goal alone. Every other check of its configuration and every own check pass on
+  run eco1-6's database, but that database was built and signed off in the project's own build folder, not by a
+  release run from a fresh clone.
 - The preload of a line and a lock-range miss to the other way of its set is decided inside the pipeline, so the
   bench has no directed run of it. A preload line skipped because both ways of its set are locked cannot be set up
   from the ports, as the interface says.
