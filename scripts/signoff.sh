@@ -80,5 +80,15 @@ if [ "$eco_built" -eq 1 ]; then
 else
     failed=$((failed + 1))
 fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# A sign-off run that ends OPEN exits 0 like a pass, but only SIGNOFF PASS is signed off.
+open=0
+for log in build/signoff/magpie_l2.log build/signoff/magpie_l2_eco1.log; do
+    verdict=$(grep -E '^SIGNOFF ' "$log" 2>/dev/null | tail -1)
+    echo "$log: ${verdict:-no verdict}"
+    case "$verdict" in
+        "SIGNOFF PASS"*) ;;
+        *) open=$((open + 1)) ;;
+    esac
+done
+echo "$passed passed, $failed failed, $open sign-off runs short of SIGNOFF PASS"
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ]

@@ -118,7 +118,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), and then ECO 1 on the final database, beside the base's sign-off run, with its own sign-off run and own checks; for release 1.2 alone, about 4 hours from an empty build folder (run release-11: 3 hours 46 minutes, of which the flow to the views took 3 hours 19 minutes) |
+| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), and then ECO 1 on the final database, beside the base's sign-off run, with its own sign-off run and own checks, and fails unless both sign-off runs end in SIGNOFF PASS; for release 1.2 alone, about 4 hours from an empty build folder (run release-11: 3 hours 46 minutes, of which the flow to the views took 3 hours 19 minutes) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `touch`, `final`, `gds` | the flow stage by stage, each saving a checkpoint in `build/magpie_l2/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, a Liberty view and a SPEF per corner, the scan-inserted netlist and the three SDCs; `VIEWS_DB` names another database |
 | `make views-update` | copies a fresh build of the LEF and the three Liberty views into `views/`, which sign-off holds equal to a fresh build |
