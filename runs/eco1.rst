@@ -490,6 +490,10 @@ in DRC (1,123 s). The new flop sits in chain 2 between ``u_meb.g_data[7].data[0]
 which made the chain 325 um longer, and is clocked from ``clock_leaf_channel_5_1_8_clock``, the leaf of its nearest
 ungated neighbour ``u_meb.install_error``, with that neighbour's reset and scan enable nets.
 
+A second build of the stage, from the patched copy's synthesis on, in another folder of the same build tree
+(``make eco1 eco1-gds ECO1=build/eco1_r``) gave the same SHA-256 for the synthesized netlist, the patch, the sizing
+and route checkpoints, the final database and the GDS.
+
 SHA-256 of the ECO's files: GDS ``6e93b4080aa3131e1e6b44eec6050ecff282b59818cf42436d3243059cbfc05a``, final
 database ``9f7313cc6cb1972a91999c4401ed612982a26a47d614d3063423f495769b96f3``, the patched synthesis
 (``files.synth``) ``af7f8103d0912213e5da4d8b44eb91c9b31ccc7c8656e75599311b0a22c8d6be`` and the final netlist
