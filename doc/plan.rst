@@ -340,8 +340,8 @@ The fields are built almost entirely from state that release 1.2 already holds, 
 The snoop pipeline takes one packet at a time and accepts no other while an answer waits for
 ``fab_snprsp_ready``, so the existing 128-bit answer register is the only store that the fields need. It loads
 ``cfg_status`` in the cycle that applies the write, from flops and the push decode only, so the sampling rule needs
-no next-state logic of the queue or the pipeline, and the five answer bits gain only a select on an input that
-settles early. The incomplete flop's input reads L4's commit, which is among the block's latest signals, and the
+no next-state logic of the queue or the pipeline. Each of the five answer bits gains one gate after its old
+next-state logic, which ORs in ``cfg_write`` and its progress bit, so its data-beat path grows by that gate's delay. The incomplete flop's input reads L4's commit, which is among the block's latest signals, and the
 miss buffer's install, so its cone is placed next to L4 and taps existing nets where it can. The refusal is decided
 by the same lock rule that chooses the install word, at L4, so a snoop that later invalidates a preload line, before
 or after its install, never sets incomplete. A push while busy is 0 cannot meet either event in the same cycle,
@@ -351,18 +351,24 @@ ECO method
 ~~~~~~~~~~
 
 ``make eco1`` applies the patches to a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/eco1/src`` and stops
-on a patch that needs fuzz or an offset. It synthesizes the patched copy with the base's own script, finds the
-registers whose next state changed by comparing both netlists, and copies their changed fan-in cones into a copy of
-``7_final.odb`` by query, cut wherever the database already holds an equivalent net or a buffered copy of one, and
-each new pin reads the copy that passes nearest. The old cones' dead gates are removed, and a buffer of an old cone
-that a new pin reads stays. New cells are placed in free rows next to the pins that they drive and read, with every
-other cell locked, and only the fill and decap that they displace are removed. Their places come from the pins that
-they read and feed, annealed so that a long net falls on a driver that can be sized to carry it. A sizing step then
-sizes each new driver for its placed wire and puts a buffer beside a driver that cannot carry its net at any size.
-The nets whose pins changed are routed again, together with the nets into pins of several shapes that the touch-up
-round reroutes, with the clock trunk held as the flow holds it. Antennas and timing are then repaired on the
-touched nets where the route misses, and the stage fills the gaps, writes the database and streams the GDS and
-views.
+on a patch that needs fuzz or an offset. It synthesizes the patched copy with the base's own script and finds the
+registers whose next state changed by comparing both netlists. No tool computes the patch, and a copy of the patched
+netlist's cones would bring its own structure along: in runs eco1-1 to eco1-6 the copied cones took 49 gates, rebuilt
+the push and the adder that the queue already computes, and sent their outputs across four units, which took 23
+buffers at the least. From run eco1-7 the new logic is a netlist of kit cells written against the database's own
+nets (``flow/eco1_logic.v``), which the stage checks against the patched netlist by simulation before it places
+anything and sign-off proves by equivalence. The answer register loads a status beat only in stage 3, and a
+configuration write is stage 3 with the configuration opcode, so each answer bit's new next state is its old one
+ORed with ``cfg_write`` and its progress bit: one ``a21o`` beside each flop reads the old next-state net, which
+keeps its gates, so no gate is swept. The progress bits read the queue's own push and its preload decode, and the
+MEB and lookup terms read the same nets as the patched synthesis's cones. New cells are placed in free rows next to
+the pins that they drive and read, with every other cell locked, and only the fill and decap that they displace
+are removed. Their places come from the pins that they read and feed, annealed so that a long net falls on a driver
+that can be sized to carry it. A sizing step then sizes each new driver for its placed wire and puts a buffer beside
+a driver that cannot carry its net at any size. The nets whose pins changed are routed again, together with the
+nets into pins of several shapes that the touch-up round reroutes, with the clock trunk held as the flow holds it.
+Antennas and timing are then repaired on the touched nets where the route misses, and the stage fills the gaps,
+writes the database and streams the GDS and views.
 
 The new flop is a scan flop like the registers placed around it, with their reset net. It joins the nearest of the
 shortest chains, so the eight chains stay within one flop of each other, and takes its clock from the

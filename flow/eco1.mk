@@ -86,12 +86,13 @@ eco1-start: $(ECO1)/start/places.tsv
 # the patch: changed registers, their cones cut at nets that the database has, dead gates, the new flop's place,
 # clock, reset and scan position, and the chain list with it
 $(ECO1)/cones.hash: FORCE
-	$(call stamp,flow/eco1_cones.py scripts/trunk_layers.json $(OUT)/1_synth.v $(OUT)/scan_chains.json $(ECO1_LIBERTY),)
+	$(call stamp,flow/eco1_cones.py flow/eco1_logic.v scripts/trunk_layers.json $(OUT)/1_synth.v $(OUT)/scan_chains.json \
+	  $(ECO1_LIBERTY),)
 
 $(ECO1)/eco1_cones.json $(ECO1)/scan_chains.json &: $(ECO1)/1_synth.v $(ECO1)/start/places.tsv $(ECO1)/cones.hash
 	$(call eco1_run,eco1_cones,python3 flow/eco1_cones.py --base $(OUT)/1_synth.v --eco $(ECO1)/1_synth.v \
 	  --start $(ECO1)/start/7_final.v --places $(ECO1)/start/places.tsv --liberty $(ECO1_LIBERTY) \
-	  --chains $(OUT)/scan_chains.json --trunk scripts/trunk_layers.json --out $(ECO1)/eco1_cones.json \
+	  --logic flow/eco1_logic.v --chains $(OUT)/scan_chains.json --trunk scripts/trunk_layers.json --out $(ECO1)/eco1_cones.json \
 	  --chains-out $(ECO1)/scan_chains.json)
 	@tail -7 $(ECO1)/logs/eco1_cones.log
 

@@ -420,6 +420,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--chains", required=True, help="the start database's scan chain list")
     parser.add_argument("--trunk", required=True, help="the trunk-layers settings, whose nets the patch leaves alone")
+    parser.add_argument("--logic", help="the new logic as a netlist of kit cells over the start database's nets, in "
+                        "place of the cones copied from the patched netlist")
     parser.add_argument("--out", required=True, help="the patch as JSON")
     parser.add_argument("--chains-out", required=True, help="the chain list with the new flop")
     arguments = parser.parse_args()
@@ -538,7 +540,8 @@ def main():
             return ("new", net)
         found = cut_for(net)
         if found is not None:
-            cuts[net] = {"kind": found[0], "candidates": found[1], "chosen": found[1][0], "registers": {register}}
+            cuts[net] = {"kind": found[0], "candidates": found[1], "chosen": found[1][0], "registers": {register},
+                         "value": eco_values[net]}
             return ("cut", net)
         master, pins = eco.instances[name]
         if eco.kind(name) != "gate":
@@ -556,7 +559,84 @@ def main():
                 connections[input_pin] = reach(pins[input_pin][0], register)
         return ("new", net)
 
+    def from_logic(path):
+        """Fills the patch's cells, nets, cuts and registers from a netlist of kit cells over the start database's
+        nets, and checks each changed register's next state there against the patched netlist."""
+        logic = Netlist(path, cells)
+        logic_registers = sorted(name for name in logic.instances if logic.kind(name) in ("flop", "latch"))
+        if logic_registers != changed_registers:
+            raise SystemExit(f"{path} holds the registers {logic_registers}, and the patch changes {changed_registers}")
+        gates = [name for name in logic.instances if logic.kind(name) == "gate"]
+        for name in gates:
+            if name in logic.drivers or name in logic.loads or name in database_nets or name in instances:
+                raise SystemExit(f"{path}: the cell {name} takes the name of a net or of a start cell")
+        for net, (name, pin) in sorted(logic.drivers.items()):
+            if name == "port":
+                continue
+            if not net.startswith(f"{NEW_PREFIX}_") and name != new_flop:
+                raise SystemExit(f"{path}: {name} drives {net}, whose name does not begin with {NEW_PREFIX}_")
+            if net in database_nets or database_name(net) in database_nets:
+                raise SystemExit(f"{path}: {name} drives {net}, which the start database has already")
+            if name == new_flop and pin != "Q":
+                raise SystemExit(f"{path}: the new flop drives {net} from {pin}")
+            new_nets[net] = {"name": database_name(net), "registers": set(), "driver": name}
+        for net in sorted(logic.loads):
+            if net in new_nets or net.startswith("1'b"):
+                continue
+            if net not in database_nets or net not in start.drivers:
+                raise SystemExit(f"{path} reads {net}, which no cell there drives and the start database lacks")
+            cuts[net] = {"kind": "start net", "candidates": [net], "chosen": net, "registers": set(),
+                         "value": start_values[net]}
+        for name in gates:
+            master, pins = logic.instances[name]
+            new_cells[name] = {"master": master, "from": path,
+                               "pins": {pin: ("new" if nets[0] in new_nets else "cut", nets[0])
+                                        for pin, nets in pins.items()}}
+        for register in changed_registers:
+            nets = logic.instances[register][1].get("D")
+            if not nets or nets[0] not in new_nets:
+                raise SystemExit(f"{path}: no new net into {register}/D")
+            registers[register] = {"pin": "D", "eco_net": eco.instances[register][1]["D"][0],
+                                   "token": ("new", nets[0])}
+
+        # next state by simulation, with the start database's values on the nets read and the patched netlist's
+        # value of the new flop
+        values = {net: cut["value"] for net, cut in cuts.items()}
+        values["1'b0"], values["1'b1"] = 0, MASK
+        flop_key = boundary_key(eco, eco.instances[new_flop][1]["Q"][0])
+        for net, record in new_nets.items():
+            if record["driver"] == new_flop:
+                values[net] = random_word(flop_key)
+        pending = list(gates)
+        while pending:
+            waiting = []
+            for name in pending:
+                master, pins = logic.instances[name]
+                cell = cells[master]
+                if any(pins[pin][0] not in values for pin in cell["inputs"] if pin in pins):
+                    waiting.append(name)
+                    continue
+                arguments = [values[pins[pin][0]] if pin in pins else 0 for pin in cell["inputs"]]
+                for pin, function in cell["functions"].items():
+                    if pin in pins:
+                        values[pins[pin][0]] = function(*arguments) & MASK
+            if len(waiting) == len(pending):
+                raise SystemExit(f"{path}: a loop or an open input at {waiting[:5]}")
+            pending = waiting
+        for register, record in registers.items():
+            got = values[record["token"][1]]
+            wanted = eco_values[record["eco_net"]]
+            if got != wanted:
+                raise SystemExit(f"{path}: the next state of {register} differs from the patched netlist's in "
+                                 f"{bin(got ^ wanted).count('1')} of {WIDTH} patterns")
+            print(f"{register}: next state equal to the patched netlist's in {WIDTH} patterns "
+                  f"({bin(wanted).count('1')} ones)")
+
+    if arguments.logic:
+        from_logic(arguments.logic)
     for register in changed_registers:
+        if arguments.logic:
+            break
         master, pins = eco.instances[register]
         registers[register] = {"pin": "D", "eco_net": pins["D"][0], "token": reach(pins["D"][0], register)}
 
@@ -581,7 +661,7 @@ def main():
                           or list(places_of.values()))
             cut["chosen"] = min(cut["candidates"],
                                 key=lambda other: (distance(database_driver(other) or middle, middle), other))
-        if start_values.get(cut["chosen"]) != eco_values[net]:
+        if start_values.get(cut["chosen"]) != cut["value"]:
             raise SystemExit(f"cut {net} -> {cut['chosen']}: the start database's net has another value")
 
     def resolve(token):
@@ -655,7 +735,7 @@ def main():
 
     for net, cut in cuts.items():
         cut["copies"] = [other for other in copies([cut["chosen"]] + cut["candidates"])
-                         if start_values.get(other) == eco_values[net]]
+                         if start_values.get(other) == cut["value"]]
     register_cuts = [record["token"][1] for record in registers.values() if record["token"][0] == "cut"]
     first_dead, _ = dead_logic([cuts[net]["chosen"] for net in cuts])
     first_dead = set(first_dead)
@@ -958,7 +1038,7 @@ def main():
                   "candidates": len(cut["candidates"]), "copies": len(cut["copies"]),
                   "read": sorted({database(read) for (name, pin), read in reads.items()
                                   if new_cells[name]["pins"][pin] == ("cut", net)}),
-                  "ones": bin(eco_values[net]).count("1")}
+                  "ones": bin(cut["value"]).count("1")}
                  for net, cut in sorted(cuts.items())],
         "dead_cells": [instances[name]["name"] for name in dead_cells],
         "kept_buffers": [instances[name]["name"] for name in kept_buffers],

@@ -75,8 +75,8 @@ reason = "every request addresses a whole 16-byte line, so core_req_addr [3:0] i
 [frozen]
 start = "build/magpie_l2/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_84641_", "_84644_", "_84647_", "_84648_", "_84651_", "place22956", "u_config.incomplete$_DFFE_PN0P_"]
-reason = "the five gates of the old next-state functions of u_snoop.fab_snprsp_data[4:0] and the buffer that fed only them are swept, since the patch gives those flops new cones (the two buffers that carried u_snoop.data_line[1] and [4] to them stay, and the new cones read their outputs); u_config.incomplete is the ECO's new flop, clocked from an existing leaf net of the tree"
+except = ["u_config.incomplete$_DFFE_PN0P_"]
+reason = "u_config.incomplete is the ECO's new flop, clocked from an existing leaf net of the tree; the patch sweeps no gate, since the answer flops' old next-state nets stay and each new a21o ORs the status term into one (flow/eco1_logic.v)"
 
 # ECO 1's estimate from its cone analysis (runs/eco1.rst, Estimate): 48 gates and the new flop added, 8 gates of
 # the old cones removed, no start cell resized or moved, and 781 nets routed again (647 nets into pins of several
