@@ -266,17 +266,18 @@ their fixes are below. E-1 to E-8 were rated serious and E-9 to E-16 minor.
    * - E-7
      - The five answer bits gain logic on a D path that also carries data beats, with no slack figure.
      - serious
-     - The five endpoints had 1.17 to 1.64 ns of setup slack at ss in release 1.2 (sign-off's parasitics); the new
-       term selects on ``stage3`` and flops only.
-     - run eco1-6: sign-off's slack check passes in every mode at every corner (func setup +0.024 ns at ss), and
-       the five endpoints read 1.21 to 2.16 ns of setup at ss on the flow's extraction. Run eco1-1's first route
-       had missed setup on exactly these endpoints, with the new gates at their minimum sizes
+     - The five endpoints had 1.17 to 1.64 ns of setup slack at ss in release 1.2 (sign-off's parasitics). Since
+       run eco1-7 each answer bit gains one ``a21o`` after its old next-state logic, which stays (method review
+       R-1).
+     - run release-12: sign-off's slack check passes in every mode at every corner (func setup +0.0401 ns at
+       ss). Run eco1-1's first route had missed setup on exactly these endpoints, with the new gates at their
+       minimum sizes
    * - E-8
      - The new flop could take its clock from a leaf behind a clock gate whose enable misses its events.
      - serious
      - It takes the leaf of ungated neighbours, and the clock tree's check and the equivalence check cover it.
-     - run eco1-6: the flop takes ``clock_leaf_channel_5_1_8_clock``, the leaf of ``u_meb.install_error``, which
-       no clock gate drives, and sign-off's clocks, equivalence and electrical checks pass on its database
+     - run release-12: the flop takes ``clock_leaf_channel_5_1_5_clock``, a leaf that no clock gate drives, and
+       sign-off's clocks, equivalence and electrical checks pass on its database
    * - E-9
      - The walk rule gave edge 260 to every descriptor pushed during the walk, and clashed with P + 2 at P = 259.
      - minor
@@ -309,15 +310,16 @@ their fixes are below. E-1 to E-8 were rated serious and E-9 to E-16 minor.
      - The frozen check and the goals disagreed about resized and moved cells, the clock sink and the scan rewire.
      - minor
      - The except list names the swept gates, the displaced fill, any resized start cell and the new flop, each with
-       its reason
-     - run eco1-6: sign-off's frozen check passes every kept item with the five swept gates, the swept buffer and
-       the new flop under except; its goals pass on cells removed (6), resized (0), moved (0) and nets rerouted
-       (751 against 880), and fail on cells added (73 against 59), which signoff/pending lists
+       its reason. Since run eco1-7 no gate is swept and no start cell is resized, so the new flop is its only
+       name
+     - run release-12: sign-off's frozen check passes every kept item with the new flop alone under except, and
+       its goals pass: 44 cells added (59), 0 removed (8), 0 resized (0), 0 moved (0), 394 nets rerouted
+       (880)
    * - E-15
      - "Shortest chain nearby" could leave the chains two apart; the reset net was not named.
      - minor
      - The flop joins the nearest of the shortest chains, with its neighbours' reset net.
-     - run eco1-6: the chains hold 909 or 908 flops, the new flop in chain 2, and the scan-shift simulation
+     - run release-12: the chains hold 909 or 908 flops, the new flop in chain 2, and the scan-shift simulation
        passes on the ECO database
    * - E-16
      - No estimate or goals before the run; the skip term was unreachable and would leave a surviving mutant.
@@ -326,3 +328,97 @@ their fixes are below. E-1 to E-8 were rated serious and E-9 to E-16 minor.
        lock rule with no term for the skip alone.
      - sign-off's mutants on the patched copy: 30 of 30 caught, 19 of 20 in control; the survivor is release 1.2's
        mutant of ``preload_skip``
+
+ECO 1 method review
+-------------------
+
+The ECO's method changed after run eco1-6: the new logic is written by hand as kit cells over the start database's
+nets (flow/eco1_logic.v), and each answer bit keeps its old next-state logic and gains one gate after it. The
+revised method, the hand netlist and the cone script were read by a reader who had no part in them and got only the
+requirements, the interface, the plan and those files. Its findings and their fixes are below. R-1 to R-3 and R-5
+were rated serious, the others minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The ``a21o`` after each answer bit's old logic lengthens the answer's data path, which carries data beats
+       too.
+     - serious
+     - None in the logic: the five endpoints had over 1.1 ns of setup slack at ss in release 1.2, and the sizing
+       step sizes the new gates for their wires before the route.
+     - run release-12: sign-off's slack check passes in every mode at every corner (func setup +0.0401 ns at
+       ss). The Liberty view's setup constraint of ``fab_snprsp_ready``, which holds the answer, grows by up to
+       0.153 ns at ss (doc/integration.rst, ECO 1 views)
+   * - R-2
+     - The new flop was given as a ``dfrtp`` with its clock and reset pins open, so the database would hold a
+       flop outside the scan chains with a floating reset.
+     - serious
+     - It is given as ``sdfrtp_1`` with D and Q only, and the stage connects the clock leaf, reset net and scan
+       enable of its nearest ungated neighbours and stitches it into a chain.
+     - run release-12: ``make scan-shift`` on the ECO database (chains of 909 or 908 flops, the new flop in chain
+       2) and ``make four-state`` on the patched RTL
+   * - R-3
+     - The identities behind the hand netlist (the answer's old next state kept under ``cfg_write``, busy from the
+       queue's decode) could hold only in reachable states, so the database could differ from the patched RTL in a
+       state that the proof does not exclude.
+     - serious
+     - Each identity holds for every register value: ``cfg_write`` is a factor of stage 3, which clears the hold
+       term, and a full queue has ``pre_desc_valid`` high. flow/eco1_cones.py's check frees every register output
+       in its random patterns.
+     - sign-off's equivalence check of the ECO database against the patched synthesis (run release-12, 6 of 6
+       items); the cone script's check fails on a wrong gate (``xnor2`` turned into ``xor2`` on status bit 2:
+       1,040 of 16,384 patterns differ, exit 1)
+   * - R-4
+     - The hand netlist was checked only by simulation before placement, so a fault would first be found after a
+       route of some 11 minutes.
+     - minor
+     - Sign-off's equivalence check runs on the sized database (``6_size.odb``) before the route.
+     - run eco1-7: ``signoff run --only equiv`` on ``6_size.odb``, PASS, 6 of 6 items, in 19 s
+   * - R-5
+     - The MEB's preload term could count an entry that holds a core miss, so busy would stay high after the last
+       preload line.
+     - serious if it can happen
+     - None needed: an entry's request flag is set at its allocation and held until the entry is allocated again,
+       so the term counts only entries that a preload line took (``u_meb``'s entry allocation in the RTL).
+     - the patched bench checks busy exactly on every configuration answer of every run, and sign-off's
+       equivalence check proves the database against the patched RTL's synthesis
+   * - R-6
+     - The MEB's depth was assumed, not read.
+     - minor
+     - It is 8 in the RTL, within the range that the plan accepts, and the netlist's terms are read from the
+       synthesized netlist.
+     - sign-off's equivalence check (run release-12)
+   * - R-7
+     - ``preload_waiting`` might not be the request window's preload term of the patched RTL.
+     - minor
+     - The RTL patch assigns the window's preload term from ``preload_waiting``, which is set when a preload line
+       is accepted and cleared at the commit of its entry.
+     - sign-off's equivalence check (run release-12)
+   * - R-8
+     - The edges at which busy and incomplete are set could differ from the interface by one cycle.
+     - minor
+     - They are the patched RTL's semantics, which the hand netlist reproduces and the bench checks.
+     - the patched bench (``test=preload_progress``, ``test=preload_collision``, ``test=preload_reset`` and every
+       configuration answer), and the equivalence check
+   * - R-9
+     - The new flop's D path runs across the configuration unit and the MEB and could miss setup.
+     - minor
+     - Sized with the other new drivers before the route.
+     - run release-12: sign-off's slack check
+   * - R-10
+     - Timing repair could resize or move start cells, which the frozen goals do not allow.
+     - minor
+     - Repair puts every resized start cell back at its master unless that brings back a miss.
+     - run release-12: the frozen goals, 0 resized and 0 moved
+   * - R-11
+     - The new clock sink is checked only for its transition, not for skew against its neighbours.
+     - minor
+     - It takes the leaf of a neighbour, so its insertion delay is that leaf's.
+     - run release-12: ``make clock-report`` on the ECO database, the ff hold check, and frozen's clock tree item

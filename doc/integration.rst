@@ -12,11 +12,13 @@ project's own checks passes, the clock trunk layers among them, so the block is 
 clock trunk is now routed first on met3 and met4, the timing views differ in their figures, and the clock figures
 below are read on the extracted parasitics.
 
-ECO 1 (release 1.3) is laid on release 1.2's final database and is not released: its database passes every check
-but the goal on the cells that it adds (the README, Status). It changes only the data of the status beat that
-answers a configuration write (the interface, Preload progress). Its outline, pins and grid are held to release
-1.2's by sign-off's frozen check, and its views stand in ``views/eco1/`` beside release 1.2's, which stay as they are
-(ECO 1 views, below). Every other figure and view on this page is release 1.2's.
+Release 1.3 is commit 208c319: release 1.2 with ECO 1 laid on its final database. Its release run, run release-12,
+is ``make signoff`` in a fresh clone. It rebuilt release 1.2's final database with run release-11's SHA-256 and gave
+SIGNOFF PASS on both configurations, with every own check passing on both databases (runs/release_1_3.rst). ECO 1
+changes only the data of the status beat that answers a configuration write (the interface, Preload progress). Its
+outline, pins and grid are held to release 1.2's by sign-off's frozen check, and its views stand in ``views/eco1/``
+beside release 1.2's, which stay as they are (ECO 1 views, below). A chip that takes release 1.3 uses the views in
+``views/eco1/``. Every other figure and view on this page is release 1.2's.
 
 Outline and pins
 ----------------
@@ -474,14 +476,19 @@ ECO 1 views
 
 ``make eco1-views`` writes the same four views from the ECO's database into ``build/eco1/views``, and ``make
 eco1-views-update`` copies them into ``views/eco1/``, which the ECO's sign-off configuration holds equal to a fresh
-build. The LEF abstract is byte for byte release 1.2's, since the ECO moves no pin and no blockage. The Liberty views
-differ in the cell area (2,389,790 um2 at every corner, against 2,388,920) and in the tables of many arcs, by at most
-51 ps at ss, 28 ps at tt and 13 ps at ff. The largest changes are a setup constraint of ``fab_snp_addr[30]`` and the
-clock-to-output of ``fab_snprsp_data[1]`` and ``[4]``, whose flops now also drive a new gate (about 45 ps at ss),
-so a chip that closed against release 1.2's views must be timed again with these. In function, the only change is
-the content of ``fab_snprsp_data`` [4:0] on the status beat of a configuration write: busy, the descriptor count
-and the incomplete flag, sampled as the interface states. Every other bit of that beat, every other beat and every
-other port behave as in release 1.2, and the beat leaves on the same edge.
+build. The committed views come from run eco1-7 (runs/eco1.rst), and run release-12 built them again byte for byte.
+The LEF abstract is byte for byte release 1.2's, since the ECO moves no pin and no blockage. Compared table by table
+with release 1.2's, the Liberty views differ in the cell area (2,389,436 um2 at every corner, against 2,388,920) and
+in the tables of many arcs: 1,246 of 3,397 tables move by more than 1 ps at ss, 344 at tt and 124 at ff, by at most 51
+ps at ss, 27 ps at tt and 14 ps at ff, apart from the setup constraint of ``fab_snprsp_ready``. That constraint's fall
+value grows from +0.005 to +0.157 ns at ss, from -0.150 to -0.071 ns at tt and from -0.185 to -0.153 ns at ff, since
+the ready's path into the answer register now passes one ``a21o`` more. The largest other changes are the
+clock-to-output of ``err_corrected`` (51 ps at ss) and of ``fab_snprsp_data[41]`` (37 ps at ss), whose nets lie among
+the rerouted ones; the clock-to-output of ``fab_snprsp_data`` [4:0] grows by 3 to 6 ps at ss. A chip that closed
+against release 1.2's views must be timed again with these. In function, the only change is the content of
+``fab_snprsp_data`` [4:0] on the status beat of a configuration write: busy, the descriptor count and the incomplete
+flag, sampled as the interface states. Every other bit of that beat, every other beat and every other port behave as
+in release 1.2, and the beat leaves on the same edge.
 
 ``make signoff`` writes the views after the GDS and runs the view check among its own checks. In run release-11
 every item passed, the met5 tracks and cover among them, and the LEF and Liberty views that it built were byte for
@@ -498,7 +505,8 @@ and within 37 ps for clock-to-output, always on the pessimistic side. Two limits
 Open items
 ----------
 
-No check is open in run release-11: sign-off passes, signoff/pending is empty and every own check passes.
+No check is open in run release-11 or in run release-12: sign-off passes on both configurations, signoff/pending is
+empty and every own check passes.
 
 DRC and LVS in run release-11 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not
 check density. The chip's own density check and fill must therefore cover the block.

@@ -341,11 +341,12 @@ The snoop pipeline takes one packet at a time and accepts no other while an answ
 ``fab_snprsp_ready``, so the existing 128-bit answer register is the only store that the fields need. It loads
 ``cfg_status`` in the cycle that applies the write, from flops and the push decode only, so the sampling rule needs
 no next-state logic of the queue or the pipeline. Each of the five answer bits gains one gate after its old
-next-state logic, which ORs in ``cfg_write`` and its progress bit, so its data-beat path grows by that gate's delay. The incomplete flop's input reads L4's commit, which is among the block's latest signals, and the
-miss buffer's install, so its cone is placed next to L4 and taps existing nets where it can. The refusal is decided
-by the same lock rule that chooses the install word, at L4, so a snoop that later invalidates a preload line, before
-or after its install, never sets incomplete. A push while busy is 0 cannot meet either event in the same cycle,
-because both come from a line in the window or the miss buffer, which keeps busy at 1.
+next-state logic, which ORs in ``cfg_write`` and its progress bit, so its data-beat path grows by that gate's delay.
+The incomplete flop's input reads L4's commit, which is among the block's latest signals, and the miss buffer's
+install, so its gates read the existing nets of those events and are placed among the pins that they read. The
+refusal is decided by the same lock rule that chooses the install word, at L4, so a snoop that later invalidates a
+preload line, before or after its install, never sets incomplete. A push while busy is 0 cannot meet either event
+in the same cycle, because both come from a line in the window or the miss buffer, which keeps busy at 1.
 
 ECO method
 ~~~~~~~~~~

@@ -421,3 +421,30 @@ reports (cells and macros) with the utilization of the core.
        failures
      - 586,021 um2 of cells (sign-off), 50.2% before fill
      - eco1.rst
+   * - eco1-7
+     - 0292d71 with eco/rtl.patch, dcb994a (ECO 1 on release-11's final database, the new logic as kit cells in
+       flow/eco1_logic.v, in the project's own build folder)
+     - the ECO's final database, GDS and views; sign-off's equivalence check on the sized database before the
+       route (PASS, 6 of 6); the whole sign-off run and own checks were cut off by a machine replacement, results
+       lost
+     - +0.040 after the route, no repair round
+     - 0
+     - +0.051 after the route
+     - not judged
+     - 0 router violations, 0 antenna violations, 0 of 61,404 nets open, no slew or capacitance miss (worst 0.900
+       ns), trunk-layers 0 failures
+     - 44 cells added
+     - eco1.rst
+   * - release-12
+     - 0292d71 with eco/rtl.patch, 208c319 (release 1.3, fresh clone, empty build folder, empty home folder):
+       release 1.2's flow, then ECO 1 on its final database
+     - release 1.2's final database again (SHA-256 2305e1e6...4b84, as run release-11), its GDS, views and
+       sign-off, then ECO 1's final database, GDS, views and sign-off, ``make signoff``: SIGNOFF PASS on both
+       configurations (31 and 32 passed), own checks 17 of 17; the ECO's release bars pass
+     - release 1.2 as run release-11; ECO 1 +0.040 after its route, no repair round (sign-off +0.04011)
+     - 0
+     - release 1.2 as run release-11; ECO 1 +0.051 after its route (sign-off +0.051143 at ff)
+     - not judged
+     - 0 router violations, 0 antenna violations, no net in pieces, trunk-layers 0 failures on both databases
+     - 585,667 um2 of cells (sign-off), 44 cells added
+     - release_1_3.rst, eco1.rst

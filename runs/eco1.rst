@@ -88,6 +88,7 @@ Runs
 ----
 
 Each run starts from the same start database. The detailed router runs on eight threads, every other step on four.
+Run release-12 is the release run of release 1.3 (runs/release_1_3.rst), which rebuilt the start database first.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +137,18 @@ Each run starts from the same start database. The detailed router runs on eight 
      - final database, GDS, views, the full sign-off run and every own check
      - +0.024 after the route, no repair round
      - SIGNOFF OPEN: 30 passed, goals open on cells_added (73 against 59); every own check passed
-     - the ECO database
+     - superseded by run eco1-7
+   * - eco1-7
+     - final database, GDS, views
+     - +0.040 after the route, no repair round
+     - equivalence on the sized database before the route: PASS, 6 of 6; the whole run was cut off by a machine
+       replacement
+     - the new logic as kit cells over the start database's nets (section Run eco1-7)
+   * - release-12
+     - the same stage from a fresh clone of 208c319, after release 1.2's database was rebuilt
+     - +0.040 after the route, no repair round (sign-off +0.04011)
+     - SIGNOFF PASS, 32 passed; the release bars pass; every own check passes
+     - the ECO database and release 1.3
 
 Tool faults met on the way
 --------------------------
@@ -499,41 +511,302 @@ database ``9f7313cc6cb1972a91999c4401ed612982a26a47d614d3063423f495769b96f3``, t
 (``files.synth``) ``af7f8103d0912213e5da4d8b44eb91c9b31ccc7c8656e75599311b0a22c8d6be`` and the final netlist
 written with the views ``0d83d8f45fa3393edccc699658fd41c83175784779564da3ad233d5b61f15ecd``.
 
-.. figure:: eco1_detail.png
+Run eco1-6's layout pictures were replaced by run eco1-7's (section Release run).
 
-   The ECO's area on run eco1-6's final database: the new cells highlighted and the nets that they drive drawn,
-   signal wires and fill hidden (``make eco1-image``; runs/eco1_final.png shows the whole block).
+Run eco1-7: the new logic as kit cells
+--------------------------------------
 
-Why cells_added stays over its goal
------------------------------------
+Runs eco1-3 to eco1-6 missed the goal on cells_added because of what the copied cones held, not where they were
+placed. The patched synthesis builds busy and the count from its own push decode and a 3-bit adder, and selects
+each answer bit with a multiplexer on stage 3 and the configuration opcode. Few of those nets could be cut at a start
+net: the push, the adder's carries and the selects are rare signatures, with fewer than 1% ones over the random
+patterns, below the share that a cut by signature must show, so the cones rebuilt what the queue already computes.
+And the multiplexers sat at the answer flops while the status bits came from the configuration unit, the MEB and the
+request window, so their nets crossed 400 to 1,000 um and needed buffers (Why runs eco1-3 to eco1-6 missed the goal
+on cells_added, below).
+
+From run eco1-7 the new logic is written by hand as kit cells over the start database's nets, in flow/eco1_logic.v: 30
+gates and the new flop. Each answer bit keeps its old next-state logic and gains one ``a21o`` that ORs ``cfg_write``
+AND its progress bit into the old next-state net, since ``cfg_write`` is stage 3 with the configuration opcode and
+stage 3 clears the answer's hold term. Busy reads the queue's own push and its preload decode, ``pre_desc_valid``, the
+request window's ``preload_waiting`` and a NOR tree over the MEB's preload term; the count adds the push to
+``queue_used`` with an ``xor2``, two ``xnor2``, a ``nand2`` and a ``nand3``; and the incomplete flop's input reads the
+lookup's and the MEB's events through the same start nets that the patched synthesis's cones had been cut at in run
+eco1-6. Every identity holds for every value of the registers, not only in reachable states, so no old gate loses a
+load and none is swept.
+
+``make eco1-cones`` reads the netlist with ``--logic``. The cone script refuses a cell that drives a net that does
+not begin with ``eco1_`` or that the start database already has, a net read that the start database lacks, a cell
+named as a net or as a start cell (the equivalence check's reader refuses such names), and a set of registers other
+than the changed ones. It then simulates each changed register's next state in the start netlist with the hand
+cells added and in the patched synthesis, over 16,384 random patterns with every register output free, and stops on
+the first difference. The check fails on a bad input: with the ``xnor2`` of status bit 2 turned into an ``xor2``,
+it reported the next state of ``u_snoop.fab_snprsp_data[2]`` different in 1,040 of 16,384 patterns and exited 1.
+The random patterns seldom raise the push, which needs the opcode, the offset and a count other than 0 at once, so
+the simulation screens the netlist and sign-off's equivalence check proves it. Sign-off's equivalence check ran on
+the sized database (``6_size.odb``) before the route, in a configuration of its own that differed from
+signoff/magpie_l2_eco1.toml only in the database: PASS, 6 of 6 items, in 19 s (method review R-4).
+
+The cone script estimated 31 cells added (30 gates and the flop), 45 cuts at start nets, no gate removed and 725
+nets to route again. The goals stay those written before the first run (59, 8, 0, 0 and 880). The annealing put 10
+nets past their driver's reach. The sizing step then took 12 steps and added 13 buffers (``eco1_split_0`` to
+``_12``): 8 ``buf_6`` beside start drivers for their new loads (``cfg_write``, ``preload_waiting``, ``_26086_``,
+``pre_desc_valid``, ``_26013_``, ``queue_used[0]`` and ``[1]``, and ``net21781``, a buffered copy of the push), and
+5 ``buf_8`` on nets that their gate could not carry at its largest size (status bits 1 to 3, the incomplete flop's
+output and the MEB's preload term).
+
+The new flop sits in chain 2 between ``u_meb.g_data[7].data[0]`` and ``u_meb.g_data[6].data[0]``, which made the
+chain 331.8 um longer, and is clocked from ``clock_leaf_channel_5_1_5_clock``, the leaf of its nearest ungated
+neighbour, with that neighbour's reset net (``net23190``) and scan enable (``net28296``). The chains hold 909, 909,
+909, 909, 909, 908, 909 and 908 flops.
+
+In the project's build folder the route took 669 s with 0 router violations, 0 antenna violations and 0 unrouted
+nets, 5,509 diodes in the database against the start's 5,500, 0 of 68 trunk nets failing and 0 of 61,404 nets open.
+The touch-up stage read +0.040 ns of setup and +0.051 ns of hold on the flow's extraction with a worst slew of
+0.900 ns, so it repaired nothing, and the final stage (114 s) filled 96 displaced fill cells' gaps. The 44 added
+cells are the 30 gates, the flop at ``sdfrtp_4`` and the 13 buffers; by final kind, 8 ``buf_6``, 7 ``nor3_1``, 5
+``buf_8``, 5 ``a21o_1``, 3 ``nor3_2``, 2 each of ``xnor2_4``, ``nand2_1`` and ``inv_1``, and one each of
+``xor2_4``, ``sdfrtp_4``, ``o311ai_4``, ``o21ai_0``, ``nor4_2``, ``nor3_4``, ``nor2_1``, ``nand3_1``, ``nand2_8``
+and ``a21oi_1``. No start cell was removed. That folder's views were copied into ``views/eco1/``. Its sign-off run
+and own checks had started when the machine was replaced, and their results were lost; they are not counted here.
+The release run (run release-12, below) built the same stage again from a fresh clone and signed it off.
+
+Why runs eco1-3 to eco1-6 missed the goal on cells_added
+--------------------------------------------------------
 
 The goal of 59 added cells left 10 cells for timing repair and rested on the cone analysis alone, which knows no
-wire. The new logic reads four units that lie far apart: the configuration registers (about x = 1,540 um), the MEB
-(1,780 to 2,200 um), the request window's ``preload_waiting`` (1,133 um) and the snoop pipeline's packet decode
-(2,240 to 2,640 um), and it ends at the answer flops (2,270 to 2,380 um, y = 900 to 1,160 um) and beside the
-``data_line`` flops (1,790 to 1,950 um). At least eight of its nets must cross 400 to 1,000 um: the four status bits
-and the new flop's output on their way to the answer's multiplexers, the two snoop selects that those five
-multiplexers share, and the preload window bit. At the slow corner with the end-of-life derate, the largest NOR4
-carried 740 um at 2.87 ns of slew on the placement estimate and 4.92 ns extracted (run eco1-4),
-and an AOI22 at its largest size carries about 300 um within the sizing mark, so most of those crossings need a
-buffer whatever the placement. The release's own design needed five buffers for the old data path alone, and two of
-them are reused now.
+wire. The copied cones read four units that lie far apart: the configuration registers (about x = 1,540 um), the
+MEB (1,780 to 2,200 um), the request window's ``preload_waiting`` (1,133 um) and the snoop pipeline's packet decode
+(2,240 to 2,640 um), and they ended at the answer flops (2,270 to 2,380 um, y = 900 to 1,160 um) and beside the
+``data_line`` flops (1,790 to 1,950 um). At least eight of their nets had to cross 400 to 1,000 um: the four status
+bits and the new flop's output on their way to the answer's multiplexers, the two snoop selects that those five
+multiplexers shared, and the preload window bit. At the slow corner with the end-of-life derate, the largest NOR4
+carried 740 um at 2.87 ns of slew on the placement estimate and 4.92 ns extracted (run eco1-4), and an AOI22 at its
+largest size carries about 300 um within the sizing mark, so most of those crossings needed a buffer whatever the
+placement.
 
 Three placements were tried on the same cones: the mean of the pins (run eco1-3, 39 buffers after two repair
 rounds), the medians with the sizing step (run eco1-4, its sizing broken as described above) and the annealed
 places with the sizing step (runs eco1-5 and eco1-6, 23 buffers, no repair round). The annealing's own estimate put
-14 nets past their driver's reach before any sizing, against the goal's allowance of 9 buffers. Goals are not
-loosened after the run, so the miss stays listed in signoff/pending with its figure.
+14 nets past their driver's reach before any sizing, against the goal's allowance of 9 buffers. The goal was not
+loosened; signoff/pending listed the miss with its figure until run eco1-7 changed what is placed. Its hand netlist
+needs no multiplexer at the answer flops, since each ``a21o`` there ORs its term into the old next-state net, and it
+builds no push or adder of its own, so it takes 31 cells before sizing where the copied cones took 50, and 13
+buffers where they took 23.
+
+Release run (run release-12)
+----------------------------
+
+Run release-12 is ``make signoff`` in a fresh clone of commit 208c319 with an empty build folder and an empty home
+folder (runs/release_1_3.rst). It rebuilt release 1.2's final database with run release-11's SHA-256
+(2305e1e6...4b84), applied the ECO stage to it from 15:22 to 15:49 UTC beside the base's sign-off run, and signed
+the ECO design off. Every stage of the ECO wrote what run eco1-7 had written: the same 31 cells and 45 cuts, 10 nets
+past their driver's reach, the same 12 sizing steps and 13 buffers, the same flop place, chain and leaf, and the
+same route figures, and its LEF and three Liberty views are byte for byte the ones committed in ``views/eco1/`` from
+run eco1-7 (``cmp``). Every figure in this section is run release-12's.
+
+.. list-table:: Sign-off's frozen figures against the estimate
+   :header-rows: 1
+
+   * - Figure
+     - Estimate (before the first run)
+     - Estimate of the cone script, run eco1-7
+     - Goal (max)
+     - Run release-12
+   * - cells_added
+     - 49
+     - 31
+     - 59
+     - 44
+   * - cells_removed
+     - 8
+     - 0
+     - 8
+     - 0
+   * - cells_resized
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+     - 0
+     - 0
+   * - nets_rerouted
+     - 781
+     - 725
+     - 880
+     - 394
+
+The 44 added cells are the 30 gates, the flop and the 13 buffers, by final kind: 8 ``buf_6``, 7 ``nor3_1``, 5
+``buf_8``, 5 ``a21o_1``, 3 ``nor3_2``, 2 each of ``xnor2_4``, ``nand2_1`` and ``inv_1``, and one each of
+``xor2_4``, ``sdfrtp_4``, ``o311ai_4``, ``o21ai_0``, ``nor4_2``, ``nor3_4``, ``nor2_1``, ``nand3_1``, ``nand2_8``
+and ``a21oi_1``. No cell was removed, and no start cell was resized or moved. No hold cell was added, since the
+timing round found no miss. Antenna repair in the route added 9 diodes (5,509 in the database against the start's
+5,500), and none sits on a trunk net. Of the start database's 321,286 fill cells, 96 were displaced, and the final
+stage filled their gaps. The stage's script counted 725 nets to route again before sizing and 701 after it;
+sign-off's frozen check counts 394 nets whose routes differ from the start database's, since the router kept the
+wires of most nets into pins of several shapes as they were.
+
+Wire by layer, sign-off's count on the final database against release 1.2's (run release-11, equal in run
+release-12): met1 1,657,228 um (+2,681), met2 1,204,290 um (+2,206), met3 1,268,139 um (+3,407), met4 273,367 um
+(+1,810), 4,403,023 um in all (+10,103), and 527,472 vias (+789).
+
+The stage's times: synthesis of the patched copy 58 s, start 14 s, cones 29 s, patch 43 s, sizing 85 s, route 743
+s, timing round 186 s (extraction and the check only), final stage 125 s, GDS 9 s and views 262 s; 27 minutes in
+all, beside the base's sign-off run. The ECO's sign-off run took 1,388 s on eight threads, most of it in DRC.
+
+.. list-table:: Sign-off's worst slack (ns), release 1.2 (run release-11) against ECO 1 (run release-12)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, release 1.2
+     - Setup, ECO 1
+     - Hold, release 1.2
+     - Hold, ECO 1
+   * - ``func``, ss_100C_1v60
+     - +0.0717
+     - +0.0401
+     - +0.2815
+     - +0.2806
+   * - ``func``, tt_025C_1v80
+     - +3.2653
+     - +3.1864
+     - +0.1039
+     - +0.1048
+   * - ``func``, ff_n40C_1v95
+     - +4.2270
+     - +4.1968
+     - +0.0532
+     - +0.0511
+   * - ``shift``, ss_100C_1v60
+     - +20.716
+     - +20.715
+     - +0.2815
+     - +0.2806
+   * - ``shift``, tt_025C_1v80
+     - +22.415
+     - +22.414
+     - +0.1039
+     - +0.1048
+   * - ``shift``, ff_n40C_1v95
+     - +23.062
+     - +23.061
+     - +0.0532
+     - +0.0511
+   * - ``capture``, ss_100C_1v60
+     - +20.716
+     - +20.715
+     - +0.2815
+     - +0.2806
+   * - ``capture``, tt_025C_1v80
+     - +22.415
+     - +22.414
+     - +0.1039
+     - +0.1048
+   * - ``capture``, ff_n40C_1v95
+     - +23.062
+     - +23.061
+     - +0.0532
+     - +0.0511
+
+The worst setup path in ``func`` at ss is release 1.2's, from ``u_scrub.way`` to the enable of the clock gate of MEB
+data entry 2, a path that the patch does not touch but whose nets lie among the rerouted ones. At tt and ff the
+worst setup path is now the ECO's own: ``fab_snprsp_ready`` into ``u_snoop.fab_snprsp_data[0]``, through the
+answer's hold logic and the new ``a21o`` (+3.186 ns at tt, +4.197 ns at ff). The worst hold path at ff runs from
+``u_meb.g_data[1].data[120]`` into the scan input of ``u_snoop.data_line[121]``, and at ss from ``fab_snprsp_ready``
+into ``u_snoop.fab_snprsp_valid``, as in release 1.2. The flow's last reading before the final stage was +0.040 ns
+of setup and +0.051 ns of hold, with a worst slew of 0.900 ns.
+
+.. list-table:: Checks on run release-12's ECO database
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sign-off (``make eco1-signoff-run``)
+     - SIGNOFF PASS magpie_l2_eco1: 32 passed, levels and faults N/A
+   * - release bars (``signoff run signoff/magpie_l2_eco1.toml --release -j 7``, out folder of its own)
+     - SIGNOFF PASS, 32 passed, marked as a release run
+   * - frozen
+     - ports, pins, pin order, outline, clock tree (one change, the new flop's sink, which except allows) and
+       placement: 0 changes outside the except list; no except name unmatched
+   * - goals
+     - 9 of 9: cells added 44 (59), removed 0 (8), resized 0 (0), moved 0 (0), nets rerouted 394 (880), and the
+       bench and area goals
+   * - equiv, rtl
+     - passed, 6 of 6 items each: 442 outputs, 7,272 registers' next states, clocks and resets, 409 macro inputs
+   * - slack, electrical
+     - passed, 66 and 28 items: no pin over its slew, capacitance or fanout limit in any mode at any corner
+   * - IR
+     - 0.061% on VPWR, 0.058% on VGND at 141.23 mW
+   * - DRC, LVS, antenna, routing
+     - passed; 0 of 61,515 signal nets open in sign-off's count
+   * - bench, coverage, mutants (patched bench)
+     - 15 of 15 runs; 99.524% of lines, 99.248% of branches; 30 of 30, and 19 of 20 in control with release 1.2's
+       survivor 97 in the preload skip, which cannot be reached
+   * - record
+     - 21 of 21 figures within 2% of runs/signoff.csv, whose ECO row then came from run eco1-6
+   * - scan shift (``make scan-shift``)
+     - passed: chains of 909, 909, 909, 909, 909, 908, 909 and 908 flops, 7,270 scan flops, 0 mismatches
+   * - clock report (``make clock-report``)
+     - register skew 0.626 ns at ss, 0.357 ns at tt, 0.231 ns at ff over 7,272 registers (release 1.2: 0.622 ns at
+       ss); clock slew at register pins 0.218 ns at ss and 0.136 ns at tt
+   * - trunk layers (``make trunk-layers``)
+     - 68 trunk and branch nets, 0 failures, root net with 12.9 um of met3
+   * - route opens (``make route-opens``)
+     - 0 of 61,404 signal nets open, 0 undecided
+   * - four-state (``make four-state``, patched RTL)
+     - passed, 0 unknown outputs in 1,422 cycles
+   * - timing statement (``make timing-statement``)
+     - timing met in every mode at every corner under the aging derate, 0 failing transition items
+   * - view check (``make check-views``)
+     - every view item passed; the LEF is byte for byte release 1.2's
+   * - GDS (flow/gds.py)
+     - 593,243 vias in the DEF and in the GDS, 0 errors
+
+The new flop sits in chain 2 between ``u_meb.g_data[7].data[0]`` and ``u_meb.g_data[6].data[0]``, 331.8 um more of
+chain, clocked from ``clock_leaf_channel_5_1_5_clock`` with reset ``net23190`` and scan enable ``net28296``.
+
+SHA-256 of the ECO's files in run release-12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/eco1/7_final.gds`` (and its copy ``build/eco1/views/magpie_l2.gds``)
+     - a36543ea793c6b2a2d4e826e584f8e36fafecafb37aa30b3c7710cf989bfaa5c
+   * - ``build/eco1/views/magpie_l2.v`` (the final netlist)
+     - 2274bbde39da60b7251ed678a5c676de6c11361057d4191134f9bf5cadd8d9d5
+   * - ``build/eco1/7_final.odb``
+     - db8d2a71937988889b22846142faccfff32f9c2b56ae3e5d179bfdf8f108f89a
+   * - ``build/eco1/1_synth.v`` (the patched synthesis, ``files.synth``)
+     - af7f8103d0912213e5da4d8b44eb91c9b31ccc7c8656e75599311b0a22c8d6be
+   * - ``build/eco1/6_size.odb``
+     - 14d062991ef882705433edbc29cc8ab7feec3ec86f83a5ef773fa66991c7f802
+   * - ``build/eco1/6_route.odb``
+     - 5ed905730c1f1b38443c904d3fc835c282617e22145a029a123d6dd6e4a8a202
+
+The patched synthesis has the same SHA-256 as in run eco1-6. Run eco1-7's own checksums were not taken before its
+build folder was lost, so its database is compared with run release-12's through the equal views and figures only.
+
+.. figure:: eco1_detail.png
+
+   The ECO's area on run eco1-7's final database: the 44 new cells highlighted and the nets that they drive drawn,
+   signal wires and fill hidden (``make eco1-image``; runs/eco1_final.png shows the whole block).
 
 Not run or open
 ---------------
 
-Run eco1-6 was built and signed off in the project's own build folder, from run release-11's final database
-(SHA-256 2305e1e6...4b84), not by a release run from a fresh clone; ``make signoff`` chains the same stages. Its
-sign-off reads SIGNOFF OPEN, with the goal on cells_added listed in signoff/pending. The lock check passed in the
-project's checkout. The function checks on the patched copy also run in CI (``make eco1-function``): design, bench
-15 of 15, coverage 99.5% of lines and 99.2% of branches, mutants 30 of 30 and 19 of 20 in control, with release
-1.2's survivor 97 in the preload skip, which cannot be reached. The placement's reach figures are rough: they come
-from one ``nor4_4`` net and the sizing step's own passes, and the annealing's cost is not checked against the
-router beyond this run. The race of a preload line against a lock-range miss to the other way of its set still has
-no directed run.
+- The cone script's random simulation seldom raises the push, so it screens the hand netlist and does not prove
+  it; sign-off's equivalence check is the proof, on the sized database before the route and on the final database.
+- The cone script's check was seen to fail on one bad netlist (the ``xor2`` for the ``xnor2`` of status bit 2). A
+  wrong net of the start database that the patched synthesis also reads under another name was not tried.
+- The placement's reach figures are rough: they come from one ``nor4_4`` net and the sizing step's own passes, and
+  the annealing's cost is not checked against the router beyond these runs.
+- The race of a preload line against a lock-range miss to the other way of its set still has no directed run, and a
+  preload line skipped because both ways of its set are locked cannot be set up from the ports.
+- Run eco1-7's own sign-off run and own checks were lost with the machine; its figures in this record are the
+  flow's logs of that run, and run release-12 gives the sign-off figures.
+- DRC and LVS treat the SRAMs as black boxes, and DRC checks no density, as in release 1.2.

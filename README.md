@@ -24,21 +24,24 @@ timing-statement`). Every clock feed, trunk and branch net carries the double-wi
 met1 or met2 piece away from its pins on any of the 68 nets, and the root net has 12.9 um of met3 (`make
 trunk-layers`; release 1.1: 59 pieces on 20 nets, up to 14.6 um, and a root net without met3 or met4). Sign-off
 passes and every own check passes, so Magpie-L2 is signed off, and release 1.2 is handed off from run release-11's
-database.
+database. Release 1.3, below, adds ECO 1 to it and is the current release.
 
-**ECO 1 (release 1.3), not signed off.** ECO 1 adds the preload progress (busy, descriptor count and a sticky
-incomplete flag) to the answer of every configuration write (doc/interface.rst, Preload progress), as a functional
-ECO on release 1.2's routed database: the frozen RTL, scripts and constraints stay as they are, the RTL, bench and
-reference-model changes are patches in `eco/`, and `make eco1` applies the ECO to `7_final.odb`. Its sign-off
-configuration is `signoff/magpie_l2_eco1.toml`. On the database of run eco1-6 (runs/eco1.rst) every check of that
-configuration passes but one, and so does every own check: equivalence with the patched synthesis, the patched
-bench, coverage and mutants, setup and hold in func, shift and capture at every corner, the electrical, layout, IR
-and deck checks, the frozen design's kept items, and the view check on its views, which are committed in
-`views/eco1/`. The goal on the cells that the ECO adds fails: 73 against at most 59. That goal came from the
-estimate written before the stage first ran, which allowed 10 cells of repair, and the new logic's nets from four
-units to the answer flops take 23 buffers at the slew mark. Three placements missed it, so the miss stands in
-signoff/pending, and sign-off reads SIGNOFF OPEN for magpie_l2_eco1, not PASS. Release 1.2 stays the released
-design, and release 1.3 has no release run.
+**Release 1.3 (ECO 1): signed off.** Release 1.3 is commit 208c319. ECO 1 adds the preload progress (busy,
+descriptor count and a sticky incomplete flag) to the answer of every configuration write (doc/interface.rst,
+Preload progress), as a functional ECO on release 1.2's routed database: the frozen RTL, scripts and constraints stay
+as they are, the RTL, bench and reference-model changes are patches in `eco/`, and `make eco1` applies the ECO to
+`7_final.odb`. The new logic is 30 kit cells and one flop written over the database's own nets
+(`flow/eco1_logic.v`); the stage places them next to the pins that they read and drive, sizes and buffers them for
+their wires, routes again only the touched nets and fills the gaps. Its sign-off configuration is
+`signoff/magpie_l2_eco1.toml`, and its views are committed in `views/eco1/`. The release run, run release-12
+(runs/release_1_3.rst), is `make signoff` in a fresh clone of 208c319 with an empty build folder and an empty home
+folder. It rebuilt release 1.2's final database with run release-11's SHA-256 and gave SIGNOFF PASS for magpie_l2
+(31 passed), then applied the ECO and gave SIGNOFF PASS for magpie_l2_eco1 (32 passed, frozen and the ECO's goals
+among them: 44 cells added against at most 59, none removed, resized or moved, 394 nets rerouted against at most
+880), with all 17 own checks passing on both databases. The ECO's release bars (`signoff run --release`) pass on
+the same build, and the lock check passes on both configurations. The ECO's GDS has SHA-256
+a36543ea793c6b2a2d4e826e584f8e36fafecafb37aa30b3c7710cf989bfaa5c (runs/eco1.rst). Release 1.2 stays buildable:
+`make` at this commit still rebuilds its final database byte for byte.
 
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
 review or a failing test. The outline follows from the specification's rule at that commit: 386,178 um2 of
@@ -71,24 +74,26 @@ otherwise.
 | Line and branch coverage | at least 90% | 99.52% lines, 99.23% branches | run release-11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | run release-11 |
 
-ECO 1's figures on run eco1-6's database, against release 1.2's:
+Release 1.3's figures (ECO 1, from run release-12's sign-off and own checks on the ECO database), against release
+1.2's:
 
-| Target | Specification | Release 1.2 (run release-11) | ECO 1 (run eco1-6) | Source |
+| Target | Specification | Release 1.2 (run release-11) | Release 1.3, ECO 1 (run release-12) | Source |
 |---|---|---|---|---|
-| Read hits sustained | at least 1 per cycle | 1.000 | 1.000 | patched bench `test=workload`, run eco1-6's sign-off |
+| Read hits sustained | at least 1 per cycle | 1.000 | 1.000 | patched bench `test=workload`, run release-12's ECO sign-off |
 | Read hit latency | at most 7 cycles | 7 | 7 | the same run |
 | Snoop latency | at most 5 cycles | 4 | 4 | the same run |
 | Line and branch coverage | at least 90% | 99.52%, 99.23% | 99.52%, 99.25% | the same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | the same run |
-| Setup, routed | no negative slack | func: +0.072 ns at ss, +3.265 at tt, +4.227 at ff; shift and capture: +20.716, +22.415, +23.062 | func: +0.024 ns at ss, +3.260 at tt, +4.222 at ff; shift and capture: +20.716, +22.415, +23.062 | run eco1-6 |
-| Hold, routed | no negative slack | every mode: +0.281 ns at ss, +0.104 at tt, +0.053 at ff | every mode: +0.286 ns at ss, +0.105 at tt, +0.052 at ff | run eco1-6 |
-| Transition | 1.0 ns data, 0.4 ns clock | no violation | no violation at any corner in any mode | run eco1-6 |
-| Static IR drop | at most 3% per rail | 0.061% | 0.061% at 141.2 mW | run eco1-6 |
-| DRC, LVS, antennas | clean | clean | clean; no routed net in pieces | run eco1-6 |
-| Netlist against the RTL | every register and output proved | passed | passed, 6 of 6 items | run eco1-6 |
-| Clock trunks on met3 and met4 at double width | every trunk | 0 of 68 nets fail | 0 of 68 nets fail | `make trunk-layers`, run eco1-6 |
-| Scan chains | eight, balanced | 909 or 908 flops | 909 or 908 flops, the new flop in chain 2 | `make scan-shift`, run eco1-6 |
-| Frozen design | within the ECO's goals | not applicable | 73 cells added (goal 59, fails), 6 removed (8), 0 resized (0), 0 moved (0), 751 nets rerouted (880) | run eco1-6 |
+| Setup, routed | no negative slack | func: +0.072 ns at ss, +3.265 at tt, +4.227 at ff; shift and capture: +20.716, +22.415, +23.062 | func: +0.040 ns at ss, +3.186 at tt, +4.197 at ff; shift and capture: +20.715, +22.414, +23.061 | run release-12 |
+| Hold, routed | no negative slack | every mode: +0.281 ns at ss, +0.104 at tt, +0.053 at ff | every mode: +0.281 ns at ss, +0.105 at tt, +0.051 at ff | run release-12 |
+| Transition | 1.0 ns data, 0.4 ns clock | no violation | no violation at any corner in any mode | run release-12 |
+| Port skew | at most 0.5 ns | 0.314 ns | 0.316 ns | run release-12 |
+| Static IR drop | at most 3% per rail | 0.061% | 0.061% at 141.2 mW | run release-12 |
+| DRC, LVS, antennas | clean | clean | clean; no routed net in pieces (`make route-opens`) | run release-12 |
+| Netlist against the RTL | every register and output proved | passed | passed, 6 of 6 items: 7,272 registers, 442 outputs, 409 SRAM inputs | run release-12 |
+| Clock trunks on met3 and met4 at double width | every trunk | 0 of 68 nets fail | 0 of 68 nets fail | `make trunk-layers`, run release-12 |
+| Scan chains | eight, balanced | 909 or 908 flops | 909 or 908 flops, the new flop in chain 2 | `make scan-shift`, run release-12 |
+| Frozen design | within the ECO's goals | not applicable | 44 cells added (goal 59), 0 removed (8), 0 resized (0), 0 moved (0), 394 nets rerouted (880); ports, pins, outline, clock tree and placement unchanged but for the new flop's sink | run release-12 |
 
 The SRAM arcs rest on the kit's typical-only SRAM Liberty, derated 10% at ss, so every timing figure through a
 macro is an estimate.
@@ -118,7 +123,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), and then ECO 1 on the final database, beside the base's sign-off run, with its own sign-off run and own checks, and fails unless both sign-off runs end in SIGNOFF PASS; for release 1.2 alone, about 4 hours from an empty build folder (run release-11: 3 hours 46 minutes, of which the flow to the views took 3 hours 19 minutes) |
+| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), and then ECO 1 on the final database, beside the base's sign-off run, with its own sign-off run and own checks, and fails unless both sign-off runs end in SIGNOFF PASS; about 4 hours from an empty build folder (run release-12: 4 hours 6 minutes, of which the flow to release 1.2's views took 3 hours 4 minutes and the ECO stage 27 minutes) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `touch`, `final`, `gds` | the flow stage by stage, each saving a checkpoint in `build/magpie_l2/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, a Liberty view and a SPEF per corner, the scan-inserted netlist and the three SDCs; `VIEWS_DB` names another database |
 | `make views-update` | copies a fresh build of the LEF and the three Liberty views into `views/`, which sign-off holds equal to a fresh build |
@@ -153,12 +158,14 @@ Other targets:
 
 ## Open items
 
-signoff/pending holds one row, `magpie_l2_eco1:goals:cells_added`, for ECO 1's added cells (73 against a goal of
-at most 59, runs/eco1.rst): magpie_l2 has no row, and sign-off and every own check pass on run release-11.
+signoff/pending is empty: neither magpie_l2 nor magpie_l2_eco1 has a row, and sign-off and every own check pass on
+run release-12 for both.
 
-- ECO 1 is not signed off for that goal alone. Every other check of its configuration and every own check pass on
-  run eco1-6's database, but that database was built and signed off in the project's own build folder, not by a
-  release run from a fresh clone.
+- ECO 1's cone script checks the hand netlist by random simulation, which seldom raises the push; sign-off's
+  equivalence check is its proof, and passes on the sized and the final database (runs/eco1.rst, Not run or open).
+- ECO 1 lengthens the answer's data path by one `a21o`: at tt and ff the worst setup path is now
+  `fab_snprsp_ready` into `u_snoop.fab_snprsp_data[0]`, and the view's setup constraint of `fab_snprsp_ready` grows
+  by up to 0.153 ns at ss (doc/integration.rst, ECO 1 views).
 - The preload of a line and a lock-range miss to the other way of its set is decided inside the pipeline, so the
   bench has no directed run of it. A preload line skipped because both ways of its set are locked cannot be set up
   from the ports, as the interface says.
@@ -187,6 +194,6 @@ at most 59, runs/eco1.rst): magpie_l2 has no row, and sign-off and every own che
   stored record changed and the list did not. The Verilator fault that the old code guarded against was not seen
   in this build.
 - Capture is timed at the shift clock's 50 ns only, so an at-speed capture pulse is not covered.
-- In the release run's fresh clone sign-off's lock check read N/A, because no lock folder lay beside the clone. It
-  passes in the project's own checkout and in CI.
+- In run release-11's fresh clone sign-off's lock check read N/A, because no lock folder lay beside the clone; in run
+  release-12's clone it compared and passed. It passes in the project's own checkout and in CI.
 - The flow's timing-driven placement takes about 13 minutes, so CI places without timing.
