@@ -24,16 +24,16 @@ magpie_l2_eco1,bench_hits_per_cycle,1
 magpie_l2_eco1,bench_read_hit_latency_cycles,7
 magpie_l2_eco1,bench_snoop_latency_cycles,4
 magpie_l2_eco1,bench_store_mix_per_cycle,1
-magpie_l2_eco1,cell_area_um2,586021
+magpie_l2_eco1,cell_area_um2,585667
 magpie_l2_eco1,core_area_um2,4.85746e+06
 magpie_l2_eco1,die_area_um2,4.95842e+06
 magpie_l2_eco1,excepted_endpoints,7666
 magpie_l2_eco1,exceptions,12
-magpie_l2_eco1,hold_slack_ns,0.05175
+magpie_l2_eco1,hold_slack_ns,0.051143
 magpie_l2_eco1,max_delays_ns,62.5
 magpie_l2_eco1,period_ns,12.5
-magpie_l2_eco1,power_mw,141.238
-magpie_l2_eco1,setup_slack_ns,0.024484
+magpie_l2_eco1,power_mw,141.227
+magpie_l2_eco1,setup_slack_ns,0.04011
 magpie_l2_eco1,synth_cells,52087
 magpie_l2_eco1,timed_endpoints,51938
-magpie_l2_eco1,wire_length_um,4.40591e+06
+magpie_l2_eco1,wire_length_um,4.40302e+06
