@@ -149,11 +149,12 @@ check compared equal files:
      - e97f895e1294d4ce0e51cb43b2945dd8a7ad77fb06c2f9ad20ee6d569a2d6b5c
 
 The record check of the ECO's sign-off compared its figures with the ECO row of runs/signoff.csv, which came from
-run eco1-6 at commit 208c319, and all 21 lay within 2%. That row was written again afterwards from this run's build
-folder by ``signoff run signoff/magpie_l2_eco1.toml --record``, in an out folder of its own.
+run eco1-6 at commit 208c319, and all 21 lay within 2%. That row was written again afterwards, in commit bf1e2f1, by
+``signoff run signoff/magpie_l2_eco1.toml -j 8 --record`` from the project's checkout with its build folder linked
+to this run's, in an out folder of its own (SIGNOFF PASS, 31 passed, record N/A since it writes the row).
 
 CI
 --
 
 ``.ci/run`` on a clean clone of commit 208c319 with an empty home folder, before the release run: 16 passed, 0
-failed, 11 minutes.
+failed, 11 minutes; and on commit bf1e2f1, after the records: 16 passed, 0 failed, 12 minutes.
