@@ -272,7 +272,8 @@ outputs are low, and everything in flight is dropped. The core must treat every 
 as lost, and the fabric must treat this cache as holding no line.
 
 After the release the block clears both tag memories, one set a cycle. Counting as edge 1 the first rising edge of
-``clk`` after ``rst_n`` rises, ``fab_snp_ready`` is first sampled high at edge 4 and ``core_req_ready`` at edge 260.
+``clk`` after ``rst_n`` rises, ``fab_snp_ready`` is first sampled high at edge 4 and ``core_req_ready`` at edge 260,
+or both one edge earlier or later, depending on where in the cycle ``rst_n`` rises.
 Snoops in between are answered as not present, and configuration writes are applied. Every configuration register
 returns to its reset value, so the lock ranges and the scrub interval must be written again after every reset. The
 Magpie-L2 interface, section Reset, gives the whole behaviour.
@@ -390,9 +391,9 @@ The fabric must keep the rules of the Magpie-L2 interface, section What the fabr
 - It sends no snoop for a line to this cache that it ordered after this cache's read, unique read or upgrade of
   that line until the response has been accepted. A snoop that arrives while the cache waits for its line is
   therefore answered as not present.
-- It applies every snoop answer that this cache owes it before it takes a write-back or clean evict from this
-  cache, and it answers no request of this cache for a line until it has taken every beat of the answer to an
-  earlier snoop of that line.
+- It applies every answer to a shared or invalidating snoop that this cache owes it before it takes a write-back or
+  clean evict from this cache, and it answers no request of this cache for a line until it has taken every beat of the
+  answer to an earlier snoop of that line.
 - It acknowledges a write-back or clean evict from a cache that it no longer records as owner or sharer without
   writing memory.
 - It never holds ``fab_rsp_ready`` or ``fab_snprsp_ready`` because of the request channel.

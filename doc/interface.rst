@@ -125,7 +125,7 @@ Ports
    * - ``fab_snp_addr``
      - in
      - 32
-     - line address of a snoop, register offset of a configuration write
+     - line address of a snoop, whose bits [3:0] are ignored, and register offset of a configuration write
    * - ``fab_snp_data``
      - in
      - 128
@@ -178,9 +178,10 @@ After the release the block clears both tag memories, one set a cycle, which tak
 ``core_req_ready`` is low. ``fab_snp_ready`` is high from the first cycle after the release, and every snoop is then
 answered as not present. Counting as edge 1 the first rising edge of ``clk`` after ``rst_n`` rises, ``fab_snp_ready``
 is first sampled high at edge 4 and ``core_req_ready`` at edge 260, so a snoop or a core request offered from the
-release on is accepted at exactly those edges. Configuration writes are applied normally. ``fab_rsp_ready`` is high, but no response is
-expected. The first core request can be accepted in the cycle after the walk ends. The configuration registers
-return to the values in the register table, and the preload queue is emptied.
+release on is accepted at those edges. At the ports both edges may come one edge earlier or later, depending on where
+in the cycle ``rst_n`` rises. Configuration writes are applied normally. ``fab_rsp_ready`` is high, but no response is
+expected. The first core request can be accepted in the cycle after the walk ends. The configuration registers return
+to the values in the register table, and the preload queue is emptied.
 
 Core requests and responses
 ---------------------------
@@ -276,9 +277,9 @@ The cache relies on these rules, and the testbench's fabric keeps them:
 - Memory keeps the ``fab_req_error`` flag of a write-back with the line, and answers every later read, unique read
   or upgrade of that line, from any agent, with ``fab_rsp_error`` until the line is written again without the flag.
   Without this rule a word that the cache could not correct would come back to a reader as good data.
-- The fabric applies every snoop answer that this cache owes it before it takes a write-back or clean evict from
-  this cache. The answer and the eviction travel on different channels, so without this rule a late answer could
-  record a sharer that has already left.
+- The fabric applies every answer to a shared or invalidating snoop that this cache owes it before it takes a
+  write-back or clean evict from this cache. The answer and the eviction travel on different channels, so without this
+  rule a late answer could record a sharer that has already left.
 - The fabric answers no request of this cache for a line until it has taken every beat of this cache's answer to an
   earlier snoop of that line, the data beat included. A partial store ordered before a snoop can still be on its way
   into the data that the snoop returns, and an upgrade answered from memory before that beat would lose it.
@@ -303,7 +304,7 @@ Snoops
      - every state becomes I, and the lock bit is cleared
    * - 2
      - configuration write
-     - none; ``fab_snp_addr`` [7:0] is a register offset
+     - none; ``fab_snp_addr`` [7:0] is a register offset and [31:8] are ignored
    * - 3 to 7
      - reserved
      - none; answered as not present
@@ -329,7 +330,7 @@ Configuration registers
 -----------------------
 
 Registers are written by configuration packets and cannot be read. A write to an offset that is not listed is
-answered normally and has no effect.
+answered normally and has no effect. Bits of ``fab_snp_data`` outside the listed fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +366,8 @@ answered normally and has no effect.
 
 A line whose address lies in an enabled lock range (base up to limit, both included) is installed locked when a
 core miss brings it in, unless the other way of its set is already locked. Changing a range does not change lines
-already present.
+already present. A core request accepted after the answer to the last write of a range uses the new range. For a
+request accepted earlier the outcome is free.
 
 ``PRELOAD`` pushes a descriptor onto a queue of four. The descriptor that the preload engine is working on stays in
 the queue until its last line has entered the lookup pipeline, so four descriptors can be pushed while the engine
@@ -375,17 +377,22 @@ and at least one cycle in every 16. A line already present is locked in place. A
 way in the other way is brought in unlocked, and a line whose set has both ways locked is skipped. A preload line is
 never seen at the core port. Preload lines count toward ``MEB_DEPTH`` like core misses.
 
-The scrubber starts a step every ``SCRUB_INTERVAL`` cycles. Writing ``SCRUB_INTERVAL`` restarts the count, so the
-first step under the new value is due ``SCRUB_INTERVAL`` cycles after the write is applied, even when the same value
-is written again. A step visits the next set (0 to 255 and round again), reads its tags on the second read port, and
-for each locked way reads the data row. A tag or data word with a single-bit error is corrected and written back, and
+The scrubber starts a step every ``SCRUB_INTERVAL`` cycles. Steps do not overlap. A step that falls due while another
+runs starts when that one ends, and with an interval shorter than a step the steps run back to back. Writing
+``SCRUB_INTERVAL`` restarts the count, so the first step under the new value is due ``SCRUB_INTERVAL`` cycles after
+the write is applied, even when the same value is written again. A step visits the next set (0 to 255 and round
+again), reads its tags on the second read port, and for each locked way reads the data row. The first step after a
+reset visits set 0. In an otherwise idle block a step takes 6 cycles, 4 more for each locked way's row that it reads
+and 1 more for each write-back. A tag or data word with a single-bit error is corrected and written back, and
 ``err_corrected`` pulses. Once a step has passed a locked line with a single-bit error, and no other write has touched
 its way since the step read it, a read of the line finds no error. An uncorrectable word pulses ``err_uncorrected``
 and is left as it is. After an ``UNLOCK`` write the scrubber makes one full pass of 256 steps without waiting for its
-interval (about 7 cycles a set), reading only the tags and writing back every locked way's tag with the lock bit
-clear, and then returns to its interval. The pass runs even with the interval at 0, and an ``UNLOCK`` written during
-the tag clear walk starts its pass after the walk. A scrub write-back of a row rewrites a word with an uncorrectable
-error as it was read.
+interval (6 cycles a set and 1 more for each tag that it writes, in an otherwise idle block), reading only the tags
+and writing back every locked way's tag with the lock bit clear, and then returns to its interval. The pass runs even
+with the interval at 0, and an ``UNLOCK`` written during the tag clear walk starts its pass after the walk. An
+``UNLOCK`` written during a pass starts the 256 steps again. An interval step that falls due before the last step of
+the pass starts is not run, because a step of the pass takes its place. A scrub write-back of a row rewrites a word
+with an uncorrectable error as it was read.
 
 ``ERR_INJECT`` plants an error for the testbench or the chip's own test. While armed, the next port-0 write of the
 chosen kind that stores a line's tag or words flips one codeword bit (``double`` 0) or two adjacent bits (``double`` 1, bits *bit* and *bit*\ +1) and

@@ -493,17 +493,16 @@ The Magpie-L2 interface leaves a few outcomes open. The block behaves as follows
        finds the error
    * - Dirty victim with an uncorrectable word
      - written back as read, with ``fab_req_error`` and ``err_uncorrected``
-   * - ``ERR_INJECT`` bit field
-     - the field has five bits, so a data injection reaches data bits 0 to 31 only, and a double injection at bit 31
-       flips data bit 31 and check bit 0; a tag injection at bits 29 to 31 flips bits outside the codeword
    * - Tag injection armed before a miss that evicts a valid line
      - lands in the install of the new line, not in the invalidation of the victim
    * - Preload lines beside a full MEB
      - one preload line waits in the request window at a time, so the engine keeps its descriptor and the queue of
        four fills
    * - Snoops back to back
-     - one at a time; ``fab_snp_ready`` returns the cycle after the last beat of the answer is accepted, so a
-       status-only answer allows one snoop every five cycles
+     - one at a time; ``fab_snp_ready`` returns the cycle after the last beat of the answer is accepted, or the
+       cycle after the snoop's tag write is granted if that is later. The tag write can wait up to three cycles
+       behind a partial store's write. In an otherwise idle block a status-only answer allows one snoop every five
+       cycles
    * - Stream of partial stores
      - one in two cycles to different sets, one in four cycles to one row
    * - ``core_req_ready`` after the clear walk
