@@ -21,6 +21,7 @@ JOBS ?= 8
 -include scripts/checks.mk
 -include flow/views.mk
 -include flow/eco1.mk
+-include flow/eco2.mk
 
 # sign-off's function checks on the RTL and bench
 signoff-function:

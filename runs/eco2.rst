@@ -1,0 +1,77 @@
+ECO 2 on release 1.3 (snoop data beat status and the double injection at bit 63)
+=================================================================================
+
+ECO 2 repairs two faults of the frozen RTL. A snoop answer's data beat took the status beat's bit 2, which reports
+an uncorrectable tag anywhere in the set, so one upset in the other way's tag marked a good M line as
+uncorrectable. And a double ``ERR_INJECT`` at bit 63 flipped codeword bit 0, because the second bit of a double
+injection was compared against ``bit_index - 1``, which wraps to 63 at bit 0. The RTL change is eco/eco2/rtl.patch,
+applied after ECO 1's patches. In the netlist it gives ``fab_snprsp_status[2]`` a new next state, removes the flop
+``u_snoop.beat_status[2]``, whose value no output needs any more, and changes the flip of codeword bit 0 on its way to
+the SRAMs' write data (both tag macros, the four data macros' word 0 bits and the write record's word 0 bit 0).
+The ECO is laid on a copy of release 1.3's final database (``build/eco1/7_final.odb``), which stays as it is.
+
+Method
+------
+
+Both changes are a smaller function in one gate of the start database. The cell that computes
+``!((beat_status[2] | data_uncorrectable) & !stage3)`` for ``fab_snprsp_status[2]`` becomes a NAND2 of
+``data_uncorrectable`` and ``!stage3``, and the cell that computes ``(bit == 0) | (double & bit == 63)`` becomes an
+inverter of its own input ``bit != 0``. flow/eco2_logic.json names the two gates and the new cells' pins, which take
+the nets of the old cells' pins. The new cell takes the old one's place and orientation. Its drive is the old
+one's (a drive of 0 becomes 1), and it is narrower, so it fits.
+
+flow/eco2_patch.py checks the patch before any layout step. It simulates the base netlist (ECO 1's synthesis), the
+patched RTL's synthesis, the start database's own netlist and the patched start netlist with 16,384 random
+patterns over the common boundary of register outputs, ports and SRAM outputs (the simulation of flow/eco1_cones.py),
+and compares the next state of every register, clock gate and SRAM input and every output. The start netlist must
+equal the base at every point, the patched netlist must equal the patched synthesis at every point, and the points
+that the patch changes must be exactly those that the RTL change does. The gates that the replaced cells leave
+without a load are swept, a flop that only feeds its own enable loop among them, together with the antenna diodes
+on their nets, and the swept flops must be exactly the registers that the patched synthesis lacks. A swept flop's
+successor in its scan chain takes the flop's own scan input.
+
+The stage (``make eco2``) then runs ECO 1's later steps in its own folder: sizing on the placement estimate, the
+detailed route of the nets without a wire, timing rounds on extracted parasitics, the start database's fill back
+in place, and the release's final stage (runs/eco1.rst, Method).
+
+Estimate
+--------
+
+The estimate comes from the synthesized netlist of release 1.2, whose cell and net names the start database keeps,
+and from ECO 1's count of nets into pins of several shapes, before any step of the stage ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (max)
+     - Basis
+   * - changed points
+     - 8
+     -
+     - ``fab_snprsp_status[2]``, ``din0[0]`` of both tag macros and the four data macros, and the write record's
+       word 0 bit 0; the flop ``u_snoop.beat_status[2]`` goes
+   * - cells_added
+     - 2
+     - 10
+     - the NAND2 and the inverter, and up to 8 cells of timing repair
+   * - cells_removed
+     - 6
+     - 8
+     - the 2 replaced gates, the flop, the 2 NAND2 of its enable loop and the NAND3 of ``bit == 63``, and up to 2
+       repair buffers on those nets (sign-off does not count diodes)
+   * - cells_resized
+     - 0
+     - 0
+     - repair holds every start cell at its master first
+   * - cells_moved
+     - 0
+     - 0
+     - every unchanged cell is locked in legalization
+   * - nets_rerouted
+     - 665
+     - 765
+     - 647 nets into pins of several shapes (ECO 1's count on release 1.2's database) and 18 nets whose pins change
+       (the flop's clock leaf, scan enable and scan input among them), with about 100 for nets that the router lays
+       again beside the new routes
