@@ -12,6 +12,7 @@ JOBS ?= 8
 
 .PHONY: ci ci-function ci-model-ref ci-early ci-checks-bad model signoff signoff-run signoff-function
 .PHONY: eco1-function eco1-model-ref eco1-early eco1-signoff-run
+.PHONY: eco2-function eco2-model-ref eco2-early eco2-signoff-run
 
 -include flow/flow.mk
 -include flow/scan.mk
@@ -53,6 +54,29 @@ eco1-views-update:
 	@mkdir -p views/eco1
 	cp $(ECO1_VIEWS)/magpie_l2.lef $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO1_VIEWS)/magpie_l2_$(corner).lib) views/eco1/
 	@git status --short views/eco1
+
+# ECO 2: the same on its patched RTL and bench, its synthesized netlist and its final database
+ECO2_CONFIG := signoff/magpie_l2_eco2.toml
+
+eco2-function: eco2-src
+	signoff run $(ECO2_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function
+
+eco2-model-ref: eco2-src
+	cd build/eco2/src && /usr/bin/python3 -m pytest -q -p no:cacheprovider model
+
+eco2-early: build/eco2/1_synth.v
+	signoff run $(ECO2_CONFIG) -j $(JOBS) --early build/eco2/1_synth.v --out build/signoff/eco2_early
+
+eco2-signoff-run:
+	@mkdir -p build/signoff
+	signoff run $(ECO2_CONFIG) -j $(JOBS) 2>&1 | tee build/signoff/magpie_l2_eco2.log; exit $${PIPESTATUS[0]}
+
+ECO2_VIEWS := build/eco2/views
+.PHONY: eco2-views-update
+eco2-views-update:
+	@mkdir -p views/eco2
+	cp $(ECO2_VIEWS)/magpie_l2.lef $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO2_VIEWS)/magpie_l2_$(corner).lib) views/eco2/
+	@git status --short views/eco2
 
 # the full sign-off run on the final database, in both modes at every corner
 signoff-run:

@@ -84,7 +84,7 @@ def main():
 
     # replacements
     patched = copy.copy(start)
-    patched.instances = dict(start.instances)
+    patched.instances = {name: (master, dict(pins)) for name, (master, pins) in start.instances.items()}
     replacements = []
     dropped = set()
     for record in logic["replace"]:
@@ -127,8 +127,11 @@ def main():
             if patched.kind(name) not in ("gate", "flop"):
                 continue
             candidates.add(name)
-            following += [nets[0] for pin, nets in patched.instances[name][1].items()
-                          if cells[patched.instances[name][0]]["pins"].get(pin, {}).get("direction") == "input"]
+            master, pins = patched.instances[name]
+            # A flop's clock, reset and scan pins lead to the tree and the chains, which stay.
+            following += [nets[0] for pin, nets in pins.items()
+                          if cells[master]["pins"].get(pin, {}).get("direction") == "input"
+                          and (patched.kind(name) == "gate" or pin == "D")]
         frontier = following
     dead = set(candidates)
     outputs = set(patched.outputs)
@@ -139,8 +142,11 @@ def main():
             master, pins = patched.instances[name]
             for pin in cells[master]["outputs"]:
                 for net in pins.get(pin, []):
+                    # A flop's scan output into the next flop of its chain does not keep it.
+                    scan_path = patched.kind(name) == "flop" and pin == "Q"
                     live = net in outputs or any(
-                        load not in dead and not is_diode(patched.instances[load][0]) and load_pin != "SCD"
+                        load not in dead and not is_diode(patched.instances[load][0])
+                        and not (scan_path and load_pin == "SCD")
                         for load, load_pin in patched.loads.get(net, []))
                     if live:
                         dead.discard(name)
@@ -199,7 +205,7 @@ def main():
                 dead_diodes.update(load for load, _ in patched.loads.get(net, [])
                                    if is_diode(patched.instances[load][0]))
     touched = set()
-    for name in sorted(dead) + [record["old"] for record in logic["replace"]]:
+    for name in sorted(dead) + [record["cell"] for record in logic["replace"]]:
         touched.update(nets[0] for nets in start.instances[name][1].values() if not nets[0].startswith("1'b"))
     for name in dead:
         del patched.instances[name]
@@ -214,7 +220,13 @@ def main():
         raise SystemExit(f"the patched database differs from the patched netlist at {len(mismatched)} points "
                          f"({mismatched[:5]}) and lacks {len(lacking)} ({lacking[:5]})")
     own_changes, _ = differences(patched_points, start_points, scan_port)
-    own_changes = sorted(point for point in own_changes if point.split("/")[0] not in dead)
+    # The scan input of each removed flop's successor must now carry what the removed flop's own scan input did.
+    for record in restitch:
+        following = plain(record["next"])
+        if patched_points[f"{following}/SCD"] != start_points[f"{plain(record['flop'])}/SCD"]:
+            raise SystemExit(f"{following}/SCD does not take the scan input of {record['flop']}")
+    restitched = {f"{plain(record['next'])}/SCD" for record in restitch}
+    own_changes = sorted(point for point in own_changes if point.split("/")[0] not in dead and point not in restitched)
     if own_changes != wanted_changes:
         raise SystemExit(f"the patch changes {own_changes}, the patched RTL {wanted_changes}")
     print(f"patched database: equal to the patched netlist at {len(eco_points)} points in {WIDTH} patterns, "

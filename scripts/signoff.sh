@@ -1,6 +1,6 @@
 #!/bin/bash
-# Builds release 1.2 to GDS and signs it off with every own check, applies ECO 1 to its final database and signs the
-# ECO design off the same way, and ends with the count.
+# Builds release 1.2 to GDS and signs it off with every own check, applies ECO 1 to its final database and ECO 2 to
+# ECO 1's, signs each ECO design off the same way, and ends with the count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,16 +34,21 @@ run_checks() {
     done
 }
 
-# The base's sign-off runs beside the ECO stage, which reads only the final database. Sign-off comes first among
+# The base's sign-off runs beside the ECO stages, which read only the final databases. Sign-off comes first among
 # the checks, since the timing statement reads its report.
-echo "=== signoff-run (beside the ECO stage)"
+echo "=== signoff-run (beside the ECO stages)"
 start=$(date +%s)
 make --no-print-directory signoff-run > build/signoff-run.log 2>&1 &
 base_signoff=$!
 eco_built=1
+eco2_built=1
 if ! make --no-print-directory eco1-gds eco1-views; then
     echo "ECO 1 stopped before its GDS and views"
     eco_built=0
+    eco2_built=0
+elif ! make --no-print-directory eco2-gds eco2-views; then
+    echo "ECO 2 stopped before its GDS and views"
+    eco2_built=0
 fi
 if wait $base_signoff; then
     passed=$((passed + 1))
@@ -80,9 +85,25 @@ if [ "$eco_built" -eq 1 ]; then
 else
     failed=$((failed + 1))
 fi
+
+# ECO 2: its sign-off and the own checks on its database and views
+eco=build/eco2/7_final.odb
+if [ "$eco2_built" -eq 1 ]; then
+    run_checks \
+        "eco2-signoff-run" \
+        "scan-shift SCAN_DB=$eco SCAN_CHAINS=build/eco2/scan_chains.json SCAN_OUT=build/eco2/scan_shift" \
+        "clock-report CLOCK_DB=$eco CLOCK_OUT=build/eco2" \
+        "trunk-layers ROUTED=$eco" \
+        "route-opens OPENS_DB=$eco OPENS_REPORT=build/eco2/checks/route_opens.txt" \
+        "four-state FOUR_STATE_DESIGN=eco/eco2/design.json FOUR_STATE_OUT=build/eco2/checks/four_state" \
+        "timing-statement SIGNOFF_REPORT=build/signoff/magpie_l2_eco2/report.json" \
+        "check-views VIEWS_DB=$eco VIEWS_OUT=build/eco2/views"
+else
+    failed=$((failed + 1))
+fi
 # A sign-off run that ends OPEN exits 0 like a pass, but only SIGNOFF PASS is signed off.
 open=0
-for log in build/signoff/magpie_l2.log build/signoff/magpie_l2_eco1.log; do
+for log in build/signoff/magpie_l2.log build/signoff/magpie_l2_eco1.log build/signoff/magpie_l2_eco2.log; do
     verdict=$(grep -E '^SIGNOFF ' "$log" 2>/dev/null | tail -1)
     echo "$log: ${verdict:-no verdict}"
     case "$verdict" in
