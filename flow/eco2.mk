@@ -147,3 +147,14 @@ eco2-image: $(ECO2)/7_final.odb
 	QT_QPA_PLATFORM=offscreen ECO1_DB=$< ECO1_FILL=$(ECO2)/6_patch_fill.tsv ECO1_IMAGE=runs/eco2_final.png \
 	  ECO1_IMAGE_DETAIL=runs/eco2_detail.png openroad -no_init -gui flow/eco1_image.tcl > $(ECO2)/logs/image.log 2>&1
 	@grep "cells marked" $(ECO2)/logs/image.log
+
+# The bad logic file puts a buffer where the inverter of bit 0's flip belongs, which the simulation must refuse.
+.PHONY: eco2-patch-bad
+eco2-patch-bad: $(ECO2)/start/places.tsv | $(ECO2)/1_synth.v
+	@python3 flow/eco2_patch.py --base $(ECO1)/1_synth.v --eco $(ECO2)/1_synth.v --start $(ECO2)/start/7_final.v \
+	  --places $(ECO2)/start/places.tsv --liberty $(ECO1_LIBERTY) --logic tests/cases/eco2_logic_bad.json \
+	  --chains $(ECO1)/scan_chains.json --out $(ECO2)/patch_bad.json --chains-out $(ECO2)/scan_chains_bad.json \
+	  > $(ECO2)/patch_bad.log 2>&1; status=$$?; tail -1 $(ECO2)/patch_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q "^the patched database differs from the patched netlist at" $(ECO2)/patch_bad.log; then \
+	    echo "the buffer in place of the inverter was refused, as expected"; \
+	  else echo "the bad logic file was not refused by the simulation (status $$status)"; exit 1; fi
