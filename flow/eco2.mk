@@ -31,7 +31,7 @@ eco2-synth: $(ECO2)/1_synth.v
 # The start database is read, never rebuilt: it is hashed into the stamps but is no prerequisite, so that no ECO
 # target can start the releases' flow over. Build it first with make eco1. After the patch the stage runs ECO 1's
 # own sizing, routing, timing rounds, fill and final steps in its own folder.
-.PHONY: eco2-start eco2-cones eco2-patch eco2-size eco2-route eco2 eco2-gds eco2-views eco2-checks eco2-image
+.PHONY: eco2-start eco2-cones eco2-patch eco2-size eco2-route eco2 eco2-gds eco2-views eco2-image
 
 ECO2_START := $(ECO1)/7_final.odb
 ECO2_OPENROAD := env OUT=$(ECO2) FLOW_CORNERS="$(LATE_CORNERS)" $(OPENROAD)
