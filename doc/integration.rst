@@ -400,7 +400,11 @@ The fabric must keep the rules of the Magpie-L2 interface, section What the fabr
 - Memory keeps the ``fab_req_error`` flag of a write-back with its line and answers every later read, unique read
   or upgrade of that line, from any agent, with ``fab_rsp_error`` until the line is written again without the
   flag. A snoop's data beat with status bit 2 set carries the same meaning and needs the same treatment when the
-  fabric forwards or stores it.
+  fabric forwards or stores it. A status beat with bit 2 set and bit 0 clear means that a bad tag may have lost the
+  snooped line, so where the fabric records this cache as the line's owner, memory keeps the line poisoned in the
+  same way until a clean evict of the line from this cache shows that it was clean. Releases 1.2 and 1.3 also set
+  bit 2 on the data beat of a good line when another tag of its set is bad, so a fabric beside them poisons good
+  lines.
 
 Configuration reaches the block only as configuration writes on the snoop channel (``fab_snp_opcode`` 2), with the
 register offset in ``fab_snp_addr[7:0]`` and the value in ``fab_snp_data``. The registers are the four lock ranges,

@@ -137,7 +137,8 @@ Ports
    * - ``fab_snprsp_status``
      - out
      - 4
-     - bit 0 hit, bit 1 data follows, bit 2 uncorrectable, bit 3 queue full
+     - bit 0 hit, bit 1 data follows, bit 2 uncorrectable (a tag of the set on a status beat, a word of the line on
+       a data beat), bit 3 queue full
    * - ``fab_snprsp_last``
      - out
      - 1
@@ -311,8 +312,17 @@ Snoops
 
 Each snoop is answered in order of acceptance. The answer is one status beat with ``fab_snprsp_last`` high, unless
 the line was in state M, when the status beat (hit and data follows, ``last`` low) is followed by one data beat with
-the line in ``fab_snprsp_data``, the same status bits and ``last`` high. The status beat of a snoop to an idle block
-is first seen at edge 5 or earlier, counting the accepting edge as 0. The data beat follows the status beat.
+the line in ``fab_snprsp_data`` and ``last`` high. The status beat of a snoop to an idle block is first seen at edge 5
+or earlier, counting the accepting edge as 0. The data beat follows the status beat.
+
+The data beat carries the status beat's bits 0, 1 and 3, and bit 2 exactly when a word of the line that it carries
+is uncorrectable. The status beat's bit 2 reports an uncorrectable tag in the snooped set. The status beat leaves
+before the data is read, so an uncorrectable data word shows on the data beat only. With bit 2 set and bit 0 clear,
+the bad tag may have held the snooped line, which the cache has then lost. If the fabric records this cache as the
+line's owner, memory must keep the line poisoned, as after a write-back with ``fab_req_error``, because a modified
+copy may have been lost. A clean evict of the line from this cache that the fabric takes after such an answer shows
+that the line was clean and not under the bad tag, and lifts that poison. Either way the fabric records this cache as
+holding no copy. Releases 1.2 and 1.3 also set bit 2 on the data beat whenever the status beat has it.
 
 A snoop answers hit (status bit 0) when the line is present in any state other than I. A line counts as present
 when it is in a way of its set, or when it has arrived from the fabric and waits in the miss buffer to be installed,
@@ -398,9 +408,11 @@ with an uncorrectable error as it was read.
 chosen kind that stores a line's tag or words flips one codeword bit (``double`` 0) or two adjacent bits (``double`` 1, bits *bit* and *bit*\ +1) and
 disarms. For a tag write the bit counts in the 29-bit tag codeword (tag word bits [28:0]). For a data write it counts
 in the 39-bit codeword of word ``word`` of the row, data bits 0 to 31 and check bits 32 to 38, and the injection waits
-for a write that writes that word. Tag bits 29 to 31 flip the word's unused bits, which no check reads, and data bits beyond 38 flip nothing. The clear walk and the invalidation of a
-miss's victim way, which only makes room for the install that follows, are never injected, so a tag injection armed
-before a miss lands in that miss's install.
+for a write that writes that word. Tag bits 29 to 31 flip the word's unused bits, which no check reads. Tag bits 32 to
+63 and data bits 39 to 63 flip nothing, so a double injection at bit 63 flips nothing at all (releases 1.2 and 1.3
+flip codeword bit 0 for it). An injection that flips nothing still disarms. The clear walk and the invalidation of
+a miss's victim way, which only makes room for the install that follows, are never injected, so a tag injection
+armed before a miss lands in that miss's install.
 
 A preload line whose refill is answered with ``fab_rsp_error`` is dropped. It is not installed and not fetched
 again, and up to release 1.2 nothing else reports it. From release 1.3 the preload progress reports it.
@@ -533,7 +545,7 @@ serves.
      - the line written back as read, with ``fab_req_error``
    * - tag, snoop
      - corrected for the snoop
-     - way treated as not matching; status bit 2 set
+     - way treated as not matching; status bit 2 set on the status beat
    * - data, snoop of an M line
      - corrected data sent
      - data sent with status bit 2 set on the data beat, also when the data comes from a write-back in flight

@@ -385,6 +385,35 @@ ports, pin shapes and order, outline, clock tree and placement to release 1.2's 
 cells that the ECO removes or adds. Goals bound the cells added, removed, resized and moved, and the nets routed
 again, from the estimate in the ECO's run record.
 
+ECO 2: snoop data status and the injection at bit 63
+----------------------------------------------------
+
+ECO 2 repairs two faults of releases 1.2 and 1.3 and is released as 1.4. A snoop's data beat took the status beat's
+bit 2, which reports an uncorrectable tag anywhere in the set, so an upset in the other way's tag made a good M line
+look uncorrectable to the fabric, which then poisons it in memory for every agent. The data beat now carries bit 2
+only for an uncorrectable word of the line that it carries (the interface, Snoops). And a double ``ERR_INJECT`` at
+bit 63 flipped codeword bit 0, since the second bit of a double injection was compared with ``bit_index - 1``, which
+wraps to 63 at bit 0. It is the same kind of ECO as ECO 1, laid on release 1.3's routed database, with its patches
+in ``eco/eco2/`` applied after ECO 1's.
+
+Each fault is one gate in the database. The answer register's bit 2 took ``!((beat_status[2] | data_uncorrectable)
+& !stage3)`` from an ``o21ai`` into its next-state logic, and the flip of codeword bit 0 came from an ``o21ai`` that
+computed ``(bit == 0) | (double & bit == 63)`` and fed the five gates that apply it to the tag and to each data
+word. The stage replaces the first by a ``nand2`` of ``data_uncorrectable`` and ``!stage3`` and the second by an
+inverter of its own input ``bit != 0``, each on the old cell's site with the old cell's pin nets
+(``flow/eco2_logic.json``). The flop ``u_snoop.beat_status[2]``, which fed only the first gate and its own enable
+loop, goes with the two gates of that loop and the ``nand3`` that decoded bit 63, so the stage removes six cells and
+adds two. The flop's successor in its scan chain takes the flop's scan input, so that chain is one flop shorter and
+the eight chains stay within one flop of each other.
+
+``flow/eco2_patch.py`` checks the patch by random simulation before any layout step: the start database's netlist
+must equal ECO 1's synthesis at every register, SRAM input and output, the patched netlist must equal ECO 2's
+synthesis, and the points where they differ must be the ones that the RTL change moves. The stage then runs ECO 1's
+sizing, route, timing rounds, fill and final steps in ``build/eco2``. Its sign-off configuration,
+``magpie_l2_eco2``, holds the block's limits, and its frozen check holds ports, pins, outline, clock tree and
+placement to release 1.3's final database except for the six cells removed, with goals from the estimate in the
+ECO's run record.
+
 Final implementation (run release-4)
 ------------------------------------
 
