@@ -422,3 +422,81 @@ were rated serious, the others minor.
      - minor
      - It takes the leaf of a neighbour, so its insertion delay is that leaf's.
      - run release-12: ``make clock-report`` on the ECO database, the ff hold check, and frozen's clock tree item
+
+ECO 2 review
+------------
+
+The repaired rules in the interface, the plan's ECO 2 section, the RTL patch, the gate-level patch
+(flow/eco2_logic.json, flow/eco2_patch.py) and the estimate were read by a reader who had no part in them and got
+the requirements and those files. It found no fault in the RTL repair or the gate-level patch. Its findings and
+their fixes are below. S-1 was rated serious, the others minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A line in M whose tag takes a double upset is lost, and a later core read of it goes to the fabric as a
+       shared read. A fabric that records this cache as the owner answers from memory, so the core gets the data
+       from before its stores without ``core_rsp_error``. The new rule for a status beat with bit 2 covers the same
+       loss only when a snoop finds it first.
+     - serious
+     - None in ECO 2, which changes nothing else. The case is in releases 1.2 and 1.3 alike, and its cure is a rule
+       for the fabric (a read or unique read from the recorded owner means that the owner lost its copy) that
+       needs its own change of the interface and of the testbench's fabric.
+     - open, listed in the README
+   * - S-2
+     - A clean line whose clean evict is in flight is not present, so a snoop of it next to a bad tag answers
+       status 0100, and a fabric that records this cache as the owner would poison a good line.
+     - minor
+     - The interface (Snoops) lets a clean evict of the line that the fabric takes after such an answer lift the
+       poison, since it shows that the line was clean and not under the bad tag.
+     - the interface text; the testbench's fabric does not poison lines from snoop answers (S-3)
+   * - S-3
+     - The testbench's fabric does not keep the fabric's duties for bit 2 of a snoop answer: it marks a line bad
+       only from a write-back's ``fab_req_error``.
+     - minor
+     - None: the bench checks the cache's answers (every data beat's bit 2 against the words planted in its line),
+       which do not depend on what the fabric does with them.
+     - open, listed in the README
+   * - S-4
+     - No test expected bit 2 on a data beat served from a write-back in flight, so a cache that cleared it there
+       would pass.
+     - minor
+     - ``test=snoop_tag_poison`` snoops lines whose write-back is held in flight, with a bad word of their own and
+       beside a bad tag of the other way.
+     - ECO 2's bench patch
+   * - S-5
+     - The goal of 8 removed cells allows 2 repair buffers, but frozen's except list named exactly the 6 cells, so
+       a swept buffer would fail the frozen check inside the goal.
+     - minor
+     - The except list is written from the patch script's list of swept cells on the start database.
+     - sign-off's frozen check on the ECO database
+   * - S-6
+     - The goal of 765 nets routed again does not bind a change of two gates: in ECO 1 sign-off counted 394 of the
+       725 nets that the stage routed again.
+     - minor
+     - None: the goal bounds the nets that the stage itself routes again, of which the nets into pins of several
+       shapes are most, and sign-off's count stays below it.
+     - sign-off's goals check on the ECO database
+   * - S-7
+     - The scan chain that loses the flop, and the new chain list, were not in the hand-off.
+     - minor
+     - The integration notes give the chain lengths and the list's place in the build.
+     - ``make scan-shift`` on the ECO database
+   * - S-8
+     - The sign-off configuration named a design file, a bench patch and a model patch that had not landed.
+     - minor
+     - They landed with the bench patch.
+     - CI's ECO 2 targets
+   * - S-9
+     - The Ports table said only "uncorrectable" for status bit 2, and the Errors table stated the data-beat rule a
+       second time.
+     - minor
+     - The Ports table gives both meanings, and the Errors table's snoop rows say on which beat bit 2 is set.
+     - the interface text

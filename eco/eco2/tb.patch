@@ -41,7 +41,7 @@
      end
      void'(snoop_answers.pop_front());
      finish_snoop(packet);
-@@ -4733,6 +4736,169 @@
+@@ -4733,6 +4736,267 @@
      flush_and_check();
    endtask
  
@@ -52,6 +52,102 @@
 +      if (!record.stores[s].dropped) value = merge(value, record.stores[s].strobe, record.stores[s].data);
 +    return value;
 +  endfunction
++
++  // Snoops of an M victim whose write-back is sent but not acknowledged, so that the data beat comes from the
++  // write-back's buffer entry. Its bit 2 follows the victim's own words, which a double injection into data bits 9 and
++  // 10 of word 2 spoils, and the status beat's bit 2 follows a bad tag installed in the other way after the eviction.
++  task automatic snoop_writeback_errors();
++    // uncorrectable word, bad tag, invalidating
++    int trials[4][3] = '{'{0, 1, 0}, '{1, 0, 0}, '{0, 1, 1}, '{1, 1, 1}};
++    bit [27:0] victim;
++    bit [27:0] other;
++    bit [27:0] incoming;
++    bit [27:0] replacement;
++    agent_op op;
++    bit poisoned;
++    bit tag_bad;
++    bit invalidate;
++    bit [3:0] status;
++    bit [3:0] data_status;
++    bit [127:0] expected;
++    bit [127:0] written;
++    int previous;
++    string kind;
++    string name;
++    foreach (trials[trial]) begin
++      poisoned = trials[trial][0];
++      tag_bad = trials[trial][1];
++      invalidate = trials[trial][2];
++      status = {1'b0, tag_bad, 2'b11};
++      data_status = {1'b0, poisoned, 2'b11};
++      victim = line_at(20'h01010, 8'hB0 + trial);
++      other = line_at(20'h01011, 8'hB0 + trial);
++      incoming = line_at(20'h01012, 8'hB0 + trial);
++      replacement = line_at(20'h01013, 8'hB0 + trial);
++      kind = "shared";
++      if (invalidate) kind = "invalidating";
++      name = $sformatf("%s snoop of line %h in its write-back", kind, address_of(victim));
++      if (poisoned) name = {name, ", with an uncorrectable word"};
++      if (tag_bad) name = {name, ", beside an uncorrectable tag"};
++
++      // victim in M in way 1, the other line in way 0 and used last
++      read_line(other);
++      own_line(victim, 1);
++      if (poisoned) begin
++        configure(REG_ERR_INJECT, inject_value(1, 1, 9, 2));
++        store_line(victim, 16'hFFFF);
++        line_of(victim).poisoned = 1;
++        line_of(victim).expect_flag = 1;
++      end
++      expected = held_value(line_of(victim));
++      if (poisoned) expected[32 * 2 + 9 +: 2] = ~expected[32 * 2 + 9 +: 2];
++      read_line(other);
++
++      // eviction, acknowledgement held
++      line_of(victim).hold_acks = 1;
++      previous = line_of(victim).requests[REQ_WRITE_BACK];
++      read_line(incoming);
++      written = expected;
++      if (line_of(victim).requests[REQ_WRITE_BACK] != previous + 1 || line_of(victim).writebacks_open.size() != 1)
++        fail($sformatf("%s: victim not written back by the miss of line %h", name, address_of(incoming)));
++      else
++        written = line_of(victim).writebacks_open[0];
++      if (written != expected)
++        fail($sformatf("%s: write-back carries %h, expected %h", name, written, expected));
++
++      // the other line gives way 0 to one under a bad tag
++      if (tag_bad) begin
++        configure(REG_ERR_INJECT, inject_value(0, 1, 14, 0));
++        read_line(replacement);
++        line_of(replacement).lost_allowed = 1;
++        if (evictions(other) == 0)
++          fail($sformatf("%s: line %h still holds way 0, so the bad tag went elsewhere", name, address_of(other)));
++      end
++
++      op = make_snoop(victim, invalidate, 1, 0);
++      op.allow_bad = 1;
++      agent(op);
++      wait_op(op);
++      if (line_of(victim).evictions_open == 0)
++        fail($sformatf("%s: write-back acknowledged before the answer", name));
++      if (op.status != status)
++        fail($sformatf("%s: status beat %b, expected %b", name, op.status, status));
++      if (op.data_status != data_status)
++        fail($sformatf("%s: data beat status %b, expected %b", name, op.data_status, data_status));
++      if (op.data != written)
++        fail($sformatf("%s: data beat carries %h, expected %h as written back", name, op.data, written));
++      if (tag_bad && pulses_between(uncorrected_pulses, op.accepted, op.answered) == 0)
++        fail($sformatf("%s: no err_uncorrected before the answer", name));
++
++      line_of(victim).hold_acks = 0;
++      line_of(victim).expect_flag = 0;
++      foreach (responses[i]) responses[i].held = 0;
++      wait_quiet();
++
++      // the replacement goes back into way 0, which rewrites the bad tag
++      if (tag_bad) read_line(replacement);
++    end
++  endtask
 +
 +  // An uncorrectable tag in the other way of the set sets bit 2 of a snoop's status beat only. The data beat of an M
 +  // line carries bit 2 only when a word of the line is uncorrectable, which the poisoned passes plant in check bits
@@ -120,15 +216,17 @@
 +        fail($sformatf("line %h under an uncorrectable tag was fetched %0d times, expected 2", address_of(other),
 +                       fetches(other)));
 +    end
++    snoop_writeback_errors();
 +    flush_and_check();
 +  endtask
 +
 +  // ERR_INJECT names codeword bits bit and bit+1 for a double, and a bit past the codeword flips nothing. Each trial
 +  // gives the number of codeword bits that must flip: data codewords end at check bit 38, tag codewords at bit 28,
-+  // and tag bits 29 to 31 are unchecked.
++  // and tag bits 29 to 31 are unchecked. A stray third flip at tag bit 12 beside a double at bit 9 would decode as a
++  // correctable error in bit 7 and leave the line under another tag, so that double has a trial of its own.
 +  task automatic test_inject_bit63();
 +    int data_trials[4][3] = '{'{63, 1, 0}, '{63, 0, 0}, '{38, 1, 1}, '{0, 1, 2}};
-+    int tag_trials[4][3] = '{'{63, 1, 0}, '{31, 1, 0}, '{28, 1, 1}, '{0, 1, 2}};
++    int tag_trials[5][3] = '{'{63, 1, 0}, '{31, 1, 0}, '{28, 1, 1}, '{0, 1, 2}, '{9, 1, 2}};
 +    bit [27:0] line;
 +    core_request request;
 +    agent_op op;
@@ -211,7 +309,7 @@
    // The scrubber's data read of a locked row against a whole-line store to that row (DR-5). Each trial sends the
    // store at one offset from the scrub step of its set. A plant trial's store puts a single-bit error into a clean
    // row, and a clear trial's store rewrites a row that holds one. The step must report exactly the errors of the row
-@@ -5463,6 +5629,24 @@
+@@ -5463,6 +5727,24 @@
        part_running = -1;
      end
    end
