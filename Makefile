@@ -116,3 +116,22 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+# ECO 2's directed runs must fail on ECO 1's RTL: the patched bench against the unrepaired RTL, through sign-off's
+# bench check with a copy of the configuration that names it
+ECO2_UNREPAIRED := build/eco2/unrepaired
+.PHONY: eco2-bench-unrepaired
+eco2-bench-unrepaired: eco1-src eco2-src
+	@mkdir -p $(ECO2_UNREPAIRED)
+	sed 's#build/eco2/src/rtl/#build/eco1/src/rtl/#' eco/eco2/design.json > $(ECO2_UNREPAIRED)/design.json
+	sed 's#^design = .*#design = "$(ECO2_UNREPAIRED)/design.json"#' $(ECO2_CONFIG) > $(ECO2_UNREPAIRED)/unrepaired.toml
+	@signoff run $(ECO2_UNREPAIRED)/unrepaired.toml -j $(JOBS) --only bench --out build/signoff/eco2_unrepaired \
+	  > $(ECO2_UNREPAIRED)/signoff.log 2>&1; status=$$?; \
+	  log="build/signoff/eco2_unrepaired/bench/run.test=errors,snoop_tag_poison,inject_bit63.log"; \
+	  grep -E "^(FAIL|PASS)  bench" $(ECO2_UNREPAIRED)/signoff.log; grep -E "^ERROR" "$$log" 2>/dev/null | head -12; \
+	  if [ $$status -eq 1 ] && grep -q "^SIGNOFF FAIL" $(ECO2_UNREPAIRED)/signoff.log && \
+	    grep -q "^ERROR .*snoop_tag_poison: shared snoop of M line 01001a60 beside an uncorrectable tag: data beat status 0111, expected 0011" "$$log" && \
+	    grep -q "^ERROR .*inject_bit63: data injection at bit 63, double 1, .* 1 err_corrected pulses at the read, expected 0" "$$log" && \
+	    grep -q "^ERROR .*inject_bit63: tag injection at bit 63, double 1, .* 1 err_corrected pulses at the next lookup, expected 0" "$$log"; then \
+	    echo "both directed runs fail on ECO 1's RTL, as expected"; \
+	  else echo "the directed runs did not fail on ECO 1's RTL as expected (status $$status)"; exit 1; fi

@@ -75,3 +75,28 @@ and from ECO 1's count of nets into pins of several shapes, before any step of t
      - 647 nets into pins of several shapes (ECO 1's count on release 1.2's database) and 18 nets whose pins change
        (the flop's clock leaf, scan enable and scan input among them), with about 100 for nets that the router lays
        again beside the new routes
+
+Directed runs against the unrepaired RTL
+----------------------------------------
+
+ECO 2's bench patch adds ``test=snoop_tag_poison`` and ``test=inject_bit63`` to the errors run. ``make
+eco2-bench-unrepaired``, which CI runs, puts the patched bench against ECO 1's RTL (``build/eco1/src/rtl``) through
+sign-off's bench check, with a copy of the configuration that names it, and passes only when the errors run fails
+with both tests' errors. The bench check then fails 14 of 15 items, and only the errors run fails, with 11 errors.
+Among them:
+
+.. code-block:: text
+
+   ERROR cycle 19506: snoop_tag_poison: shared snoop of M line 01001a60 beside an uncorrectable tag: data beat status 0111, expected 0011
+   ERROR cycle 19569: snoop_tag_poison: invalidating snoop of M line 01001a70 beside an uncorrectable tag: data beat status 0111, expected 0011
+   ERROR cycle 19873: snoop_tag_poison: shared snoop of line 01010b00 in its write-back, beside an uncorrectable tag: data beat status 0111, expected 0011
+   ERROR cycle 20965: inject_bit63: data injection at bit 63, double 1, into word 1 of line 0037ab40: 1 err_corrected pulses at the read, expected 0
+   ERROR cycle 21159: inject_bit63: tag injection at bit 63, double 1, into line 0037bbe0: 1 err_corrected pulses at the next lookup, expected 0
+
+On ECO 2's RTL every run ends in ``BENCH PASS``, and sign-off's function checks give coverage of 99.52% of lines
+and 99.25% of branches and catch 30 of 30 mutants and 19 of 20 in control logic (the survivor is release 1.2's
+``!l4_hit`` in ``preload_skip``, which the interface says is never reached). Two mutants of ECO 2's RTL were run by
+hand as well. One clears the data beat's bit 2 on the write-back path and fails two trials of
+``test=snoop_tag_poison``. The other forces ``inject_bit[1]`` high in one compare of the repaired tag flip, so a
+double injection at bit 9 flips bits 9, 10 and 12, which the decoder takes for a single error at bit 7. It failed
+no run before the bit-9 tag trial was added, and now fails that trial, as sign-off's own mutant run shows.
