@@ -448,3 +448,29 @@ reports (cells and macros) with the utilization of the core.
      - 0 router violations, 0 antenna violations, no net in pieces, trunk-layers 0 failures on both databases
      - 585,667 um2 of cells (sign-off), 44 cells added
      - release_1_3.rst, eco1.rst
+   * - build-14
+     - 0292d71 with eco/rtl.patch, e4bd595 (the project's own build folder, emptied first): release 1.2's flow, then
+       ECO 1 on its final database
+     - release 1.2's and release 1.3's final databases, GDS and views (``make gds views eco1-gds eco1-views``), the
+       start of run eco2-1; no sign-off run
+     - as run release-11 at every stage (route +0.046 after pass 3, ECO -0.268, touch-up -0.146 / -0.002 / +0.072);
+       ECO 1 as run release-12
+     - as run release-11
+     - as run release-11
+     - not judged
+     - final databases and GDS with run release-11's and run release-12's SHA-256; every view byte for byte the
+       committed one
+     - as run release-12
+     - eco2.rst
+   * - eco2-1
+     - 0292d71 with eco/rtl.patch and eco/eco2/rtl.patch, 6e10582 (ECO 2 on build-14's release 1.3 database, in the
+       project's own build folder)
+     - the ECO's final database, GDS, views and sign-off: SIGNOFF PASS, 31 passed; own checks 7 of 7
+     - +0.041 after the route, no repair round (sign-off +0.040798)
+     - 0
+     - +0.051 after the route (sign-off +0.051314 at ff)
+     - not judged
+     - 0 router violations, 0 antenna violations, 0 of 61,400 nets open, no slew or capacitance miss, trunk-layers 0
+       failures
+     - 585,620 um2 of cells (sign-off), 2 cells added and 6 removed
+     - eco2.rst

@@ -100,3 +100,119 @@ hand as well. One clears the data beat's bit 2 on the write-back path and fails 
 ``test=snoop_tag_poison``. The other forces ``inject_bit[1]`` high in one compare of the repaired tag flip, so a
 double injection at bit 9 flips bits 9, 10 and 12, which the decoder takes for a single error at bit 7. It failed
 no run before the bit-9 tag trial was added, and now fails that trial, as sign-off's own mutant run shows.
+
+Run eco2-1
+----------
+
+Run eco2-1 is the first and only run of the stage. It ran in the project's own build folder, from a start database
+that ``make`` had built again from an empty build folder in the same session: release 1.2's final database came out
+with run release-11's SHA-256 (2305e1e6...4b84) and its GDS (361cc415...f938), and release 1.3's with run
+release-12's (final database db8d2a71...f89a, GDS a36543ea...aa5c), and both releases' views equal the committed
+ones byte for byte. The detailed router ran on eight threads, every other step on four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Result
+   * - start dump, cones
+     - 13, 26
+     - the start netlist equal to ECO 1's synthesis at 17,332 points, the patched one equal to ECO 2's, changed at
+       the same 8 points; 2 cells replaced, 4 swept, no diode on a swept net; chains 909, 909, 909, 908, 909, 908,
+       909, 908 (chain 3 one flop shorter)
+   * - patch
+     - 37
+     - 321,301 fill cells lifted; the NAND2 stays on its old site, the inverter moves one site right to keep a free
+       site beside it; 662 nets to route again (14 with changed pins, 648 into pins of several shapes)
+   * - sizing
+     - 54
+     - no driver over 0.55 ns on the placement estimate, nothing sized or split
+   * - route
+     - 303
+     - 0 router violations, 0 antenna violations, 0 unrouted nets, no diode added (5,509 in the design); 0 of 61,400
+       nets open; trunk layers 0 failures on 68 nets
+   * - timing rounds
+     - 201
+     - setup +0.041 ns at ss, hold +0.051 ns, no slew or capacitance miss on the routed patch, so no round
+       repaired anything; the fill came back with 0 cells displaced
+   * - final, GDS, views
+     - 142, 10, about 270
+     - the views' LEF is byte for byte ECO 1's
+
+Sign-off
+--------
+
+``signoff run signoff/magpie_l2_eco2.toml`` on run eco2-1's database first ended in SIGNOFF FAIL with 31 checks
+passed and one failed: ``record``, because runs/signoff.csv had no row for the configuration. The locked pending row
+``magpie_l2_eco2:*`` was then dropped, since nothing else failed, and ``signoff run ... --record -j 8`` wrote the
+row: SIGNOFF PASS, 31 passed (not applicable: levels, faults and record, whose row the run wrote).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (max)
+     - Run eco2-1
+   * - cells_added
+     - 2
+     - 10
+     - 2
+   * - cells_removed
+     - 6
+     - 8
+     - 6
+   * - cells_resized
+     - 0
+     - 0
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+     - 0
+   * - nets_rerouted
+     - 665
+     - 765
+     - 138
+
+.. list-table:: Worst slack on run eco2-1's database (ns), release 1.3 (run release-12) in brackets
+   :header-rows: 1
+
+   * - Mode
+     - Setup ss / tt / ff
+     - Hold ss / tt / ff
+   * - func
+     - +0.040798 (+0.04011) / +3.1867 (+3.1864) / +4.197 (+4.1968)
+     - +0.28108 (+0.2806) / +0.10488 (+0.1048) / +0.051314 (+0.051143)
+   * - shift, capture
+     - +20.715 / +22.414 / +23.061 (as release 1.3)
+     - as func
+
+The frozen check's kept items (ports, pins, pin order, outline, clock tree and placement) show no change outside
+the six cells of its except list. Equivalence passed 6 of 6 items, the netlist against the RTL 6 of 6, the bench 15
+of 15 on the RTL and gate simulation 24 of 24, coverage 99.52% of lines and 99.25% of branches, mutants 30 of 30 and
+19 of 20 in control. DRC, LVS, antennas and routing are clean, and the static drop is 0.061% on VPWR and 0.058% on VGND at 141.2 mW.
+
+``make eco2-patch-bad`` gives the patch script a logic file with a buffer where bit 0's flip needs the inverter. On
+the start database it stops with ``the patched database differs from the patched netlist at 7 points`` (the four
+data macros' and both tag macros' ``din0[0]`` and the write record's bit) and exits 1, as it must.
+
+Own checks on the ECO database and RTL, all passing: ``make scan-shift`` (chains 909, 909, 909, 908, 909, 908, 909,
+908, every chain matched with no unknown output), ``make clock-report`` (registers 4.620 / 4.959 / 5.246 ns at ss,
+skew 0.626 ns; 2.598 / 2.786 / 2.956 ns at tt), ``make trunk-layers`` (0 of 68 nets fail), ``make route-opens``
+(0 of 61,400 nets open), ``make four-state`` on the patched RTL, ``make timing-statement`` on sign-off's report,
+and ``make check-views`` on the ECO's views (every item passed). SHA-256: final database c73f71e8...b9ba, GDS
+b19a4c69...d954.
+
+Not run or open
+---------------
+
+- Release 1.4 has no release run yet: the start databases were built by ``make`` in the project's build folder, not
+  by ``make signoff`` in a fresh clone, so release 1.3 stays the release.
+- A line in M whose tag takes a double upset reaches the fabric as a read when the core asks for it again, and no
+  rule of the interface lets the fabric poison it then (design review, S-1). It is older than ECO 2, which changes
+  nothing else.
+- The testbench's fabric does not poison lines from snoop answers, so the fabric's duties for bit 2 are stated but
+  not modelled (design review, S-3).
+- The goal of 765 nets routed again bounds the stage's own count, and sign-off counted 138.

@@ -43,6 +43,23 @@ the same build, and the lock check passes on both configurations. The ECO's GDS 
 a36543ea793c6b2a2d4e826e584f8e36fafecafb37aa30b3c7710cf989bfaa5c (runs/eco1.rst). Release 1.2 stays buildable:
 `make` at this commit still rebuilds its final database byte for byte.
 
+**Release 1.4 (ECO 2): laid and signed off in the project's build, release run not yet made.** ECO 2 repairs two
+faults of the frozen RTL that releases 1.2 and 1.3 carry. A snoop's data beat took status bit 2 from the status
+beat, which reports an uncorrectable tag anywhere in the set, so an upset in the other way's tag made a good M line
+look uncorrectable and the fabric would poison it in memory. And a double `ERR_INJECT` at bit 63 flipped codeword
+bit 0. The RTL, bench and model changes are patches in `eco/eco2/`, applied after ECO 1's, and `make eco2` lays the
+ECO on release 1.3's final database: two gates become smaller ones on their own sites (`flow/eco2_logic.json`), the
+flop `u_snoop.beat_status[2]` and three gates that only fed it or a replaced gate are swept, and chain 3 closes
+around the flop. Run build-14 rebuilt release 1.2's and release 1.3's final databases in this project's build
+folder with the release runs' SHA-256, and on release 1.3's run eco2-1 (runs/eco2.rst) laid the ECO in 13 minutes
+and gave SIGNOFF PASS for
+magpie_l2_eco2 (31 passed: 2 cells added against at most 10, 6 removed against 8, none resized or moved,
+138 nets rerouted against 765), with every own check passing on its database. Its views are in `views/eco2/`.
+Release 1.4 needs a release run (`make signoff` in a fresh clone, which now builds and signs off all three designs)
+before it is handed off. Until then release 1.3 is the release, and it carries both faults: its data beat's bit 2
+may come from a bad tag of the set rather than from the line, so a fabric that poisons lines on it can poison a good
+one, and its double injection at bit 63 plants a single error at codeword bit 0.
+
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
 review or a failing test. The outline follows from the specification's rule at that commit: 386,178 um2 of
 synthesized cells and 1,804,117 um2 of macros over a core of 2790.4 x 1740.8 um (4,857,459 um2) give 45.09%
@@ -95,6 +112,24 @@ Release 1.3's figures (ECO 1, from run release-12's sign-off and own checks on t
 | Scan chains | eight, balanced | 909 or 908 flops | 909 or 908 flops, the new flop in chain 2 | `make scan-shift`, run release-12 |
 | Frozen design | within the ECO's goals | not applicable | 44 cells added (goal 59), 0 removed (8), 0 resized (0), 0 moved (0), 394 nets rerouted (880); ports, pins, outline, clock tree and placement unchanged but for the new flop's sink | run release-12 |
 
+Release 1.4's figures (ECO 2, from run eco2-1's sign-off and own checks on the ECO database in the project's
+build), against release 1.3's:
+
+| Target | Specification | Release 1.3, ECO 1 (run release-12) | Release 1.4, ECO 2 (run eco2-1) | Source |
+|---|---|---|---|---|
+| Read hits sustained, read hit and snoop latency | at least 1 per cycle, at most 7 and 5 cycles | 1.000, 7, 4 | 1.000, 7, 4 | patched bench `test=workload`, run eco2-1's sign-off |
+| Line and branch coverage | at least 90% | 99.52%, 99.25% | 99.52%, 99.25% | the same run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | the same run |
+| Setup, routed | no negative slack | func: +0.040 ns at ss, +3.186 at tt, +4.197 at ff; shift and capture: +20.715, +22.414, +23.061 | func: +0.041 ns at ss, +3.187 at tt, +4.197 at ff; shift and capture: +20.715, +22.414, +23.061 | run eco2-1 |
+| Hold, routed | no negative slack | every mode: +0.281 ns at ss, +0.105 at tt, +0.051 at ff | every mode: +0.281 ns at ss, +0.105 at tt, +0.051 at ff | run eco2-1 |
+| Transition, port skew | 1.0 ns data, 0.4 ns clock; at most 0.5 ns | no violation; 0.316 ns | no violation; 0.316 ns | run eco2-1 |
+| Static IR drop | at most 3% per rail | 0.061% at 141.2 mW | 0.061% on VPWR and 0.058% on VGND at 141.2 mW | run eco2-1 |
+| DRC, LVS, antennas | clean | clean | clean; no routed net in pieces (`make route-opens`) | run eco2-1 |
+| Netlist against the RTL | every register and output proved | passed | passed, 6 of 6 items | run eco2-1 |
+| Clock trunks on met3 and met4 at double width | every trunk | 0 of 68 nets fail | 0 of 68 nets fail | `make trunk-layers`, run eco2-1 |
+| Scan chains | eight, balanced | 909 or 908 flops | 909 or 908 flops, chain 3 one flop shorter | `make scan-shift`, run eco2-1 |
+| Frozen design | within the ECO's goals | 44 cells added (goal 59), 0 removed (8), 0 resized, 0 moved, 394 nets rerouted (880) | 2 cells added (goal 10), 6 removed (8), 0 resized, 0 moved, 138 nets rerouted (765) | run eco2-1 |
+
 The SRAM arcs rest on the kit's typical-only SRAM Liberty, derated 10% at ss, so every timing figure through a
 macro is an estimate.
 
@@ -115,15 +150,16 @@ and mutant checks on the RTL, the reference model's tests, the grade's refusal o
 global placement with the scan chains stitched (which stops on an unconstrained endpoint, an SDC object that matches
 nothing, an illegal macro or an open supply pin), `signoff run --early` on the placed database, the floorplan check
 on the design and on settings that must fail, the four-state Icarus run, the utilization check, and the own checks'
-bad inputs that need no routed database, the view check's among them. It also applies the ECO's patches and runs sign-off's
-function checks and the early check on the patched copy, the patched reference model's tests and the stale patch's
-refusal. It took 11 minutes 21 seconds on a clean clone on 15 cores.
+bad inputs that need no routed database, the view check's among them. It also applies each ECO's patches and runs sign-off's
+function checks and the early check on the patched copy and the patched reference model's tests, with ECO 1's stale
+patch refused and ECO 2's directed runs failing on ECO 1's RTL (`make eco2-bench-unrepaired`). It took about 17
+minutes of targets on a clean clone on 15 cores, beside a layout run (21 passed).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), and then ECO 1 on the final database, beside the base's sign-off run, with its own sign-off run and own checks, and fails unless both sign-off runs end in SIGNOFF PASS; about 4 hours from an empty build folder (run release-12: 4 hours 6 minutes, of which the flow to release 1.2's views took 3 hours 4 minutes and the ECO stage 27 minutes) |
+| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), then ECO 1 on the final database and ECO 2 on ECO 1's, beside the base's sign-off run, each with its own sign-off run and own checks, and fails unless all three sign-off runs end in SIGNOFF PASS; about 5 hours from an empty build folder (run release-12, before ECO 2: 4 hours 6 minutes, of which the flow to release 1.2's views took 3 hours 4 minutes and the ECO stage 27 minutes; ECO 2's stage takes about 18 minutes with its views and its sign-off about 24) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `touch`, `final`, `gds` | the flow stage by stage, each saving a checkpoint in `build/magpie_l2/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, a Liberty view and a SPEF per corner, the scan-inserted netlist and the three SDCs; `VIEWS_DB` names another database |
 | `make views-update` | copies a fresh build of the LEF and the three Liberty views into `views/`, which sign-off holds equal to a fresh build |
@@ -135,6 +171,9 @@ Other targets:
 | `make eco1`, `eco1-gds`, `eco1-views`, `eco1-checks`, `eco1-image` | ECO 1 on `build/magpie_l2/7_final.odb`, stage by stage with checkpoints in `build/eco1/` (cones, patch, sizing, route, timing rounds, final), its GDS and views, the trunk, opens and scan-shift checks on its database, and its layout pictures in `runs/` |
 | `make eco1-function`, `eco1-model-ref`, `eco1-early`, `eco1-patch-bad` | sign-off's function checks on the patched copy, the patched reference model's tests, the early check on the patched synthesis, and the refusal of a stale patch (all in CI) |
 | `make eco1-signoff-run`, `eco1-views-update` | the ECO's whole sign-off run, and the copy of its LEF and Liberty views into `views/eco1/` |
+| `make eco2-src`, `eco2-synth`, `eco2`, `eco2-gds`, `eco2-views`, `eco2-image` | ECO 2 the same way on `build/eco1/7_final.odb`, in `build/eco2/` (start dump, patch check, patch, sizing, route, timing rounds, final) |
+| `make eco2-function`, `eco2-model-ref`, `eco2-early`, `eco2-bench-unrepaired` | ECO 2's function checks, model tests and early check, and its directed runs against ECO 1's RTL, which must fail (all in CI) |
+| `make eco2-signoff-run`, `eco2-views-update`, `eco2-patch-bad` | ECO 2's whole sign-off run, the copy of its views into `views/eco2/`, and the patch check on a logic file that it must refuse |
 | `make model` | both Murphi models (outside CI, about 5 minutes); `make -C model faults` shows each model failing on a broken rule |
 | `make place-image`, `final-image` | the layout pictures in runs/ |
 
@@ -149,17 +188,24 @@ Other targets:
 | `flow/` | the end-of-life grade, the Yosys and OpenROAD stage scripts, and the make rules |
 | `signoff/` | the sign-off configuration, with the locked limits |
 | `scripts/` | the CI driver, the sign-off driver, the own checks and their reports |
-| `views/` | the committed LEF abstract and the three Liberty views, as `make views` writes them, and ECO 1's in `views/eco1/`, as `make eco1-views` writes them |
+| `views/` | the committed LEF abstract and the three Liberty views, as `make views` writes them, and ECO 1's and ECO 2's in `views/eco1/` and `views/eco2/` |
 | `doc/` | the specification (`plan.rst`), the interface, the design review, the protocol models and the integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and the layout pictures |
 | `trials/` | trial scripts that no stage sources, each naming the record that holds its result |
 | `tests/cases/` | inputs that the project's own checks must fail on |
-| `eco/` | ECO 1's patches to the RTL, the bench and the reference model, and its design file |
+| `eco/` | ECO 1's patches to the RTL, the bench and the reference model, and its design file; ECO 2's in `eco/eco2/` |
 
 ## Open items
 
 signoff/pending is empty: neither magpie_l2 nor magpie_l2_eco1 has a row, and sign-off and every own check pass on
-run release-12 for both.
+run release-12 for both. magpie_l2_eco2 has no row either, and passes on run eco2-1 in the project's build.
+
+- Release 1.4 (ECO 2) has no release run yet, so release 1.3, which carries both faults that ECO 2 repairs, stays
+  the release.
+- A line in M whose tag takes a double upset goes back to the fabric as a read when the core asks for it again, and
+  a fabric that records this cache as the owner answers from memory with the data from before the stores. No rule of
+  the interface covers that case yet (doc/design_review.rst, S-1). The testbench's fabric does not poison lines from
+  snoop answers (S-3).
 
 - ECO 1's cone script checks the hand netlist by random simulation, which seldom raises the push; sign-off's
   equivalence check is its proof, and passes on the sized and the final database (runs/eco1.rst, Not run or open).
