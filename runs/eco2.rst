@@ -146,7 +146,9 @@ Sign-off
 ``signoff run signoff/magpie_l2_eco2.toml`` on run eco2-1's database first ended in SIGNOFF FAIL with 31 checks
 passed and one failed: ``record``, because runs/signoff.csv had no row for the configuration. The locked pending row
 ``magpie_l2_eco2:*`` was then dropped, since nothing else failed, and ``signoff run ... --record -j 8`` wrote the
-row: SIGNOFF PASS, 31 passed (not applicable: levels, faults and record, whose row the run wrote).
+row: SIGNOFF PASS, 31 passed (not applicable: levels, faults and record, whose row the run wrote). ``signoff run
+signoff/magpie_l2_eco2.toml --release -j 7`` with its own ``--out`` on the same build then gave SIGNOFF PASS with the
+release bars, 32 passed, the record check among them.
 
 .. list-table::
    :header-rows: 1

@@ -54,7 +54,8 @@ around the flop. Run build-14 rebuilt release 1.2's and release 1.3's final data
 folder with the release runs' SHA-256, and on release 1.3's run eco2-1 (runs/eco2.rst) laid the ECO in 13 minutes
 and gave SIGNOFF PASS for
 magpie_l2_eco2 (31 passed: 2 cells added against at most 10, 6 removed against 8, none resized or moved,
-138 nets rerouted against 765), with every own check passing on its database. Its views are in `views/eco2/`.
+138 nets rerouted against 765), with every own check passing on its database; its release bars (`signoff run --release`) pass on the same build.
+Its views are in `views/eco2/`.
 Release 1.4 needs a release run (`make signoff` in a fresh clone, which now builds and signs off all three designs)
 before it is handed off. Until then release 1.3 is the release, and it carries both faults: its data beat's bit 2
 may come from a bad tag of the set rather than from the line, so a fabric that poisons lines on it can poison a good
@@ -152,8 +153,8 @@ nothing, an illegal macro or an open supply pin), `signoff run --early` on the p
 on the design and on settings that must fail, the four-state Icarus run, the utilization check, and the own checks'
 bad inputs that need no routed database, the view check's among them. It also applies each ECO's patches and runs sign-off's
 function checks and the early check on the patched copy and the patched reference model's tests, with ECO 1's stale
-patch refused and ECO 2's directed runs failing on ECO 1's RTL (`make eco2-bench-unrepaired`). It took about 17
-minutes of targets on a clean clone on 15 cores, beside a layout run (21 passed).
+patch refused and ECO 2's directed runs failing on ECO 1's RTL (`make eco2-bench-unrepaired`). Its targets took 16 and 20
+minutes on two clean clones on 15 cores, each beside another run (21 passed each time).
 
 Other targets:
 
