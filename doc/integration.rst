@@ -20,12 +20,16 @@ outline, pins and grid are held to release 1.2's by sign-off's frozen check, and
 beside release 1.2's, which stay as they are (ECO 1 views, below). A chip that takes release 1.3 uses the views in
 ``views/eco1/``. Every other figure and view on this page is release 1.2's.
 
-Release 1.4 is release 1.3 with ECO 2 laid on its final database, and it is not handed off yet. ECO 2 passes sign-off
-and every own check in the project's build (run eco2-1), but its release run has not been made, so release 1.3 stays
-the release a chip takes. Release 1.3 carries two faults that ECO 2 repairs: a snoop's data beat can carry status
-bit 2 because another tag of the set is bad, and a double injection at bit 63 flips codeword bit 0 (the interface,
-Snoops and Configuration registers). Once released, release 1.4 uses the views in ``views/eco2/`` (ECO 2 views,
-below), and its chain list is ``build/eco2/scan_chains.json``.
+Release 1.4 is commit e7bb5c7: release 1.3 with ECO 2 laid on its final database, and it is the release that a chip
+takes. Its release run, run release-13, is ``make signoff`` in a fresh clone. It rebuilt release 1.2's and release
+1.3's final databases with runs release-11's and release-12's SHA-256 and gave SIGNOFF PASS on all three
+configurations, with every own check passing on the three databases (runs/release_1_4.rst). ECO 2 changes only bit 2
+of a snoop's data beat, which now reports the line's own words alone, and a double injection at bit 63, which now
+flips nothing (the interface, Snoops and Configuration registers). Releases 1.2 and 1.3 carry both faults: their data
+beat can carry status bit 2 because another tag of the set is bad, and their double injection at bit 63 flips
+codeword bit 0. A chip that takes release 1.4 uses the views in ``views/eco2/`` (ECO 2 views, below), and its chain
+list is ``build/eco2/scan_chains.json``. Its outline, pins and grid are release 1.2's, held so by sign-off's frozen
+check.
 
 Outline and pins
 ----------------
@@ -507,7 +511,7 @@ ECO 2 views
 
 ``make eco2-views`` writes the views from ECO 2's database into ``build/eco2/views``, and ``make eco2-views-update``
 copies them into ``views/eco2/``, which ECO 2's sign-off holds equal to a fresh build. The committed views come from
-run eco2-1 (runs/eco2.rst). The LEF abstract is byte for byte release 1.3's. Compared table by table with release
+run eco2-1 (runs/eco2.rst), and run release-13 built them again byte for byte. The LEF abstract is byte for byte release 1.3's. Compared table by table with release
 1.3's (``trials/liberty_compare.py``), the cell area falls from 2,389,436 to 2,389,386 um2, and 92 of 3,401 tables
 move by more than 1 ps at ss, 64 at tt and 47 at ff, by at most 14.7 ps at ss, 8.1 ps at tt and 5.2 ps at ff. The
 largest moves are the setup constraints of ``test_mode`` and ``rst_n`` and the clock-to-output of
@@ -531,9 +535,8 @@ and within 37 ps for clock-to-output, always on the pessimistic side. Two limits
 Open items
 ----------
 
-No check is open in run release-11 or in run release-12: sign-off passes on both configurations, signoff/pending is
-empty and every own check passes. Run eco2-1 gives the same for ECO 2 in the project's build, and its release run
-is still to be made.
+No check is open in runs release-11, release-12 and release-13: sign-off passes on all three configurations,
+signoff/pending is empty and every own check passes.
 
 DRC and LVS in run release-11 treated the SRAMs as black boxes, which are the kit's own layouts, and DRC did not
 check density. The chip's own density check and fill must therefore cover the block.

@@ -388,7 +388,7 @@ again, from the estimate in the ECO's run record.
 ECO 2: snoop data status and the injection at bit 63
 ----------------------------------------------------
 
-ECO 2 repairs two faults of releases 1.2 and 1.3 and is to be released as 1.4. A snoop's data beat took the status
+ECO 2 repairs two faults of releases 1.2 and 1.3 and is released as 1.4. A snoop's data beat took the status
 beat's bit 2, which reports an uncorrectable tag anywhere in the set, so an upset in the other way's tag made a good M line
 look uncorrectable to the fabric, which then poisons it in memory for every agent. The data beat now carries bit 2
 only for an uncorrectable word of the line that it carries (the interface, Snoops). And a double ``ERR_INJECT`` at

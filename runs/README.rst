@@ -474,3 +474,17 @@ reports (cells and macros) with the utilization of the core.
        failures
      - 585,620 um2 of cells (sign-off), 2 cells added and 6 removed
      - eco2.rst
+   * - release-13
+     - 0292d71 with eco/rtl.patch and eco/eco2/rtl.patch, e7bb5c7 (release 1.4, fresh clone, empty build folder,
+       empty home folder): release 1.2's flow, then ECO 1 on its final database and ECO 2 on ECO 1's
+     - release 1.2's and release 1.3's final databases again (SHA-256 as runs release-11 and release-12), then ECO
+       2's final database, GDS and views (as run eco2-1), each with its sign-off, ``make signoff``: SIGNOFF PASS on
+       all three configurations (31, 32 and 32 passed), own checks 22 of 22; ECO 2's release bars pass
+     - release 1.2 as run release-11, ECO 1 as run release-12; ECO 2 +0.041 after its route, no repair round
+       (sign-off +0.040798)
+     - 0
+     - as runs release-11 and release-12; ECO 2 +0.051 after its route (sign-off +0.051314 at ff)
+     - not judged
+     - 0 router violations, 0 antenna violations, no net in pieces, trunk-layers 0 failures on all three databases
+     - 585,620 um2 of cells (sign-off), 2 cells added and 6 removed
+     - release_1_4.rst, eco2.rst

@@ -104,7 +104,7 @@ no run before the bit-9 tag trial was added, and now fails that trial, as sign-o
 Run eco2-1
 ----------
 
-Run eco2-1 is the first and only run of the stage. It ran in the project's own build folder, from a start database
+Run eco2-1 is the stage's first run and its only run in the project's own build folder. It ran there, from a start database
 that ``make`` had built again from an empty build folder in the same session: release 1.2's final database came out
 with run release-11's SHA-256 (2305e1e6...4b84) and its GDS (361cc415...f938), and release 1.3's with run
 release-12's (final database db8d2a71...f89a, GDS a36543ea...aa5c), and both releases' views equal the committed
@@ -207,11 +207,21 @@ skew 0.626 ns; 2.598 / 2.786 / 2.956 ns at tt), ``make trunk-layers`` (0 of 68 n
 and ``make check-views`` on the ECO's views (every item passed). SHA-256: final database c73f71e8...b9ba, GDS
 b19a4c69...d954.
 
+Release run (run release-13)
+----------------------------
+
+Run release-13 is ``make signoff`` in a fresh clone of commit e7bb5c7 with an empty build folder and an empty home
+folder (runs/release_1_4.rst). It rebuilt release 1.2's and release 1.3's final databases with runs release-11's
+and release-12's SHA-256, applied ECO 2 to release 1.3's from 10:04 to 10:50 UTC beside release 1.2's sign-off run,
+and signed the ECO design off. Every step of the stage wrote what run eco2-1 had written (the same cells, nets, chains, route and timing figures), and its final
+database (c73f71e8...b9ba), GDS (b19a4c69...d954) and netlist have run eco2-1's SHA-256; its LEF and three Liberty
+views are byte for byte the ones committed in ``views/eco2/`` (``cmp``). Sign-off gave SIGNOFF PASS, 32 passed,
+with the figures of run eco2-1 above (to the last digit that runs/signoff.csv keeps), the record check among them, and every own check passed. ``signoff
+run --release -j 7`` with its own ``--out`` on the release run's build gave SIGNOFF PASS, 32 passed.
+
 Not run or open
 ---------------
 
-- Release 1.4 has no release run yet: the start databases were built by ``make`` in the project's build folder, not
-  by ``make signoff`` in a fresh clone, so release 1.3 stays the release.
 - A line in M whose tag takes a double upset reaches the fabric as a read when the core asks for it again, and no
   rule of the interface lets the fabric poison it then (design review, S-1). It is older than ECO 2, which changes
   nothing else.

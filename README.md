@@ -24,7 +24,7 @@ timing-statement`). Every clock feed, trunk and branch net carries the double-wi
 met1 or met2 piece away from its pins on any of the 68 nets, and the root net has 12.9 um of met3 (`make
 trunk-layers`; release 1.1: 59 pieces on 20 nets, up to 14.6 um, and a root net without met3 or met4). Sign-off
 passes and every own check passes, so Magpie-L2 is signed off, and release 1.2 is handed off from run release-11's
-database. Release 1.3, below, adds ECO 1 to it and is the current release.
+database. Release 1.3, below, adds ECO 1 to it, and release 1.4 adds ECO 2 to release 1.3 and is the current release.
 
 **Release 1.3 (ECO 1): signed off.** Release 1.3 is commit 208c319. ECO 1 adds the preload progress (busy,
 descriptor count and a sticky incomplete flag) to the answer of every configuration write (doc/interface.rst,
@@ -43,23 +43,25 @@ the same build, and the lock check passes on both configurations. The ECO's GDS 
 a36543ea793c6b2a2d4e826e584f8e36fafecafb37aa30b3c7710cf989bfaa5c (runs/eco1.rst). Release 1.2 stays buildable:
 `make` at this commit still rebuilds its final database byte for byte.
 
-**Release 1.4 (ECO 2): laid and signed off in the project's build, release run not yet made.** ECO 2 repairs two
-faults of the frozen RTL that releases 1.2 and 1.3 carry. A snoop's data beat took status bit 2 from the status
-beat, which reports an uncorrectable tag anywhere in the set, so an upset in the other way's tag made a good M line
-look uncorrectable and the fabric would poison it in memory. And a double `ERR_INJECT` at bit 63 flipped codeword
+**Release 1.4 (ECO 2): signed off.** Release 1.4 is commit e7bb5c7, and it is the release that a chip takes. ECO 2
+repairs two faults of the frozen RTL that releases 1.2 and 1.3 carry. A snoop's data beat took status bit 2 from the
+status beat, which reports an uncorrectable tag anywhere in the set, so an upset in the other way's tag made a good M
+line look uncorrectable and the fabric would poison it in memory. And a double `ERR_INJECT` at bit 63 flipped codeword
 bit 0. The RTL, bench and model changes are patches in `eco/eco2/`, applied after ECO 1's, and `make eco2` lays the
 ECO on release 1.3's final database: two gates become smaller ones on their own sites (`flow/eco2_logic.json`), the
 flop `u_snoop.beat_status[2]` and three gates that only fed it or a replaced gate are swept, and chain 3 closes
-around the flop. Run build-14 rebuilt release 1.2's and release 1.3's final databases in this project's build
-folder with the release runs' SHA-256, and on release 1.3's run eco2-1 (runs/eco2.rst) laid the ECO in 13 minutes
-and gave SIGNOFF PASS for
-magpie_l2_eco2 (31 passed: 2 cells added against at most 10, 6 removed against 8, none resized or moved,
-138 nets rerouted against 765), with every own check passing on its database; its release bars (`signoff run --release`) pass on the same build.
-Its views are in `views/eco2/`.
-Release 1.4 needs a release run (`make signoff` in a fresh clone, which now builds and signs off all three designs)
-before it is handed off. Until then release 1.3 is the release, and it carries both faults: its data beat's bit 2
-may come from a bad tag of the set rather than from the line, so a fabric that poisons lines on it can poison a good
-one, and its double injection at bit 63 plants a single error at codeword bit 0.
+around the flop. Its sign-off configuration is `signoff/magpie_l2_eco2.toml`, and its views are committed in
+`views/eco2/`. The release run, run release-13 (runs/release_1_4.rst), is `make signoff` in a fresh clone of e7bb5c7
+with an empty build folder and an empty home folder. It rebuilt release 1.2's and release 1.3's final databases with
+runs release-11's and release-12's SHA-256, and gave SIGNOFF PASS for magpie_l2 (31 passed), magpie_l2_eco1 (32
+passed) and magpie_l2_eco2 (32 passed: 2 cells added against at most 10, 6 removed against 8, none resized or moved,
+138 nets rerouted against 765), with all 22 own checks passing on the three databases. ECO 2's release bars (`signoff
+run --release`) pass on the same build, and the lock check passes on all three configurations. ECO 2's final
+database, GDS and views are run eco2-1's byte for byte (runs/eco2.rst); its GDS has SHA-256
+b19a4c6919ec52fdf5d4ceffa1146f75848d019d1f7152ac8ce64d5173b3d954. Releases 1.2 and 1.3 stay buildable: `make` at this
+commit still rebuilds their final databases byte for byte. Releases 1.2 and 1.3 carry both faults: their data beat's
+bit 2 may come from a bad tag of the set rather than from the line, so a fabric that poisons lines on it can poison a
+good one, and their double injection at bit 63 plants a single error at codeword bit 0.
 
 **RTL freeze.** The RTL is frozen at commit 0292d71. From here on an RTL change needs a reason from a report, a
 review or a failing test. The outline follows from the specification's rule at that commit: 386,178 um2 of
@@ -113,23 +115,23 @@ Release 1.3's figures (ECO 1, from run release-12's sign-off and own checks on t
 | Scan chains | eight, balanced | 909 or 908 flops | 909 or 908 flops, the new flop in chain 2 | `make scan-shift`, run release-12 |
 | Frozen design | within the ECO's goals | not applicable | 44 cells added (goal 59), 0 removed (8), 0 resized (0), 0 moved (0), 394 nets rerouted (880); ports, pins, outline, clock tree and placement unchanged but for the new flop's sink | run release-12 |
 
-Release 1.4's figures (ECO 2, from run eco2-1's sign-off and own checks on the ECO database in the project's
-build), against release 1.3's:
+Release 1.4's figures (ECO 2, from run release-13's sign-off and own checks on the ECO database, equal to run
+eco2-1's), against release 1.3's:
 
-| Target | Specification | Release 1.3, ECO 1 (run release-12) | Release 1.4, ECO 2 (run eco2-1) | Source |
+| Target | Specification | Release 1.3, ECO 1 (run release-12) | Release 1.4, ECO 2 (run release-13) | Source |
 |---|---|---|---|---|
-| Read hits sustained, read hit and snoop latency | at least 1 per cycle, at most 7 and 5 cycles | 1.000, 7, 4 | 1.000, 7, 4 | patched bench `test=workload`, run eco2-1's sign-off |
+| Read hits sustained, read hit and snoop latency | at least 1 per cycle, at most 7 and 5 cycles | 1.000, 7, 4 | 1.000, 7, 4 | patched bench `test=workload`, run release-13's ECO 2 sign-off |
 | Line and branch coverage | at least 90% | 99.52%, 99.25% | 99.52%, 99.25% | the same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | the same run |
-| Setup, routed | no negative slack | func: +0.040 ns at ss, +3.186 at tt, +4.197 at ff; shift and capture: +20.715, +22.414, +23.061 | func: +0.041 ns at ss, +3.187 at tt, +4.197 at ff; shift and capture: +20.715, +22.414, +23.061 | run eco2-1 |
-| Hold, routed | no negative slack | every mode: +0.281 ns at ss, +0.105 at tt, +0.051 at ff | every mode: +0.281 ns at ss, +0.105 at tt, +0.051 at ff | run eco2-1 |
-| Transition, port skew | 1.0 ns data, 0.4 ns clock; at most 0.5 ns | no violation; 0.316 ns | no violation; 0.316 ns | run eco2-1 |
-| Static IR drop | at most 3% per rail | 0.061% at 141.2 mW | 0.061% on VPWR and 0.058% on VGND at 141.2 mW | run eco2-1 |
-| DRC, LVS, antennas | clean | clean | clean; no routed net in pieces (`make route-opens`) | run eco2-1 |
-| Netlist against the RTL | every register and output proved | passed | passed, 6 of 6 items | run eco2-1 |
-| Clock trunks on met3 and met4 at double width | every trunk | 0 of 68 nets fail | 0 of 68 nets fail | `make trunk-layers`, run eco2-1 |
-| Scan chains | eight, balanced | 909 or 908 flops | 909 or 908 flops, chain 3 one flop shorter | `make scan-shift`, run eco2-1 |
-| Frozen design | within the ECO's goals | 44 cells added (goal 59), 0 removed (8), 0 resized, 0 moved, 394 nets rerouted (880) | 2 cells added (goal 10), 6 removed (8), 0 resized, 0 moved, 138 nets rerouted (765) | run eco2-1 |
+| Setup, routed | no negative slack | func: +0.040 ns at ss, +3.186 at tt, +4.197 at ff; shift and capture: +20.715, +22.414, +23.061 | func: +0.041 ns at ss, +3.187 at tt, +4.197 at ff; shift and capture: +20.715, +22.414, +23.061 | run release-13 |
+| Hold, routed | no negative slack | every mode: +0.281 ns at ss, +0.105 at tt, +0.051 at ff | every mode: +0.281 ns at ss, +0.105 at tt, +0.051 at ff | run release-13 |
+| Transition, port skew | 1.0 ns data, 0.4 ns clock; at most 0.5 ns | no violation; 0.316 ns | no violation; 0.316 ns | run release-13 |
+| Static IR drop | at most 3% per rail | 0.061% at 141.2 mW | 0.061% on VPWR and 0.058% on VGND at 141.2 mW | run release-13 |
+| DRC, LVS, antennas | clean | clean | clean; no routed net in pieces (`make route-opens`) | run release-13 |
+| Netlist against the RTL | every register and output proved | passed | passed, 6 of 6 items | run release-13 |
+| Clock trunks on met3 and met4 at double width | every trunk | 0 of 68 nets fail | 0 of 68 nets fail | `make trunk-layers`, run release-13 |
+| Scan chains | eight, balanced | 909 or 908 flops | 909 or 908 flops, chain 3 one flop shorter | `make scan-shift`, run release-13 |
+| Frozen design | within the ECO's goals | 44 cells added (goal 59), 0 removed (8), 0 resized, 0 moved, 394 nets rerouted (880) | 2 cells added (goal 10), 6 removed (8), 0 resized, 0 moved, 138 nets rerouted (765) | run release-13 |
 
 The SRAM arcs rest on the kit's typical-only SRAM Liberty, derated 10% at ss, so every timing figure through a
 macro is an estimate.
@@ -160,7 +162,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), then ECO 1 on the final database and ECO 2 on ECO 1's, beside the base's sign-off run, each with its own sign-off run and own checks, and fails unless all three sign-off runs end in SIGNOFF PASS; about 5 hours from an empty build folder (run release-12, before ECO 2: 4 hours 6 minutes, of which the flow to release 1.2's views took 3 hours 4 minutes and the ECO stage 27 minutes; ECO 2's stage takes about 18 minutes with its views and its sign-off about 24) |
+| `make signoff` | the flow from the RTL to GDS, the hand-off views, then the whole sign-off run in modes func, shift and capture and every own check (scripts/signoff.sh), then ECO 1 on the final database and ECO 2 on ECO 1's, beside the base's sign-off run, each with its own sign-off run and own checks, and fails unless all three sign-off runs end in SIGNOFF PASS; about 5 hours 35 minutes from an empty build folder (run release-13) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `touch`, `final`, `gds` | the flow stage by stage, each saving a checkpoint in `build/magpie_l2/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, a Liberty view and a SPEF per corner, the scan-inserted netlist and the three SDCs; `VIEWS_DB` names another database |
 | `make views-update` | copies a fresh build of the LEF and the three Liberty views into `views/`, which sign-off holds equal to a fresh build |
@@ -198,11 +200,9 @@ Other targets:
 
 ## Open items
 
-signoff/pending is empty: neither magpie_l2 nor magpie_l2_eco1 has a row, and sign-off and every own check pass on
-run release-12 for both. magpie_l2_eco2 has no row either, and passes on run eco2-1 in the project's build.
+signoff/pending is empty: none of magpie_l2, magpie_l2_eco1 and magpie_l2_eco2 has a row, and sign-off and
+every own check pass on run release-13 for all three.
 
-- Release 1.4 (ECO 2) has no release run yet, so release 1.3, which carries both faults that ECO 2 repairs, stays
-  the release.
 - A line in M whose tag takes a double upset goes back to the fabric as a read when the core asks for it again, and
   a fabric that records this cache as the owner answers from memory with the data from before the stores. No rule of
   the interface covers that case yet (doc/design_review.rst, S-1). The testbench's fabric does not poison lines from
