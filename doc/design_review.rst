@@ -441,15 +441,18 @@ their fixes are below. S-1 was rated serious, the others minor.
      - Fix
      - Covered by
    * - S-1
-     - A line in M whose tag takes a double upset is lost, and a later core read of it goes to the fabric as a
-       shared read. A fabric that records this cache as the owner answers from memory, so the core gets the data
-       from before its stores without ``core_rsp_error``. The new rule for a status beat with bit 2 covers the same
-       loss only when a snoop finds it first.
+     - A line in M whose tag takes a double upset is lost, and a later core read or store of it goes to the fabric
+       as a shared or unique read. A fabric that answers it from memory gives the core the data from before its
+       stores without ``core_rsp_error``.
      - serious
-     - None in ECO 2, which changes nothing else. The case is in releases 1.2 and 1.3 alike, and its cure is a rule
-       for the fabric (a read or unique read from the recorded owner means that the owner lost its copy) that
-       needs its own change of the interface and of the testbench's fabric.
-     - open, listed in the README
+     - The interface (Snoops) and the integration notes (What the fabric must do): a read or unique read of a line
+       from this cache while the fabric records this cache as its owner means the same loss as a status beat with
+       bit 2 set and bit 0 clear, so memory keeps the line poisoned and answers the request with ``fab_rsp_error``,
+       which the cache returns to the core as ``core_rsp_error``. The rule asks nothing new of the cache, so it holds
+       for releases 1.2, 1.3 and 1.4 alike, and for a line lost in E as well as in M.
+     - the interface text; the cache's half, a refill answered with ``fab_rsp_error`` that returns
+       ``core_rsp_error`` and installs nothing, is run by ``test=poison_writeback``; the testbench's fabric does not
+       apply the rule (S-3)
    * - S-2
      - A clean line whose clean evict is in flight is not present, so a snoop of it next to a bad tag answers
        status 0100, and a fabric that records this cache as the owner would poison a good line.
@@ -458,11 +461,12 @@ their fixes are below. S-1 was rated serious, the others minor.
        poison, since it shows that the line was clean and not under the bad tag.
      - the interface text; the testbench's fabric does not poison lines from snoop answers (S-3)
    * - S-3
-     - The testbench's fabric does not keep the fabric's duties for bit 2 of a snoop answer: it marks a line bad
-       only from a write-back's ``fab_req_error``.
+     - The testbench's fabric does not keep the fabric's duties for bit 2 of a snoop answer, nor the rule for a read
+       or unique read from the cache that it records as the line's owner: it marks a line bad only from a
+       write-back's ``fab_req_error``, and answers a line lost under a bad tag from memory.
      - minor
-     - None: the bench checks the cache's answers (every data beat's bit 2 against the words planted in its line),
-       which do not depend on what the fabric does with them.
+     - None: the bench checks the cache's answers (every data beat's bit 2 against the words planted in its line,
+       and a second fetch of a line lost under a bad tag), which do not depend on what the fabric does with them.
      - open, listed in the README
    * - S-4
      - No test expected bit 2 on a data beat served from a write-back in flight, so a cache that cleared it there

@@ -397,7 +397,8 @@ figures equal those of mode ``shift``.
 What the fabric must do
 -----------------------
 
-The fabric must keep the rules of the Magpie-L2 interface, section What the fabric must guarantee. In short:
+The fabric must keep the rules of the Magpie-L2 interface, sections What the fabric must guarantee and Snoops. In
+short:
 
 - It sends no snoop for a line to this cache that it ordered after this cache's read, unique read or upgrade of
   that line until the response has been accepted. A snoop that arrives while the cache waits for its line is
@@ -413,9 +414,10 @@ The fabric must keep the rules of the Magpie-L2 interface, section What the fabr
   flag. A snoop's data beat with status bit 2 set carries the same meaning and needs the same treatment when the
   fabric forwards or stores it. A status beat with bit 2 set and bit 0 clear means that a bad tag may have lost the
   snooped line, so where the fabric records this cache as the line's owner, memory keeps the line poisoned in the
-  same way until a clean evict of the line from this cache shows that it was clean. Releases 1.2 and 1.3 also set
-  bit 2 on the data beat of a good line when another tag of its set is bad, so a fabric beside them poisons good
-  lines.
+  same way until a clean evict of the line from this cache shows that it was clean, and a read or unique read of a
+  line from this cache while the fabric records this cache as its owner means the same loss, so memory keeps that
+  line poisoned in the same way and answers the request with ``fab_rsp_error``. Releases 1.2 and 1.3 also set bit 2
+  on the data beat of a good line when another tag of its set is bad, so a fabric beside them poisons good lines.
 
 Configuration reaches the block only as configuration writes on the snoop channel (``fab_snp_opcode`` 2), with the
 register offset in ``fab_snp_addr[7:0]`` and the value in ``fab_snp_data``. The registers are the four lock ranges,

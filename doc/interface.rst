@@ -324,6 +324,10 @@ copy may have been lost. A clean evict of the line from this cache that the fabr
 that the line was clean and not under the bad tag, and lifts that poison. Either way the fabric records this cache as
 holding no copy. Releases 1.2 and 1.3 also set bit 2 on the data beat whenever the status beat has it.
 
+A read or unique read of a line from this cache while the fabric records this cache as its owner means the same
+loss. Memory keeps the line poisoned in the same way, so that request is answered with ``fab_rsp_error``. The fabric
+cannot tell a line lost in E from one lost in M, so the rule holds for both.
+
 A snoop answers hit (status bit 0) when the line is present in any state other than I. A line counts as present
 when it is in a way of its set, or when it has arrived from the fabric and waits in the miss buffer to be installed,
 or when it is in state M and being written back. A line that waits only for its clean evict to be acknowledged, or

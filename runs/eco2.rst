@@ -222,9 +222,8 @@ run --release -j 7`` with its own ``--out`` on the release run's build gave SIGN
 Not run or open
 ---------------
 
-- A line in M whose tag takes a double upset reaches the fabric as a read when the core asks for it again, and no
-  rule of the interface lets the fabric poison it then (design review, S-1). It is older than ECO 2, which changes
-  nothing else.
-- The testbench's fabric does not poison lines from snoop answers, so the fabric's duties for bit 2 are stated but
-  not modelled (design review, S-3).
+- The testbench's fabric does not poison lines from snoop answers, nor answer a read from the cache that it records
+  as the line's owner with ``fab_rsp_error``, so the fabric's duties for bit 2 and for a line lost under a bad tag
+  are stated but not modelled (design review, S-3). The latter duty, in the Magpie-L2 interface, section Snoops,
+  covers design review S-1 and asks nothing new of the block.
 - The goal of 765 nets routed again bounds the stage's own count, and sign-off counted 138.

@@ -184,8 +184,9 @@ Own checks
 Not run or open
 ---------------
 
-- Design review S-1 (a line in M whose tag takes a double upset goes back to the fabric as a read, and no
-  interface rule lets the fabric poison it then) and S-3 (the bench's fabric does not poison lines from snoop
-  answers) stay open; ECO 2 changes nothing else.
+- Design review S-3 (the bench's fabric does not poison lines from snoop answers, and answers a read of a line lost
+  under a bad tag from memory) stays open. S-1 (a line in M whose tag takes a double upset goes back to the fabric as
+  a read) is covered by a fabric rule in the Magpie-L2 interface, section Snoops, which asks nothing new of the
+  block, so this run's design and figures stand for it.
 - The count of 25 is the three sign-off runs and 22 own checks (8 on release 1.2's database, 7 on each ECO's);
   utilization is not run on the ECO databases.

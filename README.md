@@ -203,10 +203,11 @@ Other targets:
 signoff/pending is empty: none of magpie_l2, magpie_l2_eco1 and magpie_l2_eco2 has a row, and sign-off and
 every own check pass on run release-13 for all three.
 
-- A line in M whose tag takes a double upset goes back to the fabric as a read when the core asks for it again, and
-  a fabric that records this cache as the owner answers from memory with the data from before the stores. No rule of
-  the interface covers that case yet (doc/design_review.rst, S-1). The testbench's fabric does not poison lines from
-  snoop answers (S-3).
+- A line in M whose tag takes a double upset goes back to the fabric as a read when the core asks for it again. The
+  rule in the Magpie-L2 interface, section Snoops, covers that case (design review, S-1): a read or unique read
+  from this cache while the fabric records it as the line's owner is answered with `fab_rsp_error`. The testbench's
+  fabric keeps neither that rule nor the duties for status bit 2 of a snoop answer: it poisons a line only after a
+  write-back with `fab_req_error` (S-3).
 
 - ECO 1's cone script checks the hand netlist by random simulation, which seldom raises the push; sign-off's
   equivalence check is its proof, and passes on the sized and the final database (runs/eco1.rst, Not run or open).
